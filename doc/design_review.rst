@@ -1,0 +1,124 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst    Faults found in the plan and their fixes
+.. ----------------------------------------------------------------------
+
+=====================================
+Jackstay-SD detector: design review
+=====================================
+
+1. Scope
+========
+
+The plan was read against the requirements by readers who had no part in it.
+Each fault below was shown with a concrete failing case. Severity is high where
+decisions are lost or wrong without any sign, and medium where the design hangs,
+misses a target or holds only under one reading of a rule. Rows 1 to 10 come
+from the first review of the plan, rows 11 to 13 from a second one. Rows 8 and 9
+rest on delay and drop estimates from the platform files, not on a run.
+
+2. Findings
+===========
+
+The table below gives each failing case, its severity, the fix now in the
+specification and the test or run that must show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Output held off while vectors keep arriving. Credits return at once,
+       so sequence 256 (0 in 8 bits) lands on an unsent reorder entry.
+     - high
+     - Sequence numbers are issued only while fewer than 256 decisions are
+       unsent (9-bit pointers).
+     - Bench run with the output stalled for more than 256 decisions.
+   * - 2
+     - A cap below the first-descent length leaves no leaf.
+     - medium
+     - The first descent takes D = 20 cycles, and the configuration decoder
+       raises any cap below D to D.
+     - Bench run at caps 1, 20 and 64, and the model self-test.
+   * - 3
+     - Decisions at the cap depend on a cycle schedule that the plan left
+       open, so RTL and model disagree on every capped vector.
+     - high
+     - The specification fixes the cost of every search step, and the model
+       counts the same cycles with ``CHILDREN_PER_CYCLE`` as its parameter.
+     - Workload run compared bit-exact with the model, and the leaf-cycle
+       table of the model self-test.
+   * - 4
+     - Search set-up in series with the search gives 8.375 cycles a vector.
+     - medium
+     - The root of the next vector is set up during the current search, and
+       its first decision follows in the next cycle.
+     - Workload run, ``FIGURE vector_interval_cycles`` at most 8.00.
+   * - 5
+     - Asynchronous reset assertion conflicts with full scan, since no ASAP7
+       scan flop has a reset pin.
+     - medium
+     - Two-flop synchronizer without reset, then a reset that is synchronous
+       at both edges, with a stated delay and minimum length.
+     - Reset runs of the bench and the four-state reset simulation.
+   * - 6
+     - A closed clock gate keeps a stale slot valid through reset.
+     - medium
+     - Every clock gate's enable includes the reset.
+     - Bench run with reset while every tile holds two vectors.
+   * - 7
+     - Vectors before the first matrix fill the buffer or take the next
+       block's factors.
+     - medium
+     - Each buffered vector keeps the tag of the last matrix, and vectors
+       before the first matrix after reset are accepted and dropped.
+     - Bench run with vectors before any matrix.
+   * - 8
+     - Turn registers clocked from the passing trunk see the edge about
+       0.45 ns before the tiles.
+     - medium
+     - The turn registers take the clock from the column-3 tap through a
+       branch padded to the tile insertion.
+     - Flat timing at both corners and the skew report (not yet run).
+   * - 9
+     - Three SRAMs at 2 mW in about 2,100 um2 form an IR drop hot spot.
+     - medium
+     - A VDD and a VSS bump over the SRAM column, with source points spread
+       under each 16 um pad.
+     - The ``ir`` check of the top (not yet run).
+   * - 10
+     - The top's utilization holds only when taken over the strip.
+     - medium
+     - The top's utilization is its own cells and SRAMs over the strip's
+       core, and the floorplan check computes exactly that.
+     - Floorplan check in CI.
+   * - 11
+     - A reset after rows 0 and 1 of a matrix makes every later matrix
+       start on the wrong row, because no beat marks row 0.
+     - high
+     - The fourth beat kind marks the first row of a matrix. It always
+       restarts the row count, and other rows are dropped until it arrives.
+     - Bench run with reset in the middle of a matrix, decisions correct
+       from the next matrix on.
+   * - 12
+     - Four matrices with no vectors between them fill every factor area and
+       hang the input, because the end of a block is undefined.
+     - medium
+     - A block retires once a later matrix is complete and none of its
+       vectors is buffered or in a tile. Block length only limits the
+       vectors of a block and never delays retirement.
+     - Bench run with successive matrices and no vectors, and the model
+       self-test.
+   * - 13
+     - Port budgets read from the clock pin leave about 33 ps for the output
+       path at the planned insertion, and inputs need over 550 ps of hold
+       delay.
+     - medium
+     - The port budgets count from the mean clock arrival at the port
+       registers, as the specification's limits state. The integration notes
+       require the modem to clock its interface registers at that arrival.
+     - Port budget check of the top's sign-off (not yet run at layout).

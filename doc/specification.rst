@@ -1,0 +1,675 @@
+==========================================
+Jackstay-SD Sphere Detector Specification
+==========================================
+
+.. sectnum::
+
+Design
+======
+
+The Jackstay-SD detector finds the hard decisions of 4x4 MIMO vectors of
+1024-QAM for one radio carrier of a line-of-sight microwave backhaul modem.
+Channel matrices, received vectors and configuration arrive from the equalizer
+on one 96-bit AXI4-Stream, and decisions leave on a 48-bit AXI4-Stream in the
+order in which their vectors arrived.
+
+The top level (``sd_top``) contains the configuration decoder, a QR unit that
+triangularizes each channel matrix, the dispatcher, the collector and four
+single-port SRAMs. Eight identical hardened tiles (``sd_tile``, instances
+``u_tile0`` to ``u_tile7``) sit on a ring. Each tile rotates a vector by the
+conjugate transpose of Q and runs one depth-first search at a time over the
+eight-level real-valued tree of 32-PAM symbols, in zig-zag order, shrinking
+the radius at each leaf. The search stops at a cap of at most 64 cycles and
+returns the best leaf.
+
+The block runs on one clock (``clk``) at 850 MHz (1.176 ns) on ASAP7. It is
+sized at about 240,000 placed cells, of which about 28,000 are in each tile
+and 16,000 in the top. These sizes are estimates until the first synthesis.
+The main size parameter is ``CHILDREN_PER_CYCLE`` (C) in package ``sd_pkg``,
+the number of zig-zag candidates evaluated in one cycle. It is 2, and 1 to 3
+are accepted. Every result of the design is bit-exact against the reference
+model (``model/sd_model.py``) for the C in use.
+
+Ports
+=====
+
+Top level
+---------
+
+The top level has the ports below.
+
+=================  ===  =====  ====================  ==========================================
+Port               Dir  Width  Edge                  Function
+=================  ===  =====  ====================  ==========================================
+``clk``            in   1      north, NE corner      clock
+``rst_n``          in   1      north, above strip    reset, active low, asynchronous at the pin
+``s_axis_tdata``   in   96     west                  input beat payload
+``s_axis_tuser``   in   2      west                  input beat kind
+``s_axis_tvalid``  in   1      west                  input valid
+``s_axis_tready``  out  1      west                  input ready, registered
+``m_axis_tdata``   out  48     south, within strip   decision beat, registered
+``m_axis_tvalid``  out  1      south, within strip   output valid, registered
+``m_axis_tready``  in   1      south, within strip   output ready
+``scan_en``        in   1      north, above strip    scan shift enable
+``test_mode``      in   1      north, above strip    test mode, opens every clock gate
+``scan_in``        in   8      north, above strip    scan chain inputs
+``scan_out``       out  8      north, above strip    scan chain outputs
+=================  ===  =====  ====================  ==========================================
+
+Tile
+----
+
+The tile has the ports below. It carries no position input, because a forward
+beat is addressed by a hop count and a return beat counts the tiles that it
+passes. Edges are given in the tile's own frame.
+
+=============  ===  =====  ======  ========================================================
+Port           Dir  Width  Edge    Function
+=============  ===  =====  ======  ========================================================
+``clk``        in   1      south   clock, at the centre of the edge
+``rst_n``      in   1      south   registered synchronous reset from the top, active low
+``scan_en``    in   1      south   scan shift enable
+``test_mode``  in   1      south   test mode
+``fwd_in``     in   112    west    forward bus from the previous tile or the dispatcher
+``fwd_out``    out  112    east    forward bus to the next tile
+``ret_in``     in   56     west    return bus from the previous tile
+``ret_out``    out  56     east    return bus to the next tile or the collector
+``scan_in``    in   8      west    scan chain inputs
+``scan_out``   out  8      east    scan chain outputs
+=============  ===  =====  ======  ========================================================
+
+Every ring pin on the east edge is placed at the same offset and on the same
+layer as its partner on the west edge. The tile registers ``fwd_in``,
+``ret_in`` and ``rst_n`` at its input pins and drives ``fwd_out`` and
+``ret_out`` from registers.
+
+Input Stream
+============
+
+Beat kinds
+----------
+
+A beat is transferred when ``s_axis_tvalid`` and ``s_axis_tready`` are both
+high at a rising edge of ``clk``. Its kind is given by ``s_axis_tuser`` as
+below. A complex value is packed in 24 bits as {imaginary[11:0], real[11:0]},
+both in two's complement.
+
+======  ===================  ===================================================
+tuser   Kind                 tdata
+======  ===================  ===================================================
+00      vector               [24i +: 24] received sample y(i), i = 0 to 3
+01      matrix first row     [24j +: 24] H(0, j), column j = 0 to 3
+10      matrix next row      [24j +: 24] H(r, j), rows 1, 2 and 3 in order
+11      configuration        fields in the table below
+======  ===================  ===================================================
+
+A configuration beat carries the fields below. Bits not listed are ignored.
+
+=========  ============  ======================================  ===========
+Bits       Field         Effective value                         After reset
+=========  ============  ======================================  ===========
+[23:0]     radius        unsigned, used as given                 24'hFFFFFF
+[30:24]    cap (v)       64 if v = 0 or v > 64, else max(v, 20)  64
+[48:40]    block length  256 if n = 0 or n > 256, else n         256
+=========  ============  ======================================  ===========
+
+A configuration takes effect at the next matrix first-row beat. The three
+effective values are latched there into the parameters of the block that the
+matrix begins, so a configuration never changes a block already under way.
+
+Matrix assembly and block tags
+------------------------------
+
+A first-row beat always starts a new matrix with a row count of 1 and
+discards any incomplete matrix. A next-row beat is written into the current
+matrix while the row count is 1 to 3. A matrix is complete when its fourth
+row is accepted, and the block tag is incremented at that moment.
+
+The block tag is the count of complete matrices since reset, modulo 128, so
+the first complete matrix after reset has tag 1. A vector belongs to the last
+complete matrix before it and carries its tag. Vectors never wait for their
+own block's QR. They are held in the input vector buffer, which has 256
+entries.
+
+Flow control
+------------
+
+``s_axis_tready`` is driven from a register. A first-row beat is accepted
+only when the staged matrix area of the factor store is free, which is when
+the QR unit has read the previous matrix. A vector is accepted only when the
+input vector buffer has room. ``s_axis_tready`` may also be low for other
+beats for the same reasons, because head-of-line blocking is allowed. The
+outcome of every accepted beat is still as stated in this section.
+
+Block retirement
+----------------
+
+A block retires when a later matrix has been completely received and no
+vector of the block is buffered or outstanding in a tile. The block length
+never delays retirement. A block's factors are written into tile factor bank
+tag[0] only after the block that used that bank before it has retired. This
+rule lets a run of matrices without vectors pass without a hang.
+
+Output Stream
+=============
+
+Each decision beat on ``m_axis_tdata`` contains the fields below. The symbol
+index u of a decision s is (s + 31) / 2, so u = 0 stands for -31 and u = 31
+for +31.
+
+============  ==============================================
+Bits          Field
+============  ==============================================
+[10i +: 5]    real part decision u of symbol i, i = 0 to 3
+[10i+5 +: 5]  imaginary part decision u of symbol i
+[46:40]       block tag
+[47]          cap-hit flag
+============  ==============================================
+
+Decisions leave in the order of the accepted, non-dropped vectors. The
+dispatcher issues a sequence number only while fewer than 256 decisions are
+unsent, so a stalled ``m_axis_tready`` stops dispatch before the reorder
+buffer could be overwritten.
+
+Unusual Input
+=============
+
+Every beat that is accepted has one of the outcomes below. No beat is
+refused for its content.
+
+=====================================================  ===============================================
+Case                                                   Outcome
+=====================================================  ===============================================
+next-row beat after reset or after a complete matrix   accepted and dropped
+first-row beat while a matrix is incomplete            incomplete matrix discarded, new matrix begun
+vector or configuration while a matrix is incomplete   incomplete matrix discarded, beat then
+                                                       processed as usual
+vector before the first complete matrix after reset    accepted and dropped
+vector beyond its block's length                       accepted and dropped
+cap field 0 or above 64                                cap 64
+cap field 1 to 19                                      cap 20
+block length field 0 or above 256                      block length 256
+radius 0                                               only the first leaf is reached, and its path
+                                                       is the decision
+matrix with a zero column k                            R(k, k) = 0, inv(k) = 4095, Q column k and
+                                                       R(k, j) for j > k are zero
+=====================================================  ===============================================
+
+Number Formats
+==============
+
+All values are two's complement integers. Inputs and stored factors are 12
+bits a part, and partial distances are 24-bit unsigned and saturate at
+2^24 - 1. Two helper functions are used below on mathematical integers.
+
+* rnd(v, s) is floor((v + 2^(s-1)) / 2^s) for s >= 1, which rounds to
+  nearest with ties toward plus infinity. It is v for s = 0 and v * 2^(-s)
+  for s < 0.
+* sat(v, lo, hi) clamps v to the range lo to hi.
+
+A symbol s of 32-PAM is an odd integer from -31 to 31. A noiseless vector
+with symbols s arrives as y = rnd(H s, 7) in input LSBs. After rotation z(k)
+is then close to R(k, k) s(k) plus the sum over j > k of R(k, j) s(j).
+
+QR Triangularization
+====================
+
+Algorithm
+---------
+
+The QR unit factors H by modified Gram-Schmidt on one complex
+multiply-accumulate. The working matrix A = 16 H is 18 bits a part, and every
+write to it saturates to -2^17 to 2^17 - 1. For each column k = 0 to 3 the
+steps are as follows.
+
+1. The column energy x is the exact sum over r of Re(A(r, k))^2 +
+   Im(A(r, k))^2 (at most 38 bits).
+2. If x = 0, column k takes the zero-column outcome of section 5 and A is
+   left unchanged.
+3. With n the bit length of x, sh = 2 ceil((n - 16) / 2) and
+   m = x / 2^sh (a left shift when sh < 0), so 2^14 <= m < 2^16.
+4. The reciprocal square root y1 of m / 2^14, in units of 2^-15, is found by
+   the table and Newton step of section 7.2.
+5. R(k, k) = sat(rnd(m y1, 28 - sh/2), 0, 2047).
+6. inv(k) = sat(rnd(y1, sh/2 - 2), 0, 4095).
+7. Each part of Q(r, k) is sat(rnd(part(A(r, k)) y1, 11 + sh/2), -2048, 2047).
+   Q is in Q1.11.
+8. For each j = k + 1 to 3 the projection P = sum over r of conj(Q(r, k))
+   A(r, j) is formed exactly. Each part of R(k, j) is
+   sat(rnd(part(P), 17), -2048, 2047). The working value w = rnd(P, 11) per
+   part, and for each r the exact product t = Q(r, k) w is subtracted from
+   A(r, j) as rnd(part(t), 11) per part.
+
+Reciprocal square root
+----------------------
+
+The table holds 48 entries indexed by i = floor(m / 2^10), from 16 to 63.
+Entry T(i) is 2^15 / sqrt((i + 0.5) / 16) rounded half up, so T(16) = 32268
+and T(63) = 16448. The Newton step from y0 = T(i) is the following sequence.
+
+* a1 = rnd(y0^2, 15)
+* b1 = rnd(m a1, 14)
+* c = 3 * 2^15 - b1
+* y1 = rnd(y0 c, 16)
+
+The error of y1 is below 2^-10 of its value over the whole range of m.
+
+Factor Image
+============
+
+The factors of a block, its radius and its cap form a 672-bit image. It is
+broadcast to the tiles in seven forward beats, beat b carrying image bits
+[96b +: 96], and each tile holds one image in each of its two factor banks.
+The fields are placed as below.
+
+=================  ======================================================================
+Bits               Content
+=================  ======================================================================
+[24(4r+c) +: 24]   Q(r, c), {im, re}, bits 0 to 383
+[384+12k +: 12]    R(k, k), unsigned
+[432+24i +: 24]    R off-diagonal i in the order (0,1), (0,2), (0,3), (1,2), (1,3), (2,3)
+[576+12k +: 12]    inv(k), unsigned
+[624 +: 24]        initial radius
+[648 +: 7]         effective cap, 20 to 64
+[655 +: 17]        zero
+=================  ======================================================================
+
+Rotation
+========
+
+The tile forms z = Q^H y in 16 complex products on one complex
+multiply-accumulate. For k = 0 to 3 the exact sum P(k) over j of
+conj(Q(j, k)) y(j) is rounded and saturated per part as
+z(k) = sat(rnd(P(k), 6), -2^19, 2^19 - 1). z is 20 bits a part, in units of
+2^-5 of an input LSB.
+
+Search
+======
+
+Tree and numerics
+-----------------
+
+The tree has eight levels. Level 2m is the real part and level 2m + 1 the
+imaginary part of complex symbol k = 3 - m, so the search starts at symbol 3.
+Because R(k, k) is real, both levels of one symbol share its interference
+term, and new cancellation is needed only at even levels.
+
+* The interference-cancelled value of symbol k is b(k) = z(k) minus the sum
+  over j > k of R(k, j) s(j), with s(j) = s_re + i s_im of the symbols
+  already chosen. It fits 22 bits a part.
+* The target t of a level is Re(b(k)) at the real level and Im(b(k)) at the
+  imaginary level, with r = R(k, k) and g = inv(k).
+* The centre is c_fx = rnd(t g, 16), the real centre c in units of 1/4 of a
+  symbol step.
+* The first symbol s0 = sat(2 ceil(c_fx / 8) - 1, -31, 31) is the odd
+  integer nearest to c, and a tie goes to the lower symbol.
+* The term of a candidate s is e^2 with e = sat(rnd(t - r s, 2), -2048,
+  2047), at most 4,194,304.
+* The partial distance of a candidate is min(P + term, 2^24 - 1), where P is
+  the partial distance of its parent and 0 at level 0.
+
+Zig-zag order
+-------------
+
+Each level enumerates its 32 symbols exactly once, starting with s0. The
+enumerator keeps two pointers, up = s0 + 2 and down = s0 - 2, and a preferred
+side, which is up if c_fx > 4 s0 and down otherwise. Each next candidate is
+taken from the preferred side if that pointer is in range, and the preferred
+side then changes. Otherwise it is taken from the other side. A pointer that
+is taken moves outward by 2. The order is one of non-decreasing distance from
+c, and equal distances go to the lower symbol first. For c = 0 it begins
+-1, 1, -3, 3.
+
+Cycle Schedule
+==============
+
+Set-up and windows
+------------------
+
+Each level keeps a window of at most C candidates in zig-zag order, each with
+its term, and its enumerator. The set-up of symbol k computes b(k) and, for
+both of its levels, t, c_fx, s0, the preferred side and the first C
+candidates with their terms. The real level's window and enumerator are
+loaded, and the imaginary level's are saved as its initial window and
+enumerator, because they do not depend on the real part's choice.
+
+The root set-up (symbol 3) runs in its own pipeline, overlapped with the
+search of the vector ahead, and is not counted. Cycle 1 of a vector is its
+first decision at level 0, and the next vector's cycle 1 follows the last
+cycle of the vector ahead at once when its root set-up is done.
+
+Decision
+--------
+
+A decision at level l takes one cycle. If the window is empty the decision
+fails. Otherwise the partial distance of every window entry is formed. Until
+the vector's first leaf, the first entry is taken whatever its distance.
+After it, the first entry whose partial distance is below the radius is
+taken, and the decision fails if there is none. A taken entry and every entry
+ahead of it leave the window, because those failed against a radius that can
+only shrink.
+
+The cost of every step is given below in cycles, counted from the decision
+that starts it to the next decision.
+
+===============================================  ======  =================================================
+Step                                             Cycles  Action
+===============================================  ======  =================================================
+sibling step at one level                        1       next window entry decided in the next cycle
+partner descent, taken at an even level          1       imaginary level loads its initial window, with
+                                                         the distance just taken as its parent distance
+new-symbol descent, taken at odd level l < 7     5       set-up of the next symbol in 4 busy cycles
+leaf, taken at level 7                           1       radius and best path updated, backtrack to 6
+backtrack to a level with a window               1       decision at that level
+backtrack to a level with nothing left           1       decision at that level, which fails
+backtrack to an empty window, candidates left    3       refill of the next C candidates in 2 busy cycles
+failed decision at level 0                       0       search ends in that cycle
+===============================================  ======  =================================================
+
+At the first leaf the radius becomes the smaller of the radius and the leaf's
+distance. At every later leaf, whose distance is below the radius by the
+decision rule, the radius becomes that distance and the leaf becomes the best
+path. Busy cycles count toward the cap like decisions.
+
+First descent and cap
+---------------------
+
+The first descent takes the first candidate at every level, so its decisions
+fall in cycles 1, 2, 7, 8, 13, 14, 19 and 20. The first leaf is therefore
+always reached in cycle D = 20, whatever C is, and the configuration decoder
+raises any cap below 20 to 20.
+
+The search ends at the end of cycle ``cap``, or at the end of an earlier
+cycle in which the decision at level 0 fails. The cap-hit flag is 1 when the
+search ends at the end of cycle ``cap`` and that cycle is not a failing
+decision at level 0. The decision is the best leaf, including a leaf reached
+in the last cycle.
+
+Throughput and Latency
+======================
+
+Throughput
+----------
+
+The cap counts cycles, so a tile takes at most 64 cycles a vector and eight
+tiles finish one vector every 8 cycles, which is 106 Mvectors/s at 850 MHz.
+There is no margin in 8 x 64, so the root set-up and the rotation overlap the
+search ahead and the next vector's first decision follows the previous
+vector's last cycle. The credit loop (return ring, dispatch, forward ring and
+rotation) must close within 64 cycles so that a tile's second credit hides
+it. A sustained run at the cap must measure 8.00 cycles a vector.
+
+Latency
+-------
+
+The latency from a vector's input beat to its decision beat must be at most
+150 cycles, without contention and with its block's factors loaded. The
+budget below gives 116 cycles.
+
+============================================================  ======
+Step                                                          Cycles
+============================================================  ======
+input register and buffer write                               2
+buffer read and dispatch                                      3
+forward and return ring, 8 tiles of 2 stages plus the turn    18
+slot queue, rotation and root set-up                          24
+search, at the cap                                            64
+return insertion                                              2
+collector, reorder buffer and output register                 3
+total                                                         116
+============================================================  ======
+
+Shortest block at full throughput
+---------------------------------
+
+A block of n vectors occupies the tiles for 8n cycles at full throughput.
+Within that time the QR of the next matrix (latency L cycles, start to done)
+and its seven broadcast beats must finish. The next matrix cannot enter
+before the last vector of the current block, so the QR is hidden only while
+that block's vectors are still waiting in the input vector buffer. The bank
+of the next block is also held by the block before the current one until
+that block retires, which takes at most T_R cycles after its last dispatch.
+With two credits a tile, the latency budget puts T_R at about 172 cycles,
+made of the forward and return ring (18), rotation and set-up (24), two
+searches at the cap (128) and return insertion (2). The shortest block that keeps full throughput is then
+
+    n_min = ceil((max(L, T_R) + 7) / 8)
+
+The QR latency L is pending the QR unit's figure. With T_R = 172 and any
+L <= 172, n_min = 23.
+
+Ring Protocol
+=============
+
+Forward bus
+-----------
+
+The forward bus is 112 bits wide and carries the fields below.
+
+==========  ===================================================================
+Bits        Field
+==========  ===================================================================
+[95:0]      payload, y for a vector, image slice for a factor beat
+[96]        valid
+[97]        kind, 0 for a vector and 1 for a factor beat
+[98]        bank, the tile factor bank, equal to tag[0] of the block
+[102:99]    hop count of a vector, ignored on a factor beat
+[110:103]   sequence number of a vector, or beat index 0 to 6 in [105:103]
+            with [110:106] zero on a factor beat
+[111]       last, 1 on a vector beat and on factor beat 6
+==========  ===================================================================
+
+A vector is taken by the tile at which its hop count is 0 on arrival, and
+that tile forwards an idle beat (valid 0) in its place. Every other tile
+forwards it with the hop count decreased by 1. Every tile writes a factor beat
+into bank [98] and forwards it unchanged. The ring keeps beat order, so a
+vector always reaches its tile after its block's factors.
+
+Return bus
+----------
+
+The return bus is 56 bits wide and carries the fields below.
+
+==========  ===================================================================
+Bits        Field
+==========  ===================================================================
+[39:0]      decisions, in the layout of ``m_axis_tdata[39:0]``
+[40]        valid
+[41]        cap-hit flag
+[42]        bank of the vector's block
+[50:43]     sequence number
+[54:51]     pass count, the number of tiles passed after the inserting tile
+[55]        reserved, forwarded unchanged and zero from the top
+==========  ===================================================================
+
+A tile inserts its result into an incoming slot with valid 0, with a pass
+count of 0, and forwards every valid incoming beat with the pass count
+increased by 1. The inserting tile is tile 7 minus the pass count. The
+collector maps the bank bit to the tag of the block that holds that bank.
+
+Order and credits
+-----------------
+
+The ring runs from the strip through ``u_tile0`` to ``u_tile3``, the turn
+registers of the top, ``u_tile4`` to ``u_tile7`` and back to the strip.
+``u_tile0`` receives ``fwd_in`` from the dispatcher and an all-zero
+``ret_in``. The collector takes ``ret_out`` of ``u_tile7``, whose ``fwd_out``
+is left unused. Each tile adds two register stages to each bus and the turn
+adds one.
+
+The dispatcher keeps two credits a tile. It sends a vector to the tile with
+the most free credits, ties going to the lowest index, and a credit returns
+when the collector receives that tile's result. Factors are broadcast into a
+bank only under the retirement rule of section 3.4.
+
+Reset
+=====
+
+``rst_n`` passes a two-flop synchronizer without reset (``sd_reset_sync``),
+one distribution register in the top and one local register in every
+partition. The tile registers its ``rst_n`` pin, and the top's own logic
+uses a parallel register of the same depth, so every partition sees the
+internal active-high ``reset`` in the same cycle. The reset is synchronous
+at assertion and at release, because ASAP7 has no scan flop with an
+asynchronous reset.
+
+The timing of the reset is given below, for ``rst_n`` first sampled low at
+rising edge n and first sampled high again at edge p.
+
+==============================================  =============================
+Event                                           Edge
+==============================================  =============================
+``reset`` high                                  just after n + 3
+control registers, ``s_axis_tready`` and        cleared at n + 4
+``m_axis_tvalid`` cleared
+``reset`` low                                   just after p + 3
+``s_axis_tready`` may be high                   just after p + 4
+first transfer can complete                     p + 5
+==============================================  =============================
+
+``rst_n`` must be low for at least 4 rising edges of ``clk``. Control state,
+valid bits, credits, pointers and the valid map of the reorder buffer are
+reset. SRAM contents and data registers are not. Every clock gate's enable
+includes ``reset``, so gated registers clear like the others. A transfer
+accepted before the reset takes effect is lost, and nothing from before a
+reset appears after it. After a reset the configuration takes its reset
+values, the block tag restarts from 0 and vectors are dropped until a matrix
+is complete.
+
+Memories
+========
+
+All SRAMs are at the top, behind wrappers. Their figures rest on models with
+a typical corner only, so they are estimates.
+
+=====================  ========================  ==============  ======================================
+Memory                 Macro                     Size (um)       Content
+=====================  ========================  ==============  ======================================
+input vector buffer    2 x ``fakeram_256x64``    16.72 x 42.0    256 vectors of 96 bits with their tag
+reorder buffer         1 x ``fakeram_256x64``    16.72 x 42.0    256 decisions with tag and cap flag
+factor store           1 x ``fakeram7_128x64``   16.72 x 21.6    current block, next block, staged matrix
+=====================  ========================  ==============  ======================================
+
+Each macro has one port, so its controller arbitrates reads against writes.
+The only large flop arrays are the 256-bit valid map of the reorder buffer
+and the two factor banks of each tile.
+
+Floorplan
+=========
+
+A tile holds about 3,500 um2 of cells, so at 58% utilization its core is
+about 75 x 80 um. The top's own cells and SRAMs, about 4,500 um2, give a
+strip about 49 um wide across the die height at 52%. The top's utilization
+is taken over the strip alone, because the channels and the turn column are
+sized by their function. The die is then about 381 x 174 um, near 2.2:1.
+
+From west to east the die contains the strip, the tile array and the turn
+column. The strip holds a column of SRAMs against the west edge, mirrored so
+that their pins face east. The input buffers and the factor store lie in its
+north half next to the dispatcher, which faces ``u_tile0``. The reorder
+buffer lies in the south half next to the collector, which faces
+``u_tile7``. The array holds ``u_tile0`` to ``u_tile3`` in the north row
+(R0, west to east) and ``u_tile4`` to ``u_tile7`` in the south row (R180,
+east to west).
+
+The channels and pins are placed as below.
+
+==============================  ===================================================
+Item                            Placement
+==============================  ===================================================
+vertical channels               5 um, straight ring nets only
+channel between the rows        10 um, clock spine, reset and scan controls
+turn column                     about 8 um at the east end, turn registers
+input stream pins               west edge on M6, above the SRAM obstructions
+output stream pins              south edge, within the strip
+clock pin                       northeast corner
+reset and scan pins             north edge, above the strip
+==============================  ===================================================
+
+Tiles route on M1 to M6 and the top on M1 to M7, with M8 and M9 for power.
+Facing ring pins have an offset of 0 and every channel is at most 10 um wide.
+
+Clocking
+========
+
+The clock enters at the northeast corner. A trunk runs down the turn column
+to the channel between the rows and west to the centre of the array, where a
+balanced tree reaches four column taps. Each tap drives the clock pins of the
+two tiles of its column, which face it across the channel. The strip's tree
+branches from the west end and is balanced to the tiles' internal insertion
+delay. The turn registers take their clock from the column-3 tap through a
+branch padded to the same insertion, because the passing trunk would clock
+them about 0.45 ns early and break hold into ``u_tile4``.
+
+The clock targets are given below at the slow corner.
+
+===================================================  ==========
+Target                                               Value
+===================================================  ==========
+insertion delay to any register                      <= 600 ps
+skew across all nine partitions                      <= 100 ps
+planned skew between neighbour tiles                 about 30 ps
+setup uncertainty                                    35 ps
+hold uncertainty                                     10 ps
+===================================================  ==========
+
+Ring paths run from an output register of one tile to an input register of
+the next across a 5 um channel. Each tile keeps 20% of the period for the
+in-tile part of these paths and 60 ps of hold margin at its ring inputs,
+which covers the neighbour skew, 5% OCV and the hold uncertainty. The north
+row runs with the clock's lag and loses setup margin, and the south row runs
+against it and loses hold margin. The top's port budgets are 470 ps for
+inputs and 530 ps for outputs in ``func``, and 40% and 45% of the period in
+``shift``. Timing is signed off at SS (0.63 V, 100 C) and, for hold, also at
+FF, with 5% OCV, and flat timing across the hierarchy judges every
+neighbour path.
+
+Power
+=====
+
+Tiles carry their grid on M1, M2, M5 and M6, with block supply pins on M6.
+The top adds M7 straps over the tiles and M8 and M9 for power. The supply is
+fed from bumps on a 50 um pitch for each rail, with a VDD and a VSS bump over
+the SRAM column, and sign-off takes source points spread under each 16 um
+bump pad on the M9 straps.
+
+The static IR drop limit of 3% a rail is shared out between the levels,
+because their drops add. The top is allowed 2.2% and the tile 0.8%. Each SRAM
+is taken at 2 mW.
+
+Test
+====
+
+Every partition has full scan and clock gating. Scan shift runs at 100 MHz
+(mode ``shift``) on ``clk``. Each tile has eight chains from its west scan
+pins to its east scan pins, each ending in a lockup latch, so the eight top
+chains pass the strip and then every tile in ring order. Clock gates are
+instantiated through ``sd_clock_gate`` over the ASAP7 integrated clock gate,
+with the test enable tied to ``test_mode`` or ``scan_en``. They gate the
+factor banks, the slot queue, the rotation unit, the search state and the
+QR working matrix.
+
+Reference Model
+===============
+
+The Python model ``model/sd_model.py`` is the executable form of this
+specification. It needs Python 3.11 and no other package, and
+``CHILDREN_PER_CYCLE`` is its parameter. A change to any pipeline that moves
+a search step changes this specification and the model first. The model
+provides the functions below.
+
+=============================================  ========================================================
+Function                                       Result
+=============================================  ========================================================
+``qr(H)``                                      Q, R diagonal, R off-diagonal and inv of section 7
+``factor_image(fac, radius, cap)``             672-bit image of section 8
+``rotate(q, y)``                               z of section 9
+``search(z, fac, radius, cap, children)``      decisions, cap-hit flag, cycles and every leaf with
+                                               its cycle, distance and path
+``Detector(children)``                         beat-level model with ``reset()``, ``feed(tuser,
+                                               tdata)`` and ``outputs()``
+=============================================  ========================================================
+
+``Detector`` gives the outcome of every accepted beat and the decision beats
+in order, without timing. ``python3 model/test_model.py`` runs the model's
+self-test.
