@@ -1,0 +1,38 @@
+// ----------------------------------------------------------------------
+// sd_search_centre.sv    First zig-zag symbol of one level
+// ----------------------------------------------------------------------
+
+module sd_search_centre import sd_pkg::*; (
+  input  logic signed [TARGET_WIDTH-1:0] target,
+  input  logic        [11:0]             inverse,
+  output logic        [4:0]              centre,
+  output logic                           prefer_up
+);
+
+  // The centre rounding (2^15), the ceiling to the odd grid (7 * 2^16) and
+  // the offset from symbol to index (15 * 2^19) are added as one constant,
+  // so the product needs a single carry-propagate adder. Bit 18 of the sum
+  // is then set exactly when the centre lies above the first symbol.
+  localparam logic signed [35:0] OFFSET = 36'sd8355840;
+
+  logic signed [12:0] inverse_signed;
+  logic signed [35:0] scaled;
+  logic signed [16:0] index_raw;
+
+  assign inverse_signed = {1'b0, inverse};
+  assign scaled         = target * inverse_signed + OFFSET;
+  assign index_raw      = scaled[35:19];
+  assign prefer_up      = scaled[18];
+
+  // Clamp to the 32-PAM range
+  always_comb begin
+    if (index_raw[16]) begin
+      centre = 5'd0;
+    end else if (|index_raw[15:5]) begin
+      centre = 5'd31;
+    end else begin
+      centre = index_raw[4:0];
+    end
+  end
+
+endmodule
