@@ -136,10 +136,13 @@ Flow control
 
 ``s_axis_tready`` is driven from a register. A first-row beat is accepted
 only when the staged matrix area of the factor store is free, which is when
-the QR unit has read the previous matrix. A vector is accepted only when the
+the QR unit has started on the previous matrix. A vector is accepted only when the
 input vector buffer has room. ``s_axis_tready`` may also be low for other
-beats for the same reasons, because head-of-line blocking is allowed. The
-outcome of every accepted beat is still as stated in this section.
+beats for the same reasons, because head-of-line blocking is allowed. It is
+also low for one cycle after a dispatch read of the input vector buffer has
+lost the single port to a vector write, so that a burst of vectors cannot hold
+off dispatch. The outcome of every accepted beat is still as stated in this
+section.
 
 Block retirement
 ----------------
@@ -423,20 +426,17 @@ Shortest block at full throughput
 ---------------------------------
 
 A block of n vectors occupies the tiles for 8n cycles at full throughput.
-Within that time the QR of the next matrix (latency L cycles, start to done)
-and its seven broadcast beats must finish. The next matrix cannot enter
-before the last vector of the current block, so the QR is hidden only while
-that block's vectors are still waiting in the input vector buffer. The bank
-of the next block is also held by the block before the current one until
-that block retires, which takes at most T_R cycles after its last dispatch.
-With two credits a tile, the latency budget puts T_R at about 172 cycles,
-made of the forward and return ring (18), rotation and set-up (24), two
-searches at the cap (128) and return insertion (2). The shortest block that keeps full throughput is then
+Within that time the next matrix must be loaded into the QR unit, factored,
+stored and made ready for broadcast, so that its vectors follow without a gap.
+The QR latency is L = 176 cycles from start to done. Storing the result into
+the factor store (14 writes), loading the next staged matrix (4 reads) and the
+start pulse add 19 cycles, so one matrix is factored every L + 19 = 195 cycles
+when matrices follow back to back. The shortest block that keeps full
+throughput is therefore
 
-    n_min = ceil((max(L, T_R) + 7) / 8)
+    n_min = ceil((L + 19) / 8) = 25
 
-The QR latency L is pending the QR unit's figure. With T_R = 172 and any
-L <= 172, n_min = 23.
+Shorter blocks are decoded correctly, below full throughput.
 
 Ring Protocol
 =============
