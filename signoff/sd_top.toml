@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------
+# sd_top.toml    Detector top sign-off configuration
+# ----------------------------------------------------------------------
+
+include  = "signoff/sd_top.limits.toml"
+design   = "designs/sd_top.json"
+patience = 4
+
+[files]
+synth = "build/sd_top/results/asap7/sd_top/base/1_2_yosys.v"
+odb   = "build/sd_top/results/asap7/sd_top/base/6_final.odb"
+gds   = "build/sd_top/results/asap7/sd_top/base/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/sd_top.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sd_top.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "sd_tile"
+lef  = "build/sd_tile/views/sd_tile.lef"
+gds  = "build/sd_tile/results/asap7/sd_tile/base/6_final.gds"
+lib  = { slow = "build/sd_tile/views/sd_tile_slow.lib", fast = "build/sd_tile/views/sd_tile_fast.lib" }
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
