@@ -82,6 +82,7 @@ module sd_qr import sd_pkg::*; (
   logic [5:0] update_end;
   logic [5:0] right_span;
 
+  // The last column runs until its diagonal of R is written.
   always_comb begin
     case (column)
       2'd0:    last_step = 6'd53;
@@ -438,9 +439,7 @@ module sd_qr import sd_pkg::*; (
         y_re = q_re;
         y_im = q_im;
       end
-      default: begin
-        x_re = '0;
-      end
+      default: x_re = '0;
     endcase
   end
 
