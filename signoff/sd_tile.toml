@@ -24,6 +24,89 @@ sdc  = ["constraints/sd_tile.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
 # ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+# Ring pins are registered at both edges, so the tile keeps 20% of the
+# period for the in-tile part and 60 ps of hold margin at its inputs.
+# scan_en and test_mode fan out widely and get 60% inside. The scan pins
+# follow the lockup latch at the falling edge.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [-0.060, 0.4704]
+output_ns = [0.0, 0.3528]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [-0.060, 0.7056]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "fwd_*"
+modes     = ["func"]
+input_ns  = [-0.060, 0.9408]
+output_ns = [0.0, 0.9408]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "ret_*"
+modes     = ["func"]
+input_ns  = [-0.060, 0.9408]
+output_ns = [0.0, 0.9408]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [-0.060, 0.9408]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [-0.6, 40.0]
+output_pct = [0.0, 30.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 5.0
+
+[[timing.port]]
+name       = "scan_in*"
+modes      = ["shift"]
+input_pct  = [-0.6, 60.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 5.0
+
+[[timing.port]]
+name       = "fwd_*"
+modes      = ["shift"]
+input_pct  = [-0.6, 80.0]
+output_pct = [0.0, 80.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 5.0
+
+[[timing.port]]
+name       = "ret_*"
+modes      = ["shift"]
+input_pct  = [-0.6, 80.0]
+output_pct = [0.0, 80.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 5.0
+
+[[timing.port]]
+name       = "rst_n"
+modes      = ["shift"]
+input_pct  = [-0.6, 80.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 5.0
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 [[inserted]]

@@ -39,7 +39,7 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 name = "sd_tile"
 lef  = "build/sd_tile/views/sd_tile.lef"
 gds  = "build/sd_tile/results/asap7/sd_tile/base/6_final.gds"
-lib  = { slow = "build/sd_tile/views/sd_tile_slow.lib", fast = "build/sd_tile/views/sd_tile_fast.lib" }
+lib  = { slow = "build/sd_tile/views/sd_tile_slow.lib", typical = "build/sd_tile/views/sd_tile_typical.lib", fast = "build/sd_tile/views/sd_tile_fast.lib" }
 
 # ----------------------------------------------------------------------
 # Scan

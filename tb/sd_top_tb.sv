@@ -53,6 +53,7 @@ module sd_top_tb;
   logic [47:0] m_axis_tdata;
   logic        m_axis_tvalid;
   logic        m_axis_tready = 1'b0;
+  logic [7:0]  scan_in       = '0;
   logic [7:0]  scan_out;
 
   sd_top dut (
@@ -67,9 +68,19 @@ module sd_top_tb;
     .m_axis_tready (m_axis_tready),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
-    .scan_in       (8'h00),
+    .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
+
+  // ---------------------------------------------------------------------
+  // Scan input noise
+  // ---------------------------------------------------------------------
+  // The chain inputs toggle at random through every run. With scan_en low
+  // they must never reach a decision, which backs the functional-mode
+  // false path into the tiles' scan_in pins.
+  always @(negedge clk) begin
+    scan_in <= 8'($urandom);
+  end
 
   // ---------------------------------------------------------------------
   // Clock

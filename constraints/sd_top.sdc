@@ -1,0 +1,111 @@
+# ----------------------------------------------------------------------
+# sd_top.sdc    Detector top constraints, func and shift
+# ----------------------------------------------------------------------
+
+if {[info exists SIGNOFF_MODE]} {
+  set mode $SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+
+# ----------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------
+set period [dict get {func 1176 shift 10000} $mode]
+
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold  10 [get_clocks clk]
+
+# ----------------------------------------------------------------------
+# Derating
+# ----------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they get twice the
+# derate of the characterized cells.
+set single_view_rams [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -early 0.90 -cell_delay $single_view_rams
+set_timing_derate -late  1.10 -cell_delay $single_view_rams
+
+# ----------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------
+# The implementation flow sets SCAN_CONTROLS_FREE so that shift paths get
+# hold repair and gated registers stay timed, because OpenSTA passes no
+# edge through a clock gate whose test enable is held at 1.
+if {[info exists ::env(SCAN_CONTROLS_FREE)] && $::env(SCAN_CONTROLS_FREE)} {
+  # Free test controls reach every scan flop and clock gate, from the north
+  # edge to the turn column. Shift runs at a tenth of the functional rate,
+  # so the flow gives them eight cycles for setup and keeps hold at the
+  # launch edge.
+  set_multicycle_path -setup 8 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold  7 -from [get_ports {scan_en test_mode}]
+} else {
+  if {$mode eq "func"} {
+    # Functional mode: scan shift off and clock gates under enable control.
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+  } else {
+    # Shift mode: every scan flop takes its chain input and every clock
+    # gate is held open by its test enable.
+    set_case_analysis 1 [get_ports {scan_en test_mode}]
+  }
+}
+
+# ----------------------------------------------------------------------
+# Boundary electrical
+# ----------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set input_budget  [dict get {func 470 shift 4000} $mode]
+set output_budget [dict get {func 530 shift 4500} $mode]
+
+set stream_inputs  [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tvalid m_axis_tready}]
+set stream_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid}]
+set test_inputs    [get_ports {scan_en test_mode scan_in[*]}]
+set test_outputs   [get_ports {scan_out[*]}]
+
+# Input stream and output back-pressure
+set_input_delay  {*}$outside -max $input_budget  $stream_inputs
+set_input_delay  {*}$outside -min 0              $stream_inputs
+set_output_delay {*}$outside -max $output_budget $stream_outputs
+set_output_delay {*}$outside -min 0              $stream_outputs
+
+# Scan controls and chains
+set_input_delay  {*}$outside -max $input_budget  $test_inputs
+set_input_delay  {*}$outside -min 0              $test_inputs
+set_output_delay {*}$outside -max $output_budget $test_outputs
+set_output_delay {*}$outside -min 0              $test_outputs
+
+# ----------------------------------------------------------------------
+# Scan chains through the tiles
+# ----------------------------------------------------------------------
+# A tile view times its scan_in pins in every mode. In functional mode
+# scan_en holds every scan flop on its D input, so nothing that reaches a
+# tile's scan_in is captured, and setup to those pins is not checked.
+# Their hold check stays. The testbench drives random data into scan_in
+# in every run, so a leak shows as a wrong decision at gate level.
+if {$mode eq "func"} {
+  set_false_path -setup -to [get_pins {u_tile*/scan_in[*]}]
+}
+
+# ----------------------------------------------------------------------
+# Reset
+# ----------------------------------------------------------------------
+# rst_n is asynchronous at the pin and feeds only the first stage of the
+# two-flop synchronizer. It is bounded to one functional period in both
+# modes, so the first stage stays near the pin, and it has no hold check.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1176
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------------
+# config.mk    Search tile settings for OpenROAD-flow-scripts
+# ----------------------------------------------------------------------
+
+REPOSITORY    := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TILE_FLOW_DIR := $(REPOSITORY)/flow/sd_tile
+COMMON_DIR    := $(REPOSITORY)/flow/common
+
+export DESIGN_NAME     = sd_tile
+export DESIGN_NICKNAME = sd_tile
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------
+export VERILOG_FILES = $(REPOSITORY)/rtl/sd_pkg.sv \
+                       $(REPOSITORY)/rtl/sd_clock_gate.sv \
+                       $(REPOSITORY)/rtl/sd_tile.sv \
+                       $(REPOSITORY)/rtl/sd_fwd_stage.sv \
+                       $(REPOSITORY)/rtl/sd_ret_stage.sv \
+                       $(REPOSITORY)/rtl/sd_factor_bank.sv \
+                       $(REPOSITORY)/rtl/sd_slot_queue.sv \
+                       $(REPOSITORY)/rtl/sd_rotation.sv \
+                       $(wildcard $(REPOSITORY)/rtl/sd_search*.sv) \
+                       $(wildcard $(REPOSITORY)/rtl/sd_symbol_setup*.sv) \
+                       $(wildcard $(REPOSITORY)/rtl/sd_decide*.sv)
+
+export SDC_FILE    = $(REPOSITORY)/constraints/sd_tile.sdc
+export TIMING_SDC  = $(SDC_FILE)
+
+# Scan controls stay free in the flow, and sign-off holds them by mode.
+export SCAN_CONTROLS_FREE = 1
+
+# ----------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------
+# LVT comes first, so flops and clock buffers are LVT.
+export ASAP7_USE_VT   = LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# The typical corner serves only the boundary view that sign-off reads for power.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/set_rc.tcl
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS  = 1176
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+# 4,318 um2 synthesized plus 0.073 um2 for each of 4,801 scan twins gives
+# 4,668 um2, and the 86.832 x 92.880 um core holds it at 57.9%. Width is
+# about 1.1 h - 15, so eight tiles, the strip, channels and turn column make
+# a die of 438 x 200 um. Sides are whole numbers of sites, rows and M4 and
+# M5 pitches, so the top can set a tile on its tracks in both orientations.
+export DIE_AREA  = 0 0 88.992 95.040
+export CORE_AREA = 1.080 1.080 87.912 93.960
+
+export FOOTPRINT_TCL      = $(TILE_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export PDN_TCL            = $(TILE_FLOW_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+export PLACE_DENSITY         = 0.64
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
