@@ -11,6 +11,7 @@
     "rtl/sd_search_centre.sv",
     "rtl/sd_search_decide.sv",
     "rtl/sd_search_error.sv",
+    "rtl/sd_search_sum.sv",
     "rtl/sd_search_zigzag.sv",
     "rtl/sd_slot_queue.sv",
     "rtl/sd_symbol_setup.sv",

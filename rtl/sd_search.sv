@@ -64,8 +64,8 @@ module sd_search import sd_pkg::*; #(
   logic [7:0]                          root_seq;
   logic [TARGET_WIDTH-1:0]             root_real_target;
   logic [TARGET_WIDTH-1:0]             root_imag_target;
-  logic [11:0]                         root_diagonal;
-  logic [11:0]                         root_inverse;
+  logic [11:0]                         vec_diagonal;
+  logic [11:0]                         vec_inverse;
   logic [PD_WIDTH-1:0]                 root_radius;
   logic [6:0]                          root_cap;
   logic [CHILDREN-1:0]                 root_real_valid;
@@ -82,10 +82,10 @@ module sd_search import sd_pkg::*; #(
   logic                                root_imag_prefer;
   logic                                start;
 
-  assign root_diagonal = root_bank ? bank1_image[IMAGE_RDIAG + 36 +: 12] : bank0_image[IMAGE_RDIAG + 36 +: 12];
-  assign root_inverse  = root_bank ? bank1_image[IMAGE_INV + 36 +: 12]   : bank0_image[IMAGE_INV + 36 +: 12];
-  assign root_radius   = root_bank ? bank1_image[IMAGE_RADIUS +: 24]     : bank0_image[IMAGE_RADIUS +: 24];
-  assign root_cap      = root_bank ? bank1_image[IMAGE_CAP +: 7]         : bank0_image[IMAGE_CAP +: 7];
+  assign vec_diagonal = vec_bank ? bank1_image[IMAGE_RDIAG + 36 +: 12] : bank0_image[IMAGE_RDIAG + 36 +: 12];
+  assign vec_inverse  = vec_bank ? bank1_image[IMAGE_INV + 36 +: 12]   : bank0_image[IMAGE_INV + 36 +: 12];
+  assign root_radius  = root_bank ? bank1_image[IMAGE_RADIUS +: 24]    : bank0_image[IMAGE_RADIUS +: 24];
+  assign root_cap     = root_bank ? bank1_image[IMAGE_CAP +: 7]        : bank0_image[IMAGE_CAP +: 7];
 
   // ---------------------------------------------------------------------
   // Decision step
@@ -139,18 +139,21 @@ module sd_search import sd_pkg::*; #(
   // ---------------------------------------------------------------------
   // Cycle outcome
   // ---------------------------------------------------------------------
-  logic deciding;
-  logic active;
-  logic taken;
-  logic leaf;
-  logic exhausted;
-  logic at_cap;
-  logic final_cycle;
-  logic result_free;
-  logic result_load;
-  logic setup_end;
-  logic refill_end;
-  logic start_enable;
+  logic [3:0] setup_step;
+  logic [1:0] refill_step;
+  logic       root_list;
+  logic       deciding;
+  logic       active;
+  logic       taken;
+  logic       leaf;
+  logic       exhausted;
+  logic       at_cap;
+  logic       final_cycle;
+  logic       result_free;
+  logic       result_load;
+  logic       setup_end;
+  logic       refill_end;
+  logic       start_enable;
 
   assign deciding    = phase == DECIDE;
   assign active      = phase == DECIDE || phase == SETUP || phase == REFILL;
@@ -162,8 +165,8 @@ module sd_search import sd_pkg::*; #(
   assign result_free = !res_valid || res_ready;
   assign result_load = (final_cycle || phase == HOLD) && result_free;
   assign start       = root_ready && (phase == IDLE || result_load);
-  assign setup_end   = phase == SETUP && step == 2'd3;
-  assign refill_end  = phase == REFILL && step == 2'd1;
+  assign setup_end   = setup_step[3];
+  assign refill_end  = refill_step[1];
 
   // Superset of start that avoids the decision path, for clock gates
   assign start_enable = root_ready && (phase == IDLE || phase == HOLD || at_cap || (deciding && level == 3'd0));
@@ -382,29 +385,85 @@ module sd_search import sd_pkg::*; #(
   // ---------------------------------------------------------------------
   // Symbol set-up and refill
   // ---------------------------------------------------------------------
-  logic [2:0]  setup_step;
-  logic        refill_step;
   logic [1:0]  setup_symbol;
+  logic        prefetch;
+  logic [1:0]  prefetch_symbol;
+  logic [5:0]  fetch_select;
 
-  assign setup_step[0]  = phase == SETUP && step == 2'd0;
-  assign setup_step[1]  = phase == SETUP && step == 2'd1;
-  assign setup_step[2]  = phase == SETUP && step == 2'd2;
-  assign refill_step    = phase == REFILL && step == 2'd0;
+  assign setup_symbol = ~level[2:1];
 
-  assign setup_symbol = 2'd3 - level[2:1];
+  // Cancellation operands, decoded straight from the level register. A
+  // decision at an odd level fetches for the set-up that may follow it.
+  assign prefetch        = deciding && level[0];
+  assign prefetch_symbol = level[2] ? 2'd0 : {!level[1], level[1]};
+  assign fetch_select[0] = prefetch && level[2:1] == 2'd0;
+  assign fetch_select[1] = setup_step[0] && level[2:1] == 2'd1;
+  assign fetch_select[2] = setup_step[1] && level[2:1] == 2'd1;
+  assign fetch_select[3] = prefetch && level[2:1] == 2'd1;
+  assign fetch_select[4] = setup_step[0] && level[2:1] == 2'd2;
+  assign fetch_select[5] = prefetch && level[2];
 
-  // A refill always follows a decision cycle, so its operands are taken
-  // from the level store there and registered, away from the residual
-  // multipliers.
-  logic                    refill_clk;
-  logic [1:0]              back_symbol;
-  logic [TARGET_WIDTH-1:0] refill_target;
-  logic [11:0]             refill_diagonal;
-  logic [5:0]              refill_up;
-  logic [5:0]              refill_down;
-  logic                    refill_prefer;
+  // A refill always follows a decision cycle, so its operands and its
+  // candidates are taken from the level store there and registered, away
+  // from the residual units. Slot j is given to residual unit j with index
+  // u - j, or to unit -j with index u + j when u < j.
+  logic                         refill_clk;
+  logic [1:0]                   back_symbol;
+  logic [11:0]                  back_diagonal;
+  logic [23:0]                  back_base;
+  logic [CHILDREN-1:0]          back_valid;
+  logic [CHILDREN-1:0][4:0]     back_index;
+  logic [2*CHILDREN-2:0][4:0]   back_unit_index;
+  logic [CHILDREN-1:0]          back_low;
+  logic [5:0]                   back_up;
+  logic [5:0]                   back_down;
+  logic                         back_prefer;
+  logic [23:0]                  refill_base;
+  logic [11:0]                  refill_diagonal;
+  logic [CHILDREN-1:0]          refill_valid;
+  logic [CHILDREN-1:0][4:0]     refill_index;
+  logic [2*CHILDREN-2:0][4:0]   refill_unit_index;
+  logic [CHILDREN-1:0]          refill_low;
+  logic [5:0]                   refill_up;
+  logic [5:0]                   refill_down;
+  logic                         refill_prefer;
 
-  assign back_symbol = 2'd3 - back_level[2:1];
+  assign back_symbol   = 2'd3 - back_level[2:1];
+  assign back_diagonal = diagonal[back_symbol*12 +: 12];
+
+  // Residual base t + 2 - 31 r
+  sd_search_sum #(
+    .ROWS     (3),
+    .WIDTH    (24),
+    .CONSTANT (24'd3)
+  ) u_refill_base (
+    .rows ({24'(signed'(stored_target[back_level])), 24'(back_diagonal), ~(24'(back_diagonal) << 5)}),
+    .sum  (back_base)
+  );
+
+  sd_search_zigzag #(.CHILDREN(CHILDREN)) u_refill_zigzag (
+    .first          (1'b0),
+    .centre         (5'd0),
+    .up             (stored_up[back_level]),
+    .down           (stored_down[back_level]),
+    .prefer_up      (stored_prefer[back_level]),
+    .valid          (back_valid),
+    .index          (back_index),
+    .next_up        (back_up),
+    .next_down      (back_down),
+    .next_prefer_up (back_prefer)
+  );
+
+  always_comb begin
+    back_low                      = '0;
+    back_unit_index               = '0;
+    back_unit_index[CHILDREN - 1] = back_index[0];
+    for (int j = 1; j < CHILDREN; j++) begin
+      back_low[j]                       = back_index[j] < 5'(j);
+      back_unit_index[CHILDREN - 1 + j] = back_index[j] - 5'(j);
+      back_unit_index[CHILDREN - 1 - j] = back_index[j] + 5'(j);
+    end
+  end
 
   sd_clock_gate u_refill_gate (
     .clk         (clk),
@@ -414,11 +473,15 @@ module sd_search import sd_pkg::*; #(
   );
 
   always_ff @(posedge refill_clk) begin
-    refill_target   <= stored_target[back_level];
-    refill_diagonal <= diagonal[back_symbol*12 +: 12];
-    refill_up       <= stored_up[back_level];
-    refill_down     <= stored_down[back_level];
-    refill_prefer   <= stored_prefer[back_level];
+    refill_base       <= back_base;
+    refill_diagonal   <= back_diagonal;
+    refill_valid      <= back_valid;
+    refill_index      <= back_index;
+    refill_unit_index <= back_unit_index;
+    refill_low        <= back_low;
+    refill_up         <= back_up;
+    refill_down       <= back_down;
+    refill_prefer     <= back_prefer;
   end
 
   sd_symbol_setup #(.CHILDREN(CHILDREN)) u_setup (
@@ -430,8 +493,8 @@ module sd_search import sd_pkg::*; #(
     .vec_z               (vec_z),
     .vec_bank            (vec_bank),
     .vec_seq             (vec_seq),
-    .root_diagonal       (root_diagonal),
-    .root_inverse        (root_inverse),
+    .vec_diagonal        (vec_diagonal),
+    .vec_inverse         (vec_inverse),
     .root_ready          (root_ready),
     .root_bank           (root_bank),
     .root_seq            (root_seq),
@@ -451,18 +514,25 @@ module sd_search import sd_pkg::*; #(
     .root_imag_prefer_up (root_imag_prefer),
     .start_enable        (start_enable),
     .start               (start),
-    .prefetch            (deciding && level[0]),
-    .prefetch_symbol     (2'd3 - next_level[2:1]),
+    .prefetch            (prefetch),
+    .prefetch_symbol     (prefetch_symbol),
+    .fetch_select        (fetch_select),
     .upper_real          (stored_symbol[back_level]),
     .upper_imag          (pick),
-    .setup_step          (setup_step),
-    .refill_step         (refill_step),
+    .setup_step          (setup_step[2:0]),
+    .refill_step         (refill_step[0]),
+    .root_list           (root_list),
+    .centre_next         (setup_step[0] && !at_cap),
     .symbol              (setup_symbol),
     .diagonal            (diagonal),
     .off_diagonal        (off_diagonal),
     .inverse             (inverse),
-    .refill_target       (refill_target),
+    .refill_base         (refill_base),
     .refill_diagonal     (refill_diagonal),
+    .refill_valid        (refill_valid),
+    .refill_index        (refill_index),
+    .refill_unit_index   (refill_unit_index),
+    .refill_low          (refill_low),
     .refill_up           (refill_up),
     .refill_down         (refill_down),
     .refill_prefer_up    (refill_prefer),
@@ -551,19 +621,31 @@ module sd_search import sd_pkg::*; #(
     end
   end
 
+  // Busy steps are also kept one-hot in their own registers, so that the
+  // set-up unit selects its operands straight from flops.
   always_ff @(posedge clk) begin
     if (reset) begin
-      phase      <= IDLE;
-      step       <= 2'd0;
-      level      <= 3'd0;
-      count      <= 7'd0;
-      leaf_found <= 1'b0;
+      phase       <= IDLE;
+      step        <= 2'd0;
+      level       <= 3'd0;
+      count       <= 7'd0;
+      leaf_found  <= 1'b0;
+      setup_step  <= '0;
+      refill_step <= '0;
+      root_list   <= 1'b1;
     end else begin
-      phase      <= phase_next;
-      step       <= step_next;
-      level      <= level_next;
-      count      <= start ? 7'd1 : count + 7'(active);
-      leaf_found <= !start && (leaf_found || leaf);
+      phase       <= phase_next;
+      step        <= step_next;
+      level       <= level_next;
+      count       <= start ? 7'd1 : count + 7'(active);
+      leaf_found  <= !start && (leaf_found || leaf);
+      for (int k = 0; k < 4; k++) begin
+        setup_step[k] <= phase_next == SETUP && step_next == 2'(k);
+      end
+      for (int k = 0; k < 2; k++) begin
+        refill_step[k] <= phase_next == REFILL && step_next == 2'(k);
+      end
+      root_list <= !(phase_next == SETUP && step_next == 2'd2) && !(phase_next == REFILL && step_next == 2'd0);
     end
   end
 

@@ -13,16 +13,37 @@ module sd_search_centre import sd_pkg::*; (
   // the offset from symbol to index (15 * 2^19) are added as one constant,
   // so the product needs a single carry-propagate adder. Bit 18 of the sum
   // is then set exactly when the centre lies above the first symbol.
-  localparam logic signed [35:0] OFFSET = 36'sd8355840;
+  localparam logic [35:0] OFFSET = 36'd8355840;
 
-  logic signed [12:0] inverse_signed;
-  logic signed [35:0] scaled;
-  logic signed [16:0] index_raw;
+  function automatic logic [11:0][35:0] live_bits();
+    logic [11:0][35:0] live;
+    for (int k = 0; k < 12; k++) begin
+      live[k] = '1 << k;
+    end
+    return live;
+  endfunction
 
-  assign inverse_signed = {1'b0, inverse};
-  assign scaled         = target * inverse_signed + OFFSET;
-  assign index_raw      = scaled[35:19];
-  assign prefer_up      = scaled[18];
+  logic [11:0][35:0] rows;
+  logic [35:0]       scaled;
+  logic [16:0]       index_raw;
+
+  // Product rows
+  for (genvar k = 0; k < 12; k++) begin : product
+    assign rows[k] = inverse[k] ? 36'(signed'(target)) << k : '0;
+  end
+
+  sd_search_sum #(
+    .ROWS     (12),
+    .WIDTH    (36),
+    .CONSTANT (OFFSET),
+    .LIVE     (live_bits())
+  ) u_sum (
+    .rows (rows),
+    .sum  (scaled)
+  );
+
+  assign index_raw = scaled[35:19];
+  assign prefer_up = scaled[18];
 
   // Clamp to the 32-PAM range
   always_comb begin

@@ -14,8 +14,8 @@ module sd_symbol_setup import sd_pkg::*; #(
   input  logic [159:0]                        vec_z,
   input  logic                                vec_bank,
   input  logic [7:0]                          vec_seq,
-  input  logic [11:0]                         root_diagonal,
-  input  logic [11:0]                         root_inverse,
+  input  logic [11:0]                         vec_diagonal,
+  input  logic [11:0]                         vec_inverse,
 
   output logic                                root_ready,
   output logic                                root_bank,
@@ -40,18 +40,25 @@ module sd_symbol_setup import sd_pkg::*; #(
 
   input  logic                                prefetch,
   input  logic [1:0]                          prefetch_symbol,
+  input  logic [5:0]                          fetch_select,
   input  logic [4:0]                          upper_real,
   input  logic [4:0]                          upper_imag,
   input  logic [2:0]                          setup_step,
   input  logic                                refill_step,
+  input  logic                                root_list,
+  input  logic                                centre_next,
   input  logic [1:0]                          symbol,
 
   input  logic [47:0]                         diagonal,
   input  logic [143:0]                        off_diagonal,
   input  logic [47:0]                         inverse,
 
-  input  logic [TARGET_WIDTH-1:0]             refill_target,
+  input  logic [23:0]                         refill_base,
   input  logic [11:0]                         refill_diagonal,
+  input  logic [CHILDREN-1:0]                 refill_valid,
+  input  logic [CHILDREN-1:0][4:0]            refill_index,
+  input  logic [2*CHILDREN-2:0][4:0]          refill_unit_index,
+  input  logic [CHILDREN-1:0]                 refill_low,
   input  logic [5:0]                          refill_up,
   input  logic [5:0]                          refill_down,
   input  logic                                refill_prefer_up,
@@ -121,6 +128,8 @@ module sd_symbol_setup import sd_pkg::*; #(
   logic         capture_clk;
   logic [159:0] captured_z;
   logic [119:0] root_z;
+  logic [11:0]  root_diagonal;
+  logic [11:0]  root_inverse;
 
   sd_clock_gate u_capture_gate (
     .clk         (clk),
@@ -129,10 +138,14 @@ module sd_symbol_setup import sd_pkg::*; #(
     .gated_clk   (capture_clk)
   );
 
+  // The root factors are taken with the vector, so that no bank
+  // multiplexer stands in front of the root arithmetic.
   always_ff @(posedge capture_clk) begin
-    captured_z <= vec_z;
-    root_bank  <= vec_bank;
-    root_seq   <= vec_seq;
+    captured_z    <= vec_z;
+    root_bank     <= vec_bank;
+    root_seq      <= vec_seq;
+    root_diagonal <= vec_diagonal;
+    root_inverse  <= vec_inverse;
   end
 
   // Symbol 3 sees no interference
@@ -171,48 +184,68 @@ module sd_symbol_setup import sd_pkg::*; #(
   // Cancellation operands
   // ---------------------------------------------------------------------
   // Operands are fetched one cycle ahead: in the decision cycle that can
-  // start a set-up, then in its first two cycles. The level multiplexers
-  // are then kept out of the multiplier stage.
+  // start a set-up, then in its first two cycles. The level and bank
+  // multiplexers are then kept out of the multiplier stages.
   logic                      operand_clk;
-  logic [1:0]                fetch_symbol;
-  logic [1:0]                fetch_step;
-  logic [TARGET_WIDTH*2-1:0] fetch_source;
+  logic [TARGET_WIDTH*2-1:0] fetch_partial;
   logic [23:0]               fetch_coefficient;
-  logic [TARGET_WIDTH*2-1:0] source;
+  logic [1:0][23:0]          fetch_source;
+  logic [1:0][23:0]          source;
   logic [23:0]               coefficient;
   logic [4:0]                symbol_real_index;
   logic [4:0]                symbol_imag_index;
+  logic [11:0]               setup_diagonal;
 
-  assign fetch_symbol = prefetch ? prefetch_symbol : symbol;
-  assign fetch_step   = prefetch ? 2'd0 : (setup_step[0] ? 2'd1 : 2'd2);
-
+  // One-hot operand select: z_w[2], z_w[1] and z_w[0] for symbol 2, then
+  // partial_21 and partial_20 for symbol 1, then partial_10 for symbol 0
   always_comb begin
-    case ({fetch_symbol, fetch_step})
-      {2'd2, 2'd0}: begin
-        fetch_source      = {{2{stored_z[2][39]}}, stored_z[2][39:20], {2{stored_z[2][19]}}, stored_z[2][19:0]};
-        fetch_coefficient = off_diagonal[5*24 +: 24];
-      end
-      {2'd2, 2'd1}: begin
-        fetch_source      = {{2{stored_z[1][39]}}, stored_z[1][39:20], {2{stored_z[1][19]}}, stored_z[1][19:0]};
-        fetch_coefficient = off_diagonal[4*24 +: 24];
-      end
-      {2'd2, 2'd2}: begin
-        fetch_source      = {{2{stored_z[0][39]}}, stored_z[0][39:20], {2{stored_z[0][19]}}, stored_z[0][19:0]};
-        fetch_coefficient = off_diagonal[2*24 +: 24];
-      end
-      {2'd1, 2'd0}: begin
-        fetch_source      = partial_21;
-        fetch_coefficient = off_diagonal[3*24 +: 24];
-      end
-      {2'd1, 2'd1}: begin
-        fetch_source      = partial_20;
-        fetch_coefficient = off_diagonal[1*24 +: 24];
-      end
-      default: begin
-        fetch_source      = partial_10;
-        fetch_coefficient = off_diagonal[0 +: 24];
-      end
-    endcase
+    fetch_partial     = '0;
+    fetch_coefficient = '0;
+    if (fetch_select[0]) begin
+      fetch_partial     = fetch_partial | {{2{stored_z[2][39]}}, stored_z[2][39:20], {2{stored_z[2][19]}}, stored_z[2][19:0]};
+      fetch_coefficient = fetch_coefficient | off_diagonal[5*24 +: 24];
+    end
+    if (fetch_select[1]) begin
+      fetch_partial     = fetch_partial | {{2{stored_z[1][39]}}, stored_z[1][39:20], {2{stored_z[1][19]}}, stored_z[1][19:0]};
+      fetch_coefficient = fetch_coefficient | off_diagonal[4*24 +: 24];
+    end
+    if (fetch_select[2]) begin
+      fetch_partial     = fetch_partial | {{2{stored_z[0][39]}}, stored_z[0][39:20], {2{stored_z[0][19]}}, stored_z[0][19:0]};
+      fetch_coefficient = fetch_coefficient | off_diagonal[2*24 +: 24];
+    end
+    if (fetch_select[3]) begin
+      fetch_partial     = fetch_partial | partial_21;
+      fetch_coefficient = fetch_coefficient | off_diagonal[3*24 +: 24];
+    end
+    if (fetch_select[4]) begin
+      fetch_partial     = fetch_partial | partial_20;
+      fetch_coefficient = fetch_coefficient | off_diagonal[1*24 +: 24];
+    end
+    if (fetch_select[5]) begin
+      fetch_partial     = fetch_partial | partial_10;
+      fetch_coefficient = fetch_coefficient | off_diagonal[0 +: 24];
+    end
+  end
+
+  // With s = 2u - 31, the terms -31 (r_re + r_im) of both parts do not
+  // depend on the symbol and are added here, a cycle ahead.
+  for (genvar p = 0; p < 2; p++) begin : fold
+    logic [4:0][23:0] rows;
+
+    assign rows[0] = 24'(signed'(fetch_partial[TARGET_WIDTH*p +: TARGET_WIDTH]));
+    assign rows[1] = 24'(signed'(fetch_coefficient[11:0]));
+    assign rows[2] = 24'(signed'(fetch_coefficient[23:12]));
+    assign rows[3] = ~(24'(signed'(fetch_coefficient[11:0])) << 5);
+    assign rows[4] = ~(24'(signed'(fetch_coefficient[23:12])) << 5);
+
+    sd_search_sum #(
+      .ROWS     (5),
+      .WIDTH    (24),
+      .CONSTANT (24'd2)
+    ) u_sum (
+      .rows (rows),
+      .sum  (fetch_source[p])
+    );
   end
 
   sd_clock_gate u_operand_gate (
@@ -228,30 +261,67 @@ module sd_symbol_setup import sd_pkg::*; #(
     if (prefetch) begin
       symbol_real_index <= upper_real;
       symbol_imag_index <= upper_imag;
+      setup_diagonal    <= diagonal[prefetch_symbol*12 +: 12];
     end
   end
 
   // ---------------------------------------------------------------------
   // Cancellation of the symbol above
   // ---------------------------------------------------------------------
-  logic signed [TARGET_WIDTH-1:0] source_real;
-  logic signed [TARGET_WIDTH-1:0] source_imag;
-  logic signed [11:0]             coefficient_real;
-  logic signed [11:0]             coefficient_imag;
-  logic signed [SYMBOL_WIDTH-1:0] symbol_real;
-  logic signed [SYMBOL_WIDTH-1:0] symbol_imag;
+  // Real part: source + 2 r_re (31 - u_re) + 2 r_im u_im.
+  // Imaginary part: source + 2 r_re (31 - u_im) + 2 r_im (31 - u_re).
+  logic [10:0][23:0]              real_rows;
+  logic [10:0][23:0]              imag_rows;
+  logic [23:0]                    real_sum;
+  logic [23:0]                    imag_sum;
+  logic [23:0]                    coefficient_real;
+  logic [23:0]                    coefficient_imag;
   logic signed [TARGET_WIDTH-1:0] cancelled_real;
   logic signed [TARGET_WIDTH-1:0] cancelled_imag;
 
-  assign source_real      = source[TARGET_WIDTH-1:0];
-  assign source_imag      = source[TARGET_WIDTH*2-1:TARGET_WIDTH];
-  assign coefficient_real = coefficient[11:0];
-  assign coefficient_imag = coefficient[23:12];
-  assign symbol_real      = {~symbol_real_index[4], symbol_real_index[3:0], 1'b1};
-  assign symbol_imag      = {~symbol_imag_index[4], symbol_imag_index[3:0], 1'b1};
+  assign coefficient_real = 24'(signed'(coefficient[11:0]));
+  assign coefficient_imag = 24'(signed'(coefficient[23:12]));
 
-  assign cancelled_real = source_real - coefficient_real * symbol_real + coefficient_imag * symbol_imag;
-  assign cancelled_imag = source_imag - coefficient_real * symbol_imag - coefficient_imag * symbol_real;
+  for (genvar k = 0; k < 5; k++) begin : cancel_rows
+    assign real_rows[k]     = symbol_real_index[k] ? '0 : coefficient_real << (k + 1);
+    assign real_rows[k + 5] = symbol_imag_index[k] ? coefficient_imag << (k + 1) : '0;
+    assign imag_rows[k]     = symbol_imag_index[k] ? '0 : coefficient_real << (k + 1);
+    assign imag_rows[k + 5] = symbol_real_index[k] ? '0 : coefficient_imag << (k + 1);
+  end
+
+  assign real_rows[10] = source[0];
+  assign imag_rows[10] = source[1];
+
+  function automatic logic [10:0][23:0] cancel_live();
+    logic [10:0][23:0] live;
+    for (int k = 0; k < 5; k++) begin
+      live[k]     = '1 << (k + 1);
+      live[k + 5] = '1 << (k + 1);
+    end
+    live[10] = '1;
+    return live;
+  endfunction
+
+  sd_search_sum #(
+    .ROWS  (11),
+    .WIDTH (24),
+    .LIVE  (cancel_live())
+  ) u_real_cancel (
+    .rows (real_rows),
+    .sum  (real_sum)
+  );
+
+  sd_search_sum #(
+    .ROWS  (11),
+    .WIDTH (24),
+    .LIVE  (cancel_live())
+  ) u_imag_cancel (
+    .rows (imag_rows),
+    .sum  (imag_sum)
+  );
+
+  assign cancelled_real = real_sum[TARGET_WIDTH-1:0];
+  assign cancelled_imag = imag_sum[TARGET_WIDTH-1:0];
 
   logic target_clk;
 
@@ -293,11 +363,11 @@ module sd_symbol_setup import sd_pkg::*; #(
   // ---------------------------------------------------------------------
   logic                    centre_clk;
   logic                    root_centre_clk;
-  logic [11:0]             symbol_inverse;
-  logic [11:0]             symbol_diagonal;
+  logic                    centre_operand_clk;
   logic [TARGET_WIDTH-1:0] centre_real_target;
   logic [TARGET_WIDTH-1:0] centre_imag_target;
   logic [11:0]             centre_inverse;
+  logic [11:0]             centre_diagonal;
   logic [4:0]              real_centre;
   logic [4:0]              imag_centre;
   logic                    real_prefer;
@@ -311,12 +381,34 @@ module sd_symbol_setup import sd_pkg::*; #(
   logic                    root_real_prefer;
   logic                    root_imag_prefer;
 
-  assign symbol_inverse  = inverse[symbol*12 +: 12];
-  assign symbol_diagonal = diagonal[symbol*12 +: 12];
+  // The centre units read their own operand register. It holds the set-up
+  // operands in the cycle after a cancellation and the root operands in
+  // every other cycle, so it is reloaded after each set-up and on accept.
+  sd_clock_gate u_centre_operand_gate (
+    .clk         (clk),
+    .enable      (centre_next || setup_step[1] || accept || reset),
+    .test_enable (test_mode),
+    .gated_clk   (centre_operand_clk)
+  );
 
-  assign centre_real_target = centre_free ? root_real_target : real_target;
-  assign centre_imag_target = centre_free ? root_imag_target : imag_target;
-  assign centre_inverse     = centre_free ? root_inverse : symbol_inverse;
+  always_ff @(posedge centre_operand_clk) begin
+    if (centre_next) begin
+      centre_real_target <= cancelled_real;
+      centre_imag_target <= cancelled_imag;
+      centre_inverse     <= inverse[symbol*12 +: 12];
+      centre_diagonal    <= diagonal[symbol*12 +: 12];
+    end else if (accept) begin
+      centre_real_target <= {{(TARGET_WIDTH-Z_WIDTH){vec_z[139]}}, vec_z[139:120]};
+      centre_imag_target <= {{(TARGET_WIDTH-Z_WIDTH){vec_z[159]}}, vec_z[159:140]};
+      centre_inverse     <= vec_inverse;
+      centre_diagonal    <= vec_diagonal;
+    end else begin
+      centre_real_target <= root_real_target;
+      centre_imag_target <= root_imag_target;
+      centre_inverse     <= root_inverse;
+      centre_diagonal    <= root_diagonal;
+    end
+  end
 
   sd_search_centre u_real_centre (
     .target    (centre_real_target),
@@ -332,6 +424,18 @@ module sd_symbol_setup import sd_pkg::*; #(
     .prefer_up (imag_prefer)
   );
 
+  // Residual bases t + 2 - 31 r, formed beside the centre
+  logic [23:0]             real_base;
+  logic [23:0]             imag_base;
+  logic [23:0]             setup_real_base;
+  logic [23:0]             setup_imag_base;
+  logic [23:0]             root_real_base;
+  logic [23:0]             root_imag_base;
+
+  // These adders have most of the cycle, so they are left to synthesis
+  assign real_base = 24'(signed'(centre_real_target)) + 24'(centre_diagonal) + 24'd2 - (24'(centre_diagonal) << 5);
+  assign imag_base = 24'(signed'(centre_imag_target)) + 24'(centre_diagonal) + 24'd2 - (24'(centre_diagonal) << 5);
+
   sd_clock_gate u_centre_gate (
     .clk         (clk),
     .enable      (setup_step[1] || reset),
@@ -340,10 +444,12 @@ module sd_symbol_setup import sd_pkg::*; #(
   );
 
   always_ff @(posedge centre_clk) begin
-    real_centre_q <= real_centre;
-    imag_centre_q <= imag_centre;
-    real_prefer_q <= real_prefer;
-    imag_prefer_q <= imag_prefer;
+    real_centre_q   <= real_centre;
+    imag_centre_q   <= imag_centre;
+    real_prefer_q   <= real_prefer;
+    imag_prefer_q   <= imag_prefer;
+    setup_real_base <= real_base;
+    setup_imag_base <= imag_base;
   end
 
   sd_clock_gate u_root_centre_gate (
@@ -358,82 +464,80 @@ module sd_symbol_setup import sd_pkg::*; #(
     root_imag_centre <= imag_centre;
     root_real_prefer <= real_prefer;
     root_imag_prefer <= imag_prefer;
+    root_real_base   <= real_base;
+    root_imag_base   <= imag_base;
   end
 
   // ---------------------------------------------------------------------
   // Candidates and residuals
   // ---------------------------------------------------------------------
-  // The real half also serves the refill of any level. A cycle that is
-  // neither set-up nor refill lists the root candidates.
-  logic                      refill;
-  logic                      setup;
-  logic [TARGET_WIDTH-1:0]   list_real_target;
-  logic [TARGET_WIDTH-1:0]   list_imag_target;
-  logic [11:0]               list_real_diagonal;
-  logic [11:0]               list_imag_diagonal;
-  logic [4:0]                list_real_centre;
-  logic [4:0]                list_imag_centre;
-  logic                      list_real_prefer;
-  logic                      list_imag_prefer;
-  logic [CHILDREN-1:0]       real_list_valid;
-  logic [CHILDREN-1:0][4:0]  real_list_index;
-  logic [5:0]                real_list_up;
-  logic [5:0]                real_list_down;
-  logic                      real_list_prefer;
-  logic [CHILDREN-1:0]       imag_list_valid;
-  logic [CHILDREN-1:0][4:0]  imag_list_index;
-  logic [5:0]                imag_list_up;
-  logic [5:0]                imag_list_down;
-  logic                      imag_list_prefer;
-  logic [CHILDREN-1:0][11:0] real_error;
-  logic [CHILDREN-1:0][11:0] imag_error;
-  logic [CHILDREN-1:0][11:0] real_error_q;
-  logic [CHILDREN-1:0][11:0] imag_error_q;
+  // Each half has a residual unit for every neighbour of the centre that a
+  // first window can reach (unit v serves index centre + v), and the
+  // zig-zag only steers their results into the window slots. A refill uses
+  // the real units with indices prepared in the decision cycle: slot j
+  // goes to unit j, or to unit -j near the lower edge.
+  localparam int UNITS = 2 * CHILDREN - 1;
+
+  logic                             refill;
+  logic                             setup;
+  logic [23:0]                      list_real_base;
+  logic [23:0]                      list_imag_base;
+  logic [11:0]                      list_real_diagonal;
+  logic [11:0]                      list_imag_diagonal;
+  logic [4:0]                       list_real_centre;
+  logic [4:0]                       list_imag_centre;
+  logic                             list_real_prefer;
+  logic                             list_imag_prefer;
+  logic [CHILDREN-1:0]              first_valid;
+  logic [CHILDREN-1:0][4:0]         first_index;
+  logic [5:0]                       first_up;
+  logic [5:0]                       first_down;
+  logic                             first_prefer;
+  logic [CHILDREN-1:0]              real_list_valid;
+  logic [CHILDREN-1:0][4:0]         real_list_index;
+  logic [5:0]                       real_list_up;
+  logic [5:0]                       real_list_down;
+  logic                             real_list_prefer;
+  logic [CHILDREN-1:0]              imag_list_valid;
+  logic [CHILDREN-1:0][4:0]         imag_list_index;
+  logic [5:0]                       imag_list_up;
+  logic [5:0]                       imag_list_down;
+  logic                             imag_list_prefer;
+  logic [UNITS-1:0][12:0]           real_unit_error;
+  logic [UNITS-1:0][12:0]           imag_unit_error;
+  logic [CHILDREN-1:0][UNITS-1:0]   real_route;
+  logic [CHILDREN-1:0][UNITS-1:0]   imag_route;
+  logic [UNITS-1:0][12:0]           real_unit_error_q;
+  logic [UNITS-1:0][12:0]           imag_unit_error_q;
+  logic [CHILDREN-1:0][UNITS-1:0]   real_route_q;
+  logic [CHILDREN-1:0][UNITS-1:0]   imag_route_q;
 
   assign refill = refill_step;
   assign setup  = setup_step[2];
 
-  always_comb begin
-    if (refill) begin
-      list_real_target   = refill_target;
-      list_real_diagonal = refill_diagonal;
-      list_real_prefer   = refill_prefer_up;
-    end else if (setup) begin
-      list_real_target   = real_target;
-      list_real_diagonal = symbol_diagonal;
-      list_real_prefer   = real_prefer_q;
-    end else begin
-      list_real_target   = root_real_target;
-      list_real_diagonal = root_diagonal;
-      list_real_prefer   = root_real_prefer;
-    end
+  // The three operand sources are selected one-hot, with root_list set
+  // in every cycle that is neither a set-up listing nor a refill.
+  assign list_real_base     = ({24{setup}} & setup_real_base) | ({24{root_list}} & root_real_base) | ({24{refill}} & refill_base);
+  assign list_real_diagonal = ({12{setup}} & setup_diagonal) | ({12{root_list}} & root_diagonal) | ({12{refill}} & refill_diagonal);
+  assign list_imag_base     = ({24{setup}} & setup_imag_base) | ({24{!setup}} & root_imag_base);
+  assign list_imag_diagonal = ({12{setup}} & setup_diagonal) | ({12{!setup}} & root_diagonal);
+  assign list_real_centre   = setup ? real_centre_q : root_real_centre;
+  assign list_real_prefer   = setup ? real_prefer_q : root_real_prefer;
+  assign list_imag_centre   = setup ? imag_centre_q : root_imag_centre;
+  assign list_imag_prefer   = setup ? imag_prefer_q : root_imag_prefer;
 
-    if (setup) begin
-      list_imag_target   = imag_target;
-      list_imag_diagonal = symbol_diagonal;
-      list_imag_centre   = imag_centre_q;
-      list_imag_prefer   = imag_prefer_q;
-      list_real_centre   = real_centre_q;
-    end else begin
-      list_imag_target   = root_imag_target;
-      list_imag_diagonal = root_diagonal;
-      list_imag_centre   = root_imag_centre;
-      list_imag_prefer   = root_imag_prefer;
-      list_real_centre   = root_real_centre;
-    end
-  end
-
+  // First windows
   sd_search_zigzag #(.CHILDREN(CHILDREN)) u_real_zigzag (
-    .first          (!refill),
+    .first          (1'b1),
     .centre         (list_real_centre),
-    .up             (refill_up),
-    .down           (refill_down),
+    .up             (6'd0),
+    .down           (6'd0),
     .prefer_up      (list_real_prefer),
-    .valid          (real_list_valid),
-    .index          (real_list_index),
-    .next_up        (real_list_up),
-    .next_down      (real_list_down),
-    .next_prefer_up (real_list_prefer)
+    .valid          (first_valid),
+    .index          (first_index),
+    .next_up        (first_up),
+    .next_down      (first_down),
+    .next_prefer_up (first_prefer)
   );
 
   sd_search_zigzag #(.CHILDREN(CHILDREN)) u_imag_zigzag (
@@ -449,20 +553,59 @@ module sd_symbol_setup import sd_pkg::*; #(
     .next_prefer_up (imag_list_prefer)
   );
 
-  for (genvar i = 0; i < CHILDREN; i++) begin : residual
-    sd_search_error u_real_error (
-      .target   (list_real_target),
-      .diagonal (list_real_diagonal),
-      .index    (real_list_index[i]),
-      .error    (real_error[i])
+  assign real_list_valid  = refill ? refill_valid : first_valid;
+  assign real_list_index  = refill ? refill_index : first_index;
+  assign real_list_up     = refill ? refill_up : first_up;
+  assign real_list_down   = refill ? refill_down : first_down;
+  assign real_list_prefer = refill ? refill_prefer_up : first_prefer;
+
+  // Residual units
+  for (genvar v = 0; v < UNITS; v++) begin : unit
+    localparam int STEP = v - (CHILDREN - 1);
+
+    logic [4:0] unit_index;
+
+    assign unit_index = ({5{refill}} & refill_unit_index[v]) | ({5{setup}} & real_centre_q) | ({5{root_list}} & root_real_centre);
+
+    sd_search_error #(.STEP(STEP)) u_real_error (
+      .base      (list_real_base),
+      .diagonal  (list_real_diagonal),
+      .index     (unit_index),
+      .sign      (real_unit_error[v][11]),
+      .magnitude (real_unit_error[v][10:0]),
+      .overflow  (real_unit_error[v][12])
     );
 
-    sd_search_error u_imag_error (
-      .target   (list_imag_target),
-      .diagonal (list_imag_diagonal),
-      .index    (imag_list_index[i]),
-      .error    (imag_error[i])
+    sd_search_error #(.STEP(STEP)) u_imag_error (
+      .base      (list_imag_base),
+      .diagonal  (list_imag_diagonal),
+      .index     (list_imag_centre),
+      .sign      (imag_unit_error[v][11]),
+      .magnitude (imag_unit_error[v][10:0]),
+      .overflow  (imag_unit_error[v][12])
     );
+  end
+
+  // Window slots
+  for (genvar j = 0; j < CHILDREN; j++) begin : slot
+    for (genvar v = 0; v < UNITS; v++) begin : route
+      localparam int STEP = v - (CHILDREN - 1);
+
+      logic refill_route;
+
+      if (STEP == 0) begin : centre_unit
+        assign refill_route = j == 0;
+      end else if (STEP == j) begin : upper_unit
+        assign refill_route = !refill_low[j];
+      end else if (STEP == -j) begin : lower_unit
+        assign refill_route = refill_low[j];
+      end else begin : other_unit
+        assign refill_route = 1'b0;
+      end
+
+      assign real_route[j][v] = refill ? refill_route : first_index[j] == 5'(list_real_centre + STEP);
+      assign imag_route[j][v] = imag_list_index[j] == 5'(list_imag_centre + STEP);
+    end
   end
 
   logic list_clk;
@@ -475,18 +618,20 @@ module sd_symbol_setup import sd_pkg::*; #(
   );
 
   always_ff @(posedge list_clk) begin
-    real_valid     <= real_list_valid;
-    real_index     <= real_list_index;
-    real_up        <= real_list_up;
-    real_down      <= real_list_down;
-    real_prefer_up <= real_list_prefer;
-    imag_valid     <= imag_list_valid;
-    imag_index     <= imag_list_index;
-    imag_up        <= imag_list_up;
-    imag_down      <= imag_list_down;
-    imag_prefer_up <= imag_list_prefer;
-    real_error_q   <= real_error;
-    imag_error_q   <= imag_error;
+    real_valid        <= real_list_valid;
+    real_index        <= real_list_index;
+    real_up           <= real_list_up;
+    real_down         <= real_list_down;
+    real_prefer_up    <= real_list_prefer;
+    imag_valid        <= imag_list_valid;
+    imag_index        <= imag_list_index;
+    imag_up           <= imag_list_up;
+    imag_down         <= imag_list_down;
+    imag_prefer_up    <= imag_list_prefer;
+    real_unit_error_q <= real_unit_error;
+    imag_unit_error_q <= imag_unit_error;
+    real_route_q      <= real_route;
+    imag_route_q      <= imag_route;
   end
 
   // Root candidates are kept until the search of their vector starts
@@ -515,16 +660,77 @@ module sd_symbol_setup import sd_pkg::*; #(
   // ---------------------------------------------------------------------
   // Terms
   // ---------------------------------------------------------------------
-  // The squares feed the engine window directly in the last busy cycle, or
-  // the root window in the cycle after the root candidates are listed.
-  for (genvar i = 0; i < CHILDREN; i++) begin : square
-    logic signed [11:0] real_residual;
-    logic signed [11:0] imag_residual;
+  // Each slot first takes the error of its residual unit. The squares feed
+  // the engine window directly in the last busy cycle, or the root window
+  // in the cycle after the root candidates are listed.
+  // With m = |e| - 1 for negative e (the one's complement) and s the sign,
+  // e^2 = m^2 + s (2 m + 1). Each cross product m_i m_j (i < j) appears
+  // once, doubled, so the square needs about half the rows of a multiply.
+  // A saturated error has m = 2047 for both signs.
+  function automatic logic [11:0][23:0] square_live();
+    logic [11:0][23:0] live;
+    live[0] = '0;
+    for (int i = 0; i < 11; i++) begin
+      live[0][2*i] = 1'b1;
+    end
+    live[1] = 24'hFFF;
+    for (int i = 0; i < 10; i++) begin
+      live[i + 2] = (24'h7FF >> (i + 1)) << (2 * i + 2);
+    end
+    return live;
+  endfunction
 
-    assign real_residual = real_error_q[i];
-    assign imag_residual = imag_error_q[i];
-    assign real_term[i]  = real_residual * real_residual;
-    assign imag_term[i]  = imag_residual * imag_residual;
+  for (genvar i = 0; i < CHILDREN; i++) begin : square
+    for (genvar h = 0; h < 2; h++) begin : half
+      logic [12:0]       error;
+      logic [10:0]       magnitude;
+      logic              sign;
+      logic [11:0][23:0] rows;
+      logic [23:0]       value;
+
+      // Slot 0 always holds the centre, or the first refill candidate, so
+      // it comes from the middle unit without a multiplexer.
+      always_comb begin
+        error = '0;
+        for (int v = 0; v < UNITS; v++) begin
+          if (i == 0) begin
+            error = h == 0 ? real_unit_error_q[CHILDREN-1] : imag_unit_error_q[CHILDREN-1];
+          end else if (h == 0) begin
+            error = error | ({13{real_route_q[i][v]}} & real_unit_error_q[v]);
+          end else begin
+            error = error | ({13{imag_route_q[i][v]}} & imag_unit_error_q[v]);
+          end
+        end
+      end
+
+      assign sign      = error[11];
+      assign magnitude = error[10:0] | {11{error[12]}};
+
+      always_comb begin
+        rows[0] = '0;
+        for (int b = 0; b < 11; b++) begin
+          rows[0][2*b] = magnitude[b];
+        end
+      end
+
+      assign rows[1] = sign ? 24'({magnitude, 1'b1}) : '0;
+
+      for (genvar b = 0; b < 10; b++) begin : pair
+        assign rows[b + 2] = magnitude[b] ? (24'(magnitude) >> (b + 1)) << (2 * b + 2) : '0;
+      end
+
+      sd_search_sum #(
+        .ROWS  (12),
+        .WIDTH (24),
+        .LIVE  (square_live())
+      ) u_square (
+        .rows (rows),
+        .sum  (value)
+      );
+    end
+
+    assign real_term[i] = half[0].value[TERM_WIDTH-1:0];
+    assign imag_term[i] = half[1].value[TERM_WIDTH-1:0];
   end
 
   logic root_term_clk;

@@ -30,6 +30,7 @@ import sd_model as model  # noqa: E402
 
 SEED = 20
 BLOCKS = 70
+EDGE_BLOCKS = 12
 RECORD_BITS = 1024
 
 
@@ -69,6 +70,20 @@ def random_block(rng):
     high = (1 << 19) - 1
     vectors = [[(rng.randint(low, high), rng.randint(low, high)) for _ in range(4)]
                for _ in range(rng.randint(1, 6))]
+    return fac, vectors
+
+
+def edge_block(rng):
+    # Symbols at the lower edge keep the centres near index 0, so refills
+    # there hand their later slots the lowest indices.
+    H = random_matrix(rng, rng.choice([600, 1200]))
+    fac = model.qr(H)
+    vectors = []
+    for _ in range(rng.randint(4, 8)):
+        symbols = [(rng.choice([-31, -29, -27]), rng.choice([-31, -29, -27])) for _ in range(4)]
+        spread = [(rng.randint(-96, 96), rng.randint(-96, 96)) for _ in range(4)]
+        y = model.channel(H, symbols, spread)
+        vectors.append(model.rotate(fac["q"], y))
     return fac, vectors
 
 
@@ -138,6 +153,16 @@ def build(children):
             result = model.search(z, fac, radius, cap, children)
             stats["capped" if result["cap_hit"] else "exhausted"] += 1
             records.append(record(image, z, seq, number % 2, result, 0, 0))
+            seq = (seq + 1) % 256
+
+    # Searches that refill at the lower edge of the symbol range
+    for block in range(EDGE_BLOCKS):
+        fac, vectors = edge_block(rng)
+        image = model.factor_image(fac, model.PD_MAX, 64)
+        for z in vectors:
+            result = model.search(z, fac, model.PD_MAX, 64, children)
+            stats["capped" if result["cap_hit"] else "exhausted"] += 1
+            records.append(record(image, z, seq, block % 2, result, 0, 0))
             seq = (seq + 1) % 256
 
     return records, stats

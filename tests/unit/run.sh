@@ -41,7 +41,7 @@ check() {
 
 # Search engine, every accepted size
 search_rtl="rtl/sd_pkg.sv rtl/sd_clock_gate.sv rtl/sd_search_centre.sv rtl/sd_search_zigzag.sv
-            rtl/sd_search_error.sv rtl/sd_search_decide.sv rtl/sd_symbol_setup.sv rtl/sd_search.sv"
+            rtl/sd_search_error.sv rtl/sd_search_sum.sv rtl/sd_search_decide.sv rtl/sd_symbol_setup.sv rtl/sd_search.sv"
 for children in 1 2 3; do
   if build search_c$children sd_search_tb -GCHILDREN=$children $cells $search_rtl tests/unit/sd_search_tb.sv; then
     check search_c$children "$out/search_c$children/sim"
@@ -54,7 +54,7 @@ done
 # Tile
 tile_rtl="rtl/sd_pkg.sv rtl/sd_clock_gate.sv rtl/sd_fwd_stage.sv rtl/sd_ret_stage.sv rtl/sd_factor_bank.sv
           rtl/sd_slot_queue.sv rtl/sd_rotation.sv rtl/sd_search_centre.sv rtl/sd_search_zigzag.sv
-          rtl/sd_search_error.sv rtl/sd_search_decide.sv rtl/sd_symbol_setup.sv rtl/sd_search.sv rtl/sd_tile.sv"
+          rtl/sd_search_error.sv rtl/sd_search_sum.sv rtl/sd_search_decide.sv rtl/sd_symbol_setup.sv rtl/sd_search.sv rtl/sd_tile.sv"
 if build tile sd_tile_tb $cells $tile_rtl tests/unit/sd_tile_tb.sv; then
   for run in ring stream reset; do
     check tile_$run "$out/tile/sim" +case=$run
