@@ -52,6 +52,10 @@ export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_CLOCK_PERIOD_IN_PS  = 1176
+# The stock adder map builds every adder from ripple chains of full-adder
+# cells, which missed the rotation products by 85 ps. Left empty, the
+# carry logic is mapped for delay.
+export ADDER_MAP_FILE =
 
 # ----------------------------------------------------------------------
 # Floorplan
