@@ -26,9 +26,11 @@ The block runs on one clock (``clk``) at 850 MHz (1.176 ns) on ASAP7. It is
 sized at about 240,000 placed cells, of which about 28,000 are in each tile
 and 16,000 in the top. These sizes are estimates until the first synthesis.
 The main size parameter is ``CHILDREN_PER_CYCLE`` (C) in package ``sd_pkg``,
-the number of zig-zag candidates evaluated in one cycle. It is 2, and 1 to 3
-are accepted. Every result of the design is bit-exact against the reference
-model (``model/sd_model.py``) for the C in use.
+the number of zig-zag candidates evaluated in one cycle. 1 to 3 are accepted,
+and it is set to 1 because that comes nearest the planned tile size. At
+synthesis the tile has 33,418 cells at C = 1 and 40,422 at
+C = 2, against about 28,000 planned. Every result of the design is bit-exact
+against the reference model (``model/sd_model.py``) for the C in use.
 
 Ports
 =====

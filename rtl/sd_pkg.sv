@@ -7,7 +7,7 @@ package sd_pkg;
   // ---------------------------------------------------------------------
   // Size
   // ---------------------------------------------------------------------
-  localparam int CHILDREN_PER_CYCLE = 2;
+  localparam int CHILDREN_PER_CYCLE = 1;
   localparam int TILES              = 8;
   localparam int CREDITS_PER_TILE   = 2;
   localparam int LEVELS             = 8;

@@ -16,6 +16,7 @@ status=0
 # Flow from a clean folder
 # ----------------------------------------------------------------------
 rm -rf "$work"
+mkdir -p "$work"
 "${flow[@]}" tile-gpl > "$root/build/sd_tile/ci.log" 2>&1 || {
   tail -40 "$root/build/sd_tile/ci.log"
   echo "FAIL  tile flow through global placement"

@@ -60,13 +60,14 @@ export ADDER_MAP_FILE =
 # ----------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------
-# 4,318 um2 synthesized plus 0.073 um2 for each of 4,801 scan twins gives
-# 4,668 um2, and the 86.832 x 92.880 um core holds it at 57.9%. Width is
-# about 1.1 h - 15, so eight tiles, the strip, channels and turn column make
-# a die of 438 x 200 um. Sides are whole numbers of sites, rows and M4 and
-# M5 pitches, so the top can set a tile on its tracks in both orientations.
-export DIE_AREA  = 0 0 88.992 95.040
-export CORE_AREA = 1.080 1.080 87.912 93.960
+# With CHILDREN_PER_CYCLE = 1 the placed tile holds 4,427 um2 of cells,
+# scan flops included, so 58% asks for a core of 7,633 um2. The 84.672 x
+# 90.720 um core holds it at 57.6%. Width is about 1.1 h - 15, so eight
+# tiles, the strip, channels and turn column make a die near 2.2:1. Sides
+# are whole numbers of sites, rows and M4 and M5 pitches, so the top can set
+# a tile on its tracks in both orientations.
+export DIE_AREA  = 0 0 86.832 92.880
+export CORE_AREA = 1.080 1.080 85.752 91.800
 
 export FOOTPRINT_TCL      = $(TILE_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
