@@ -120,6 +120,34 @@ class Channel:
                 return y
         raise RuntimeError("no vector reaches the cap")
 
+    def outer_vector(self, rng):
+        # One part of one symbol lies far outside the constellation, so its
+        # centre residual overflows the error width
+        symbols = [(rng.choice(ODD_SYMBOLS), rng.choice(ODD_SYMBOLS)) for _ in range(4)]
+        column = rng.randrange(4)
+        outer = rng.choice((-1, 1)) * rng.randint(45, 90)
+        if rng.random() < 0.5:
+            symbols[column] = (outer, symbols[column][1])
+        else:
+            symbols[column] = (symbols[column][0], outer)
+        return sd_model.channel(self.h, symbols)
+
+    def exhausted_vectors(self, rng, radius, children, count):
+        # Searches that fail at level 0 before the largest cap, grouped by
+        # their last cycle until one group is full
+        groups = {}
+        for _ in range(2000):
+            y = self.vector(rng, rng.choice((2, 6, 10)))
+            z = sd_model.rotate(self.factors["q"], y)
+            result = sd_model.search(z, self.factors, radius, 64, children)
+            if result["cap_hit"] or result["cycles"] > 62:
+                continue
+            group = groups.setdefault(result["cycles"], [])
+            group.append(y)
+            if len(group) == count:
+                return result["cycles"], group
+        raise RuntimeError("no group of vectors ends its search early")
+
 
 def random_vector(rng):
     return [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(4)]
@@ -322,6 +350,30 @@ def case_caps():
     case.rows(channel)
     for _ in range(5):
         case.vector(channel.vector(rng, 14))
+
+    # A search that fails at level 0 in the cycle before the cap leaves the
+    # cycle count equal to the cap while the engine idles. Eight vectors
+    # reach every tile, and the tiles then stay idle.
+    for radius in (3000, 20000):
+        channel = Channel(rng)
+        last_cycle, vectors = channel.exhausted_vectors(rng, radius, case.children, 8)
+        case.config(radius, last_cycle + 1, 256)
+        case.rows(channel)
+        case.idle(300)
+        for y in vectors:
+            case.vector(y)
+        case.idle(300)
+
+    # Received vectors off the constellation, then close to it
+    case.config(RADIUS_MAX, 64, 256)
+    channel = Channel(rng)
+    case.rows(channel)
+    for _ in range(32):
+        case.vector(random_vector(rng))
+    for _ in range(96):
+        case.vector(channel.outer_vector(rng))
+    for _ in range(64):
+        case.vector(channel.vector(rng, 6))
     return case
 
 
