@@ -88,6 +88,30 @@ for {set column 0} {$column < 3} {incr column} {
 }
 
 # ----------------------------------------------------------------------
+# Channels
+# ----------------------------------------------------------------------
+# The column channels carry only straight ring nets and the row channel the
+# clock spine, reset and scan controls, so the strip's logic is kept out of
+# them. The blockages are soft, which still lets the tree and repair put
+# buffers there.
+set array_west [[[$block findInst [dict get $tiles 0]] getBBox] xMin]
+set array_east [expr {max([[[$block findInst [dict get $tiles 3]] getBBox] xMax], \
+                          [[[$block findInst [dict get $tiles 4]] getBBox] xMax])}]
+set row_low    [expr {$south_y + $tile_height}]
+set channel    [odb::dbBlockage_create $block $array_west $row_low $array_east $north_y]
+$channel setSoft
+
+for {set column 0} {$column < 3} {incr column} {
+  foreach {west east} [list $column [expr {$column + 1}] [expr {7 - $column}] [expr {6 - $column}]] {
+    set west_box [[$block findInst [dict get $tiles $west]] getBBox]
+    set east_box [[$block findInst [dict get $tiles $east]] getBBox]
+    set channel  [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] \
+                    [$east_box xMin] [$west_box yMax]]
+    $channel setSoft
+  }
+}
+
+# ----------------------------------------------------------------------
 # SRAM column
 # ----------------------------------------------------------------------
 # The SRAMs stand against the west edge in MY, so their pins, which the
