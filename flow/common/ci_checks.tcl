@@ -29,12 +29,19 @@ set report [open $report_file]
 set lines [split [read $report] "\n"]
 close $report
 
-# Clock pins and unloaded cell outputs appear in that group too, so only
-# data and enable pins of sequential cells and ports are counted.
+# Clock pins and the inputs of gates whose output drives nothing appear in
+# that group too, so only data and enable pins of sequential cells and
+# ports are counted.
 set unconstrained 0
 foreach line $lines {
   if {![regexp {^(\S+) .*\sINF\s+\S+\s+INF } $line -> endpoint]} continue
-  if {[regexp {/(D|SI|SE|ENA)$} $endpoint] || ![string match "*/*" $endpoint]} {
+  if {![string match "*/*" $endpoint]} {
+    incr unconstrained
+    continue
+  }
+  if {![regexp {^(.*)/(D|SI|SE|ENA)$} $endpoint -> instance]} continue
+  set inst [$block findInst $instance]
+  if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
     incr unconstrained
   }
 }
