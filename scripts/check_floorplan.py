@@ -32,8 +32,10 @@ def read_lef_sizes(paths):
     sizes = {}
     for path in paths:
         text = open(path).read()
-        for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
-            sizes[name] = (float(width), float(height))
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
     return sizes
 
 
@@ -195,24 +197,39 @@ def check_scan(design, chains):
         for instance, pin in members:
             if pin == "SI":
                 loads.setdefault(net, []).append(instance)
+
+    # Repair and port buffers may sit on a chain net, so a net stands for
+    # every net that it reaches through buffers.
+    def reached(net):
+        found = [net]
+        for current in found:
+            for instance, pin in design.nets.get(current, []):
+                master = design.components.get(instance, {}).get("master", "")
+                if pin == "A" and master.startswith("BUF"):
+                    output = design.pin_of.get((instance, "Y"))
+                    if output is not None and output not in found:
+                        found.append(output)
+        return found
+
     stitched = set()
     lengths = []
     for chain in range(chains):
         net = design.pin_of.get(("PIN", f"scan_in[{chain}]"))
         length = 0
         ending = None
-        while net is not None and loads.get(net):
-            flop = loads[net][0]
-            if flop in stitched:
+        while net is not None:
+            flops = [flop for reach in reached(net) for flop in loads.get(reach, [])]
+            if not flops or flops[0] in stitched:
                 break
-            stitched.add(flop)
+            stitched.add(flops[0])
             length += 1
-            net = design.pin_of.get((flop, "QN"))
-        for instance, pin in design.nets.get(net, []):
-            if pin == "D" and design.components.get(instance, {}).get("master", "").startswith("DLL"):
-                latch = design.pin_of.get((instance, "Q"))
-                if ("PIN", f"scan_out[{chain}]") in design.nets.get(latch, []):
-                    ending = instance
+            net = design.pin_of.get((flops[0], "QN"))
+        for reach in reached(net) if net is not None else []:
+            for instance, pin in design.nets.get(reach, []):
+                if pin == "D" and design.components.get(instance, {}).get("master", "").startswith("DLL"):
+                    latch = design.pin_of.get((instance, "Q"))
+                    if any(("PIN", f"scan_out[{chain}]") in design.nets.get(out, []) for out in reached(latch)):
+                        ending = instance
         lengths.append(length)
         item(f"scan chain {chain}", f"{length} flops, lockup {ending or 'missing'}", length > 0 and ending)
     item("scan flops on a chain", f"{len(stitched)} of {len(scan)}", stitched == scan)
@@ -271,8 +288,11 @@ def check_top(design, config, arguments):
         item(f"{name} keep-out {arguments.keepout} um", f"{intruders} cells inside", intruders == 0)
 
     if tiles:
-        strip_edge = min(part["x"] for part in tiles.values()) - arguments.channel_strip
         core = design.core()
+        if "STRIP_WIDTH" in config:
+            strip_edge = core[0] + float(config["STRIP_WIDTH"])
+        else:
+            strip_edge = min(part["x"] for part in tiles.values()) - arguments.channel_strip
         strip_area = (strip_edge - core[0]) * (core[3] - core[1])
         own = sum(part["width"] * part["height"] for part in design.components.values()
                   if part["x"] is not None and part["x"] < strip_edge and part["master"] != "sd_tile"
