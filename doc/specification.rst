@@ -622,7 +622,9 @@ which covers the neighbour skew, 5% OCV and the hold uncertainty. The north
 row runs with the clock's lag and loses setup margin, and the south row runs
 against it and loses hold margin. The top's port budgets are 470 ps for
 inputs and 530 ps for outputs in ``func``, and 40% and 45% of the period in
-``shift``. Timing is signed off at SS (0.63 V, 100 C) and, for hold, also at
+``shift``. They count from the mean arrival of the clock at the port
+registers, not from the ``clk`` pin, so the modem's interface registers must
+be clocked at that arrival (see the integration notes). Timing is signed off at SS (0.63 V, 100 C) and, for hold, also at
 FF, with 5% OCV, and flat timing across the hierarchy judges every
 neighbour path.
 

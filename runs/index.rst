@@ -8,22 +8,22 @@ parasitics and an ideal clock unless the stage says otherwise. Hold is at the
 fast corner. A dot marks a figure that the run did not produce. No run has
 reached global routing yet, so overflow and DRC counts are not available.
 
-===============  =====  =====  ==========  ========  =========  ========  ========  ===  =======  ==============
-Run              Level  C      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC  Cells    Record
-===============  =====  =====  ==========  ========  =========  ========  ========  ===  =======  ==============
-tile A           tile   2      placed      -402.3    -47,928    .         .         .    31,038   tile_place_01
-tile B           tile   2      placed      -82.4     -1,268     .         .         .    34,835   tile_place_01
-tile CTS trial   tile   2      clock tree  -164      -8,560     -69       .         .    35,434   tile_cts_01
-tile C           tile   1      placed      -0.47     -0.47      .         .         .    33,418   tile_place_01
-tile D           tile   1      placed      -4.37     -5.81      .         .         .    33,418   (this table)
-top 1            top    2      placed      -269      .          .         .         .    23,784   top_place_01
-top 2            top    2      placed      +59       0          .         .         .    26,913   top_place_01
-top 3            top    2      placed      +54.7     0          -13.0     .         .    26,913   top_place_01
-top 4            top    1      placed      +23.4     0          -13.9     .         .    29,956   (this table)
-===============  =====  =====  ==========  ========  =========  ========  ========  ===  =======  ==============
+===============  =====  =====  ==========  ========  =========  =========  ========  ===  =======  ==============
+Run              Level  C      Stage       WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC  Cells    Record
+===============  =====  =====  ==========  ========  =========  =========  ========  ===  =======  ==============
+tile A           tile   2      placed      -402.3    -47,928    .          .         .    31,038   tile_place_01
+tile B           tile   2      placed      -82.4     -1,268     .          .         .    34,835   tile_place_01
+tile CTS trial   tile   2      clock tree  -164      -8,560     -69        .         .    35,434   tile_cts_01
+tile C           tile   1      placed      -0.47     -0.47      .          .         .    33,418   tile_place_01
+tile D           tile   1      placed      -4.37     -5.81      .          .         .    33,418   (this table)
+top 1            top    2      placed      -269      .          .          .         .    23,784   top_place_01
+top 2            top    2      placed      +59       0          .          .         .    26,913   top_place_01
+top 3            top    2      placed      +54.7     0          -13.0      .         .    26,913   top_place_01
+top 4            top    1      placed      +23.4     0          -13.9      .         .    29,956   (this table)
+===============  =====  =====  ==========  ========  =========  =========  ========  ===  =======  ==============
 
 Cell counts are at synthesis for the tile and placed for top 4. Tile D is
-tile C's RTL and settings in the outline derived from it (86.832 x 92.880 um,
+tile C's RTL and settings in the outline derived from it (86.832 x 92. 880 um,
 57.7% placed); its worst paths are the registered ring outputs against their
 80% budget. Top 4 used the views of tile D and soft blockages over the tile
 channels, and placed the strip at 51.2% in a die of 434.4 x 197.9 um (2.19:1).

@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Run top_place_01: top placement, adder map
-=========================================
+==========================================
 
 The top was synthesized and placed three times at 1.176 ns, with the tile
 as a hard macro. Runs 1 and 2 used a stand-in abstract of the tile, run 3
