@@ -45,6 +45,24 @@ derived again from its area for 58% (86.832 x 92.880 um). At C = 2 with the
 empty adder map the tile synthesized to 40,422 cells. That run was stopped
 before placement, because C = 1 was chosen for size.
 
+In that outline (run tile D of the run table) the tile placed at 57.7% with
+a WNS of -4.37 ps, and only registered ring outputs missed, against their 80%
+budget:
+
+.. code-block:: text
+
+   ret_out[55] (output)     200.20  204.57   -4.37 (VIOLATED)
+   fwd_out[90] (output)     200.20  200.97   -0.77 (VIOLATED)
+   fwd_out[79] (output)     200.20  200.87   -0.67 (VIOLATED)
+
+   u_ret/ret_out[55]/CLK (SDFHx1_ASAP7_75t_L)      0.0
+   u_ret/ret_out[55]/QN                          139.9   fanout 2, 15.6 fF
+   u_ret/_369_/Y (INVx1_ASAP7_75t_L)             162.7
+   output578/Y (BUFx2_ASAP7_75t_L)               204.2
+
+The output register is a weak scan flop driving its own scan path and the
+port buffer, so sizing it up closes these paths.
+
 Not run here: the clock tree, hold repair, routing and the fast corner. An
 earlier clock tree run of the tile (run tile_cts_01) found ring-input hold
 misses that are still open.
