@@ -125,3 +125,11 @@ model = ["tb/macros/fakeram_256x64.sv"]
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]
+
+# ----------------------------------------------------------------------
+# Tile bench
+# ----------------------------------------------------------------------
+[[extra_bench]]
+top      = "sd_tile_tb"
+files    = ["tb/sd_tile_tb.sv"]
+plusargs = ["+test=hold", "+test=pass", "+test=reset", "+test=deep"]

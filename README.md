@@ -48,7 +48,7 @@ from runs tile D and top 4 at commit `24c71cc` (`runs/index.rst`).
 | Clock insertion, skew | 600 ps, 100 ps | tile alone 178 to 255 ps, 77 ps skew (trial) | open |
 | Hold at FF | 0 | tile ring inputs -69 ps (trial), top SRAM inputs -13.9 ps | open |
 | Static IR drop | 3% (2.2% top, 0.8% tile) | not run | open |
-| Mutants | 85% and 70% | top 26 of 30, 16 of 20; tile 25 of 30, 12 of 20 | tile open |
+| Mutants | 85% and 70% | top 26 of 30, 16 of 20; tile 28 of 30, 13 of 20 | tile control open |
 | Coverage | 90% lines and branches | top 99.8% lines, 99.2% branches | met at the top |
 
 ## Using it
