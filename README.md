@@ -59,10 +59,11 @@ The test command is
 
 which `.ci/run` calls. It runs the model's self-test, checks that the committed
 cases equal the generator's output, runs the unit benches of the search, tile
-and QR units, runs `signoff run --only lock,design,bench,mutants` on both
-levels, takes the tile through global placement with the floorplan and scan
+and QR units, runs `signoff run --only lock,design,bench` on both levels with
+mutants at the top (the tile's own draw runs with the full sign-off), takes
+the tile through global placement with the floorplan and scan
 check, and runs `signoff run --early` on the placed tile and on the top's
-synthesized netlist. It takes about 25 minutes on 15 cores.
+synthesized netlist. It took 19 minutes on 15 cores.
 
 Other targets are `make tile-place`, `make tile-abstract`, `make top-place`,
 `make tile-report` and `make top-report` (see `flow/flow.mk` and
