@@ -15,11 +15,11 @@ tile A           tile   2      placed      -402.3    -47,928    .          .    
 tile B           tile   2      placed      -82.4     -1,268     .          .         .    34,835   tile_place_01
 tile CTS trial   tile   2      clock tree  -164      -8,560     -69        .         .    35,434   tile_cts_01
 tile C           tile   1      placed      -0.47     -0.47      .          .         .    33,418   tile_place_01
-tile D           tile   1      placed      -4.37     -5.81      .          .         .    33,418   (this table)
+tile D           tile   1      placed      -4.37     -5.81      .          .         .    33,418   size_01
 top 1            top    2      placed      -269      .          .          .         .    23,784   top_place_01
 top 2            top    2      placed      +59       0          .          .         .    26,913   top_place_01
 top 3            top    2      placed      +54.7     0          -13.0      .         .    26,913   top_place_01
-top 4            top    1      placed      +23.4     0          -13.9      .         .    29,956   (this table)
+top 4            top    1      placed      +23.4     0          -13.9      .         .    29,956   size_01
 ===============  =====  =====  ==========  ========  =========  =========  ========  ===  =======  ==============
 
 Cell counts are at synthesis for the tile and placed for top 4. Tile D is
