@@ -28,8 +28,9 @@ design description, the bench at both levels, the top's mutants and coverage,
 and the early constraint checks of both levels.
 
 The table below gives each target against its measured figure. Bench figures
-come from `signoff run --only bench` at commit `ba1b9af`, placement figures
-from runs tile D and top 4 at commit `24c71cc` (`runs/index.rst`).
+come from the `make ci` run of commit `83e30ae`, placement figures from runs
+tile D and top 4 at commit `24c71cc` (`runs/index.rst`), mutant and coverage
+figures from the runs named in `signoff/pending` and the run records.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
