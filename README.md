@@ -29,8 +29,10 @@ and the early constraint checks of both levels.
 
 The table below gives each target against its measured figure. Bench figures
 come from the `make ci` run of commit `83e30ae`, placement figures from runs
-tile D and top 4 at commit `24c71cc` (`runs/index.rst`), mutant and coverage
-figures from the runs named in `signoff/pending` and the run records.
+tile D and top 4 at commit `24c71cc` (`runs/index.rst`), the top's mutants
+from that CI run, the tile's mutants from `signoff run --only mutants` at
+commit `28ee5b8`, and coverage from `signoff run --only coverage` at commit
+`574671d`.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -50,7 +52,7 @@ figures from the runs named in `signoff/pending` and the run records.
 | Hold at FF | 0 | tile ring inputs -69 ps (trial), top SRAM inputs -13.9 ps | open |
 | Static IR drop | 3% (2.2% top, 0.8% tile) | not run | open |
 | Mutants | 85% and 70% | top 26 of 30, 16 of 20; tile 28 of 30, 13 of 20 | tile control open |
-| Coverage | 90% lines and branches | top 99.8% lines, 99.2% branches | met at the top |
+| Coverage | 90% lines and branches | top 99.8% lines, 99.2% branches | met at the top, not in CI yet |
 
 ## Using it
 
