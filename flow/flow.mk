@@ -32,7 +32,7 @@ TILE_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-abstract tile-views tile-check tile-report tile-ci-checks tile-ci
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-abstract tile-views tile-check tile-report tile-ci-checks tile-ci
 
 tile-synth:
 	$(TILE_MAKE) synth
@@ -52,6 +52,9 @@ tile-place: tile-floorplan
 
 tile-cts: tile-place
 	$(TILE_MAKE) cts
+
+tile-route: tile-cts
+	$(TILE_MAKE) route
 
 # ----------------------------------------------------------------------
 # Boundary views

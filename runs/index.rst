@@ -5,8 +5,8 @@ Jackstay-SD run table
 Every run that decided something is listed below, with its record where one
 was written. Timing is at the slow corner (SS, 0.63 V, 100 C) with placement
 parasitics and an ideal clock unless the stage says otherwise. Hold is at the
-fast corner. A dot marks a figure that the run did not produce. No run has
-reached global routing yet, so overflow and DRC counts are not available.
+fast corner. A dot marks a figure that the run did not produce. Only the tile route
+trial has reached routing, so the other runs have no overflow or DRC count.
 
 ===============  =====  =====  ==========  ========  =========  =========  ========  ===  =======  ==============
 Run              Level  C      Stage       WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC  Cells    Record
@@ -16,6 +16,7 @@ tile B           tile   2      placed      -82.4     -1,268     .          .    
 tile CTS trial   tile   2      clock tree  -164      -8,560     -69        .         .    35,434   tile_cts_01
 tile C           tile   1      placed      -0.47     -0.47      .          .         .    33,418   tile_place_01
 tile D           tile   1      placed      -4.37     -5.81      .          .         .    33,418   size_01
+tile route       tile   1      routed      -0.41     -0.41      -84.0      0         0    32,926   tile_route_01
 top 1            top    2      placed      -269      .          .          .         .    23,784   top_place_01
 top 2            top    2      placed      +59       0          .          .         .    26,913   top_place_01
 top 3            top    2      placed      +54.7     0          -13.0      .         .    26,913   top_place_01

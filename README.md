@@ -20,8 +20,11 @@ alone is shown in `doc/images/sd_tile_placed.png`.
 ## Status
 
 The design is **not signed off**. Both levels are synthesized with scan flops
-and clock gates and placed on the planned floorplan at 1.176 ns. No level has
-a clock tree on its final placement, a routed database or a GDS yet, so every
+and clock gates and placed on the planned floorplan at 1.176 ns. A route trial
+of the tile (`make tile-route`, run tile_route_01) routed with no overflow and
+no router violations, met setup within 0.5 ps and missed hold at the ring
+inputs by 84 ps at FF. No level has a signed-off clock tree, a final database
+or a GDS yet, so every
 layout, timing and deck check of `signoff` is open and listed in
 `signoff/pending`. What passes today is the function group: the lock, the
 design description, the bench at both levels, the top's mutants and coverage,
@@ -49,7 +52,7 @@ commit `28ee5b8`, and coverage from `signoff run --only coverage` at commit
 | Facing ring pin offsets | 0 | 0.000 um | met |
 | SLVT share | at most 35% | tile 20.7%, top 10.7% | met, placed |
 | Clock insertion, skew | 600 ps, 100 ps | tile alone 178 to 255 ps, 77 ps skew (trial) | open |
-| Hold at FF | 0 | tile ring inputs -69 ps (trial), top SRAM inputs -13.9 ps | open |
+| Hold at FF | 0 | tile ring inputs -84 ps (route trial), top SRAM inputs -13.9 ps (placed) | open |
 | Static IR drop | 3% (2.2% top, 0.8% tile) | not run | open |
 | Mutants | 85% and 70% | top 26 of 30, 16 of 20; tile 28 of 30, 13 of 20 | tile control open |
 | Coverage | 90% lines and branches | top 99.8% lines, 99.2% branches | met at the top, not in CI yet |
