@@ -61,14 +61,19 @@ set outside [at_mean_arrival clk]
 
 set ring_inputs  [get_ports {fwd_in[*] ret_in[*]}]
 set ring_outputs [get_ports {fwd_out[*] ret_out[*]}]
-set ring_share   0.8
+set input_share  0.7
+set output_share 0.8
 
-# A ring input may change 60 ps before the mean clock edge, so every tile
-# carries the hold margin for neighbour skew and on-chip variation.
-set_input_delay  {*}$outside -max [expr {$ring_share * $period}] $ring_inputs
-set_input_delay  {*}$outside -min -60                            $ring_inputs
-set_output_delay {*}$outside -max [expr {$ring_share * $period}] $ring_outputs
-set_output_delay {*}$outside -min 0                              $ring_outputs
+# Ring inputs carry the hold buffers, so they keep 30% of the period and
+# outputs 20%. The 60 ps hold margin between neighbours is split: an
+# output holds its value 30 ps past the mean clock edge, and an input may
+# change 30 ps before it. At FF the ring input registers are clocked about
+# 25 ps after the mean, and the buffers that cover it cost 2.2 times their
+# delay at SS, which a 20% input share did not leave.
+set_input_delay  {*}$outside -max [expr {$input_share * $period}]  $ring_inputs
+set_input_delay  {*}$outside -min -30                              $ring_inputs
+set_output_delay {*}$outside -max [expr {$output_share * $period}] $ring_outputs
+set_output_delay {*}$outside -min -30                              $ring_outputs
 
 # ----------------------------------------------------------------------
 # Scan chain interface
@@ -85,9 +90,9 @@ set_output_delay {*}$outside -min 0                      [get_ports {scan_out[*]
 # ----------------------------------------------------------------------
 # Reset and test control inputs
 # ----------------------------------------------------------------------
-# The reset is registered at the pin, so it takes the ring share. scan_en
+# The reset is registered at the pin, so it takes the ring budget. scan_en
 # fans out to every scan flop, so it gets 60% of the period inside.
-set_input_delay {*}$outside -max [expr {$ring_share * $period}] [get_ports rst_n]
-set_input_delay {*}$outside -min -60                            [get_ports rst_n]
+set_input_delay {*}$outside -max [expr {$input_share * $period}] [get_ports rst_n]
+set_input_delay {*}$outside -min -30                            [get_ports rst_n]
 set_input_delay {*}$outside -max [expr {0.4 * $period}]         [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min -60                            [get_ports {scan_en test_mode}]

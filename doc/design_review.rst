@@ -9,12 +9,12 @@ Jackstay-SD detector: design review
 1. Scope
 ========
 
-The plan was read against the requirements by readers who had no part in it.
 Each fault below was shown with a concrete failing case. Severity is high where
 decisions are lost or wrong without any sign, and medium where the design hangs,
-misses a target or holds only under one reading of a rule. Rows 1 to 10 come
-from the first review of the plan, rows 11 to 13 from a second one. Rows 8 and 9
-rest on delay and drop estimates from the platform files, not on a run.
+misses a target or holds only under one reading of a rule. Rows 1 to 10 were
+found in the plan before design started, rows 11 to 13 during the first
+implementation, and row 14 in the tile's route trial (run tile_route_01). Rows
+8 and 9 rest on delay and drop estimates from the platform files, not on a run.
 
 2. Findings
 ===========
@@ -122,3 +122,15 @@ specification and the test or run that must show it.
        registers, as the specification's limits state. The integration notes
        require the modem to clock its interface registers at that arrival.
      - Port budget check of the top's sign-off (not yet run at layout).
+   * - 14
+     - Ring inputs with 20% of the period in the tile and 60 ps of hold
+       margin. At FF the ring input registers are clocked about 25 ps after
+       the mean arrival, and buffers cost 2.2 times their FF delay at SS, so
+       no buffer count met hold at FF and setup at SS (hold -21 ps after
+       1,040 buffers).
+     - medium
+     - Ring inputs keep 30% of the period in the tile and outputs 20%. The
+       60 ps between neighbours is split, 30 ps held by each output and
+       30 ps allowed at each input.
+     - The tile's slack check at both corners and the flat timing of the
+       ring paths.

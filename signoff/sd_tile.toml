@@ -26,14 +26,17 @@ vars = { SIGNOFF_MODE = "shift" }
 # ----------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------
-# Ring pins are registered at both edges, so the tile keeps 20% of the
-# period for the in-tile part and 60 ps of hold margin at its inputs.
+# Ring pins are registered at both edges. Inputs keep 30% of the period in
+# the tile, for their hold buffers, and outputs 20%. The 60 ps hold margin
+# between neighbours is split, 30 ps held by each output and 30 ps allowed
+# at each input, so no input may assume more than 30 ps of hold. The scan
+# and test inputs keep 60 ps in the SDC.
 # scan_en and test_mode fan out widely and get 60% inside. The scan pins
 # follow the lockup latch at the falling edge.
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [-0.060, 0.4704]
+input_ns  = [-0.030, 0.4704]
 output_ns = [0.0, 0.3528]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
@@ -48,30 +51,30 @@ load_ff   = 5.0
 [[timing.port]]
 name      = "fwd_*"
 modes     = ["func"]
-input_ns  = [-0.060, 0.9408]
-output_ns = [0.0, 0.9408]
+input_ns  = [-0.030, 0.8232]
+output_ns = [-0.030, 0.9408]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = "ret_*"
 modes     = ["func"]
-input_ns  = [-0.060, 0.9408]
-output_ns = [0.0, 0.9408]
+input_ns  = [-0.030, 0.8232]
+output_ns = [-0.030, 0.9408]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = "rst_n"
 modes     = ["func"]
-input_ns  = [-0.060, 0.9408]
+input_ns  = [-0.030, 0.8232]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
 [[timing.port]]
 name       = "*"
 modes      = ["shift"]
-input_pct  = [-0.6, 40.0]
+input_pct  = [-0.3, 40.0]
 output_pct = [0.0, 30.0]
 driver     = "BUFx4_ASAP7_75t_L"
 load_ff    = 5.0
@@ -86,23 +89,23 @@ load_ff    = 5.0
 [[timing.port]]
 name       = "fwd_*"
 modes      = ["shift"]
-input_pct  = [-0.6, 80.0]
-output_pct = [0.0, 80.0]
+input_pct  = [-0.3, 70.0]
+output_pct = [-0.3, 80.0]
 driver     = "BUFx4_ASAP7_75t_L"
 load_ff    = 5.0
 
 [[timing.port]]
 name       = "ret_*"
 modes      = ["shift"]
-input_pct  = [-0.6, 80.0]
-output_pct = [0.0, 80.0]
+input_pct  = [-0.3, 70.0]
+output_pct = [-0.3, 80.0]
 driver     = "BUFx4_ASAP7_75t_L"
 load_ff    = 5.0
 
 [[timing.port]]
 name       = "rst_n"
 modes      = ["shift"]
-input_pct  = [-0.6, 80.0]
+input_pct  = [-0.3, 70.0]
 driver     = "BUFx4_ASAP7_75t_L"
 load_ff    = 5.0
 
@@ -133,3 +136,21 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 top      = "sd_tile_tb"
 files    = ["tb/sd_tile_tb.sv"]
 plusargs = ["+test=hold", "+test=pass", "+test=reset", "+test=deep"]
+
+# ----------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch that holds its last bit for the next partition"
+
+# Yosys's FSM pass re-encodes the search's step and stage counters one-hot
+# and merges their end flags, and constant top bits of the set-up bases are
+# folded, so these registers have no partner of the same name.
+[[retimed]]
+registers = ["u_search.setup_step*", "u_search.setup_end", "u_search.refill_step*",
+             "u_search.refill_index*", "u_search.refill_end", "u_search.u_setup.stage*",
+             "u_search.u_setup.root_imag_base*", "u_search.u_setup.root_real_base*",
+             "u_search.u_setup.setup_imag_base*", "u_search.u_setup.setup_real_base*"]
+reason    = "synthesis recodes the search's step counters and folds constant base bits"
