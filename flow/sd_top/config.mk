@@ -44,6 +44,10 @@ RAM_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/sd_tile.lef $(RAM_LEFS)
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/sd_tile_slow.lib $(RAM_LIBS)
 
+# The SRAMs have no layout and stay empty in the GDS.
+TILE_GDS ?= $(PROJECT_ROOT)/build/sd_tile/results/asap7/sd_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
+
 # ----------------------------------------------------------------------
 # Libraries and corners
 # ----------------------------------------------------------------------
@@ -124,7 +128,21 @@ export PLACE_DENSITY                = 0.60
 # Clock tree and repair
 # ----------------------------------------------------------------------
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/clock_hold.tcl
+# Delay stages ahead of the column taps and the turn tap. A trial tree
+# without them clocked the tiles' registers 39 ps (SS) and 27 ps (FF)
+# before the strip's, counting the tiles' own insertion of 157 to 222 ps
+# at SS, and the turn registers 57 ps before.
+export TILE_CLOCK_PAD         = 2
+export STRIP_CLOCK_PAD        = 0
+export TURN_CLOCK_PAD         = 6
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+export SKIP_REPORT_METRICS  = 1
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final.tcl
