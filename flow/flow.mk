@@ -22,17 +22,20 @@ TILE_CI_ODB     = $(REPOSITORY)/build/sd_tile/ci/results/asap7/sd_tile/base/3_3_
 # gates stay free for sizing.
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
 
+# Runs repeat exactly only at one thread count, so it is pinned.
+TILE_CORES ?= 8
+
 TILE_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
             DESIGN_CONFIG=$(TILE_CONFIG) \
             WORK_HOME=$(TILE_WORK) \
             FLOW_VARIANT=$(TILE_VARIANT) \
-            NUM_CORES=4 \
+            NUM_CORES=$(TILE_CORES) \
             DONT_USE_CELLS='$(TILE_DONT_USE)'
 
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-abstract tile-views tile-check tile-report tile-ci-checks tile-ci
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-final tile-eco tile-abstract tile-views tile-check tile-report tile-ci-checks tile-ci
 
 tile-synth:
 	$(TILE_MAKE) synth
@@ -56,14 +59,28 @@ tile-cts: tile-place
 tile-route: tile-cts
 	$(TILE_MAKE) route
 
+tile-final: tile-cts
+	$(TILE_MAKE) finish
+
+# The last fixes run on a copy of the routed database, as the eco variant.
+TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/sd_tile/eco
+TILE_ECO_MAKE    = $(TILE_MAKE) FLOW_VARIANT=eco
+
+tile-eco:
+	rm -rf $(TILE_ECO_RESULTS) $(TILE_WORK)/logs/asap7/sd_tile/eco $(TILE_WORK)/reports/asap7/sd_tile/eco
+	mkdir -p $(TILE_ECO_RESULTS)
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_ECO_RESULTS)/
+	$(TILE_ECO_MAKE) run RUN_SCRIPT=$(REPOSITORY)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(TILE_ECO_MAKE) do-6_report do-gds
+
 # ----------------------------------------------------------------------
 # Boundary views
 # ----------------------------------------------------------------------
 # One corner per session, because with both loaded the fast view takes
 # the slow clock-to-output.
-VIEW_SOURCE ?= 3_place
+VIEW_SOURCE ?= 6_final
 
-tile-abstract: tile-place
+tile-abstract: tile-final
 	$(MAKE) -f $(REPOSITORY)/flow/flow.mk tile-views
 
 tile-views:

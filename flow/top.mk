@@ -18,19 +18,22 @@ TOP_TILE_VIEWS ?= $(CURDIR)/$(BUILD)/sd_tile/views
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* \
                DFFASRHQNx1_ASAP7_75t_*
 
+# Runs repeat exactly only at one thread count, so it is pinned.
+TOP_CORES ?= 8
+
 TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
              DESIGN_CONFIG=$(TOP_CONFIG) \
              WORK_HOME=$(TOP_WORK) \
              TILE_VIEWS=$(TOP_TILE_VIEWS) \
-             NUM_CORES=4 \
+             NUM_CORES=$(TOP_CORES) \
              DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-synth top-floorplan top-place top-gpl top-cts top-views top-report
+.PHONY: top-synth top-floorplan top-place top-gpl top-cts top-final top-eco top-views top-report
 
 # ----------------------------------------------------------------------
 # Tile views
 # ----------------------------------------------------------------------
-# The top reads the placed tile as a hard macro.
+# The top reads the routed tile as a hard macro.
 top-views: $(TOP_TILE_VIEWS)/sd_tile.lef
 
 $(TOP_TILE_VIEWS)/sd_tile.lef:
@@ -53,6 +56,19 @@ top-place: top-views
 
 top-cts: top-views
 	$(TOP_FLOW) cts
+
+top-final: top-views
+	$(TOP_FLOW) finish
+
+# The last fixes run on a copy of the routed database, as the eco variant.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/sd_top/eco
+
+top-eco:
+	rm -rf $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/sd_top/eco $(TOP_WORK)/reports/asap7/sd_top/eco
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/
+	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 # ----------------------------------------------------------------------
 # Figures and picture

@@ -13,8 +13,15 @@ if {[regexp {^[4-6]_} $::env(VIEW_SOURCE)]} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(TIMING_SDC)
-source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+
+# A routed block is timed with its extracted parasitics.
+set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)

@@ -91,3 +91,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
+
+# An ECO's router found no access to this pin (DRT-1231), so its net is
+# routed afresh there.
+export ECO_REROUTE_PINS = u_banks/g_bank[1].g_beat[4].beat_q[46]$$_DFF_P_/SI
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+export SKIP_REPORT_METRICS = 1
