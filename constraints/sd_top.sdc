@@ -101,6 +101,15 @@ if {$mode eq "func"} {
   set_false_path -setup -to [get_pins {u_tile*/scan_in[*]}]
 }
 
+# Each chain leaves u_tile7 through a lockup latch that opens at the
+# falling edge, so scan_out changes half a period late by design. The
+# tester samples scan_out only in shift mode, and in functional mode the
+# port carries no function, so its setup is not checked there. Its hold
+# check stays.
+if {$mode eq "func"} {
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
+
 # ----------------------------------------------------------------------
 # Reset
 # ----------------------------------------------------------------------

@@ -44,7 +44,10 @@ Test
 Eight scan chains run from ``scan_in`` through the strip and then every tile
 in ring order to ``scan_out``, with a lockup latch at the end of each tile's
 part. Shift runs at up to 100 MHz on ``clk`` with ``scan_en`` and
-``test_mode`` high. In functional operation both must be held low.
+``test_mode`` high. In functional operation both must be held low. The
+tester must sample ``scan_out`` only in shift mode, because it follows a
+lockup latch that opens at the falling edge and is not timed for setup in
+functional mode.
 
 Power
 =====
