@@ -1,0 +1,191 @@
+# ----------------------------------------------------------------------
+# flat_load.tcl    Flat detector with parasitics at one corner
+# ----------------------------------------------------------------------
+
+proc input_error {message} {
+  puts "ERROR  $message"
+  exit 2
+}
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set repository [file normalize [file join [file dirname [info script]] ..]]
+set started    [clock seconds]
+
+# ----------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------
+set tile_results $repository/build/sd_tile/results/asap7/sd_tile/base
+set top_results  $repository/build/sd_top/results/asap7/sd_top/base
+
+set corner       [setting FLAT_CORNER       slow]
+set mode         [setting FLAT_MODE         func]
+set top_netlist  [setting FLAT_TOP_NETLIST  $top_results/6_final.v]
+set top_spef     [setting FLAT_TOP_SPEF     $top_results/6_final.spef]
+set tile_netlist [setting FLAT_TILE_NETLIST $tile_results/6_final.v]
+set tile_spef    [setting FLAT_TILE_SPEF    $tile_results/6_final.spef]
+set platform     [setting PLATFORM_DIR      [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]
+
+if {$corner ni {slow fast}} {
+  input_error "corner $corner is neither slow nor fast"
+}
+if {$mode ni {func shift}} {
+  input_error "mode $mode is neither func nor shift"
+}
+
+# A top SPEF named none leaves the top without parasitics, which serves
+# only to develop on a top that is not routed yet.
+set top_parasitics [expr {$top_spef ne "none"}]
+set inputs [list $top_netlist $tile_netlist $tile_spef]
+if {$top_parasitics} {
+  lappend inputs $top_spef
+}
+foreach path $inputs {
+  if {![file readable $path]} {
+    input_error "cannot read $path"
+  }
+}
+
+# ----------------------------------------------------------------------
+# Liberty
+# ----------------------------------------------------------------------
+# The lists are those of the platform for LVT and SLVT, at SS or FF. One
+# corner is loaded per session, because with several the clock latencies
+# that the port budgets refer to mix corners.
+set process [dict get {slow SS fast FF} $corner]
+set library $platform/lib/NLDM
+
+foreach threshold {LVT SLVT} {
+  foreach group {AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz
+                 OA_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib
+                 SIMPLE_%_nldm_211120.lib.gz} {
+    set path $library/asap7sc7p5t_[string map [list % ${threshold}_$process] $group]
+    if {![file readable $path]} {
+      input_error "cannot read $path"
+    }
+    read_liberty $path
+  }
+}
+
+# The SRAM macros have one typical view, which serves both corners.
+foreach macro {fakeram_256x64 fakeram7_128x64} {
+  if {![file readable $library/$macro.lib]} {
+    input_error "cannot read $library/$macro.lib"
+  }
+  read_liberty $library/$macro.lib
+}
+
+# ----------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------
+read_verilog $tile_netlist
+read_verilog $top_netlist
+if {[catch {link_design sd_top} message]} {
+  input_error "sd_top does not link: $message"
+}
+
+set tiles {}
+for {set index 0} {$index < 8} {incr index} {
+  set tile [get_cells -quiet u_tile$index]
+  if {![llength $tile] || [get_property $tile ref_name] ne "sd_tile" || ![llength [get_cells -quiet u_tile$index/*]]} {
+    input_error "u_tile$index is not an sd_tile instance with a netlist"
+  }
+  lappend tiles u_tile$index
+}
+
+# ----------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------
+# OpenSTA joins the networks of the top and of a tile at the tile pin,
+# so a ring net is timed whole only where both sides are annotated.
+if {$top_parasitics} {
+  read_spef $top_spef
+}
+foreach tile $tiles {
+  read_spef -path $tile $tile_spef
+}
+
+# A driver without a load (a dummy clock load, an unused SRAM output)
+# has no parasitics and needs none.
+proc has_load {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    input_error "driver $name of the annotation report is not in the netlist"
+  }
+  if {![llength $net] || $net eq "NULL"} {
+    return 0
+  }
+  set pins [$net connected_pin_iterator]
+  set loaded 0
+  while {[$pins has_next]} {
+    if {[[$pins next] is_load]} {
+      set loaded 1
+      break
+    }
+  }
+  $pins finish
+  return $loaded
+}
+
+with_output_to_variable annotation {
+  report_parasitic_annotation -report_unannotated
+}
+if {![regexp {Found \d+ unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.} \
+        $annotation -> listed partial]} {
+  input_error "report_parasitic_annotation gave an unreadable report"
+}
+
+set missing_tile 0
+set missing_top  0
+foreach name [split [string trim $listed] \n] {
+  set name [string trim $name]
+  if {![has_load $name]} continue
+  if {[regexp {^u_tile[0-7]/} $name]} {
+    incr missing_tile
+  } else {
+    incr missing_top
+  }
+}
+
+puts [format "annotation  %d drivers without parasitics (%d in tiles, %d in the top), %d partly annotated" \
+        [expr {$missing_tile + $missing_top}] $missing_tile $missing_top $partial]
+if {$missing_tile} {
+  input_error "$missing_tile tile drivers have no parasitics"
+}
+if {$top_parasitics && ($missing_top || $partial)} {
+  input_error "the top is not fully annotated"
+}
+if {!$top_parasitics} {
+  puts "note: no top SPEF, so top nets and ring nets are timed without wires"
+}
+
+# ----------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------
+# Scan controls must be held by case analysis in each mode, so the flow
+# setting that frees them is dropped.
+unset -nocomplain ::env(SCAN_CONTROLS_FREE)
+set ::SIGNOFF_MODE     $mode
+set ::clock_tree_built 1
+
+read_sdc $repository/constraints/sd_top.sdc
+set_propagated_clock [all_clocks]
+
+# OpenSTA passes no clock edge through an ASAP7 clock gate whose test
+# enable is held at 1, which leaves the first flop of seven chains in every
+# tile untimed in shift. test_mode is freed here, so the gates time as
+# gates and the shift hops into them are checked.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+}
+
+puts [format "loaded      %s %s in %d s" $corner $mode [expr {[clock seconds] - $started}]]

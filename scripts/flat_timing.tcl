@@ -1,0 +1,157 @@
+# ----------------------------------------------------------------------
+# flat_timing.tcl    Neighbour paths across the flat detector
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] flat_load.tcl]
+
+# ----------------------------------------------------------------------
+# Partitions and groups
+# ----------------------------------------------------------------------
+# The turn registers and the lockup latches in front of u_tile4 belong to
+# the turn, every other top cell to the strip, and a port to neither.
+proc partition {pin} {
+  set name [get_full_name $pin]
+  if {[regexp {^u_(tile[0-7])/} $name -> tile]} {
+    return $tile
+  }
+  if {[string match u_turn/* $name] || [string match scan_lockup_turn_* $name]} {
+    return turn
+  }
+  if {[string first / $name] < 0} {
+    return port
+  }
+  return strip
+}
+
+# The forward ring starts at the dispatcher and ends in u_tile7, whose
+# forward outputs are unused. The return ring starts in u_tile0, whose
+# return inputs are tied off, and ends in the collector.
+set orders {
+  fwd  {strip tile0 tile1 tile2 tile3 turn tile4 tile5 tile6 tile7}
+  ret  {tile0 tile1 tile2 tile3 turn tile4 tile5 tile6 tile7 strip}
+  scan {strip tile0 tile1 tile2 tile3 turn tile4 tile5 tile6 tile7 port}
+}
+
+# In func mode the SDC drops setup into u_tile*/scan_in, but it names
+# those pins as endpoints, which they are not in the flat netlist. The
+# same exception is set here through them, and those groups are left out.
+if {$mode eq "func"} {
+  set_false_path -setup -through [get_pins {u_tile*/scan_in[*]}]
+}
+
+set expected {}
+foreach check {setup hold} {
+  set groups {}
+  dict for {bus order} $orders {
+    foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+      if {$bus eq "scan" && $check eq "setup" && $mode eq "func" && [string match tile* $to]} continue
+      lappend groups "$bus $from>$to"
+    }
+  }
+  foreach tile $tiles {
+    lappend groups "reset strip>[string range $tile 2 end]"
+  }
+  lappend groups "worst all" "worst tile"
+  dict set expected $check $groups
+}
+
+# ----------------------------------------------------------------------
+# Neighbour paths
+# ----------------------------------------------------------------------
+# Every path through a set of tile pins is filed under the partitions of
+# its two ends, so a wiring fault shows as a pair that is not expected.
+set crossings {
+  fwd   {u_tile*/fwd_in[*] u_tile3/fwd_out[*]}
+  ret   {u_tile*/ret_in[*] u_tile3/ret_out[*] u_tile7/ret_out[*]}
+  scan  {u_tile*/scan_in[*] u_tile3/scan_out[*] u_tile7/scan_out[*]}
+  reset {u_tile*/rst_n}
+}
+
+set results   {}
+set endpoints {}
+
+proc keep {check key end} {
+  upvar results results endpoints endpoints
+  set slack [get_property $end slack]
+  if {![string is double -strict $slack]} return
+  set endpoint [get_full_name [get_property $end endpoint]]
+  dict lappend endpoints "$check $key" $endpoint
+  if {![dict exists $results $check $key] || $slack < [lindex [dict get $results $check $key] 0]} {
+    dict set results $check $key [list $slack $endpoint]
+  }
+}
+
+foreach check {setup hold} {
+  set delay [dict get {setup max hold min} $check]
+  dict for {bus patterns} $crossings {
+    set ends [find_timing_paths -path_delay $delay -through [get_pins $patterns] \
+                -group_path_count 1000000 -endpoint_path_count 1]
+    foreach end $ends {
+      keep $check "$bus [partition [get_property $end startpoint]]>[partition [get_property $end endpoint]]" $end
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
+# Worst paths overall and inside a tile
+# ----------------------------------------------------------------------
+# A tile path is timed here with its neighbours' loads and the top's
+# clock, so it can be a few picoseconds worse than in the tile alone.
+foreach check {setup hold} {
+  set delay [dict get {setup max hold min} $check]
+  foreach end [find_timing_paths -path_delay $delay -group_path_count 1] {
+    keep $check "worst all" $end
+  }
+  foreach tile $tiles {
+    set cells [get_cells $tile/*]
+    foreach end [find_timing_paths -path_delay $delay -from $cells -to $cells -group_path_count 1] {
+      keep $check "worst tile" $end
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------
+# Each scan hop must be timed on all eight chains. A chain whose first
+# register gets no clock in a mode would drop out of its group unseen.
+set misses 0
+set row "%-5s %-6s %-5s %-6s %-5s %-13s %10s  %s"
+puts [format $row status corner mode check bus pair slack_ps endpoint]
+
+foreach check {setup hold} {
+  foreach key [dict get $expected $check] {
+    lassign $key bus pair
+    if {![dict exists $results $check $key]} {
+      puts [format $row NONE $corner $mode $check $bus $pair - "no path found"]
+      incr misses
+      continue
+    }
+    lassign [dict get $results $check $key] slack endpoint
+    set chains [llength [lsort -unique [dict get $endpoints "$check $key"]]]
+    if {$slack < 0} {
+      set status MISS
+    } elseif {$bus eq "scan" && $chains != 8} {
+      set status PART
+      set endpoint "$chains of 8 chains timed, worst at $endpoint"
+    } else {
+      set status ok
+    }
+    if {$status ne "ok"} {
+      incr misses
+    }
+    puts [format $row $status $corner $mode $check $bus $pair [format %.1f $slack] $endpoint]
+  }
+
+  # Pairs outside the ring order point at a wiring or constraint fault.
+  dict for {key value} [dict get $results $check] {
+    if {$key in [dict get $expected $check]} continue
+    lassign $key bus pair
+    lassign $value slack endpoint
+    puts [format $row ODD $corner $mode $check $bus $pair [format %.1f $slack] $endpoint]
+    incr misses
+  }
+}
+
+puts [format "flat timing %s %s: %d groups failed, %d s" $corner $mode $misses [expr {[clock seconds] - $started}]]
+exit [expr {$misses ? 1 : 0}]
