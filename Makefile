@@ -9,12 +9,14 @@ SIGNOFF ?= signoff
 
 export TMPDIR := /tmp
 
-.PHONY: ci model-test cases cases-check unit bench-tile bench-top ci-flow ci-views early-tile early-top clean
+.PHONY: ci model-test cases cases-check unit bench-tile bench-top ci-flow ci-views early-tile early-top \
+        signoff flat-timing clock-skew gate-scan gate-reset gate-self-test pictures power-sources \
+        own-checks own-checks-selftest clean
 
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
-ci: model-test cases-check unit bench-tile bench-top ci-flow early-tile ci-views early-top
+ci: model-test cases-check unit bench-tile bench-top ci-flow own-checks-selftest early-tile ci-views early-top
 
 # ----------------------------------------------------------------------
 # Model and generated cases
@@ -49,10 +51,10 @@ unit:
 MUTANT_CORES ?= 12
 
 bench-tile:
-	$(SIGNOFF) run signoff/sd_tile.toml --only lock,design,bench -j $(MUTANT_CORES) --out $(BUILD)/ci/signoff_tile
+	$(SIGNOFF) run signoff/sd_tile.toml --only lock,design,bench,coverage -j $(MUTANT_CORES) --out $(BUILD)/ci/signoff_tile
 
 bench-top:
-	$(SIGNOFF) run signoff/sd_top.toml --only lock,design,bench,mutants -j $(MUTANT_CORES) --out $(BUILD)/ci/signoff_top
+	$(SIGNOFF) run signoff/sd_top.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_CORES) --out $(BUILD)/ci/signoff_top
 
 # ----------------------------------------------------------------------
 # Flow and constraints
@@ -72,6 +74,64 @@ ci-views:
 
 early-top:
 	$(SIGNOFF) run signoff/sd_top.toml --early $(TOP_SYNTH_V) --out $(BUILD)/ci/early_top
+
+# ----------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------
+signoff:
+	bash scripts/signoff.sh
+
+# ----------------------------------------------------------------------
+# Flat timing and gate-level runs
+# ----------------------------------------------------------------------
+flat-timing:
+	bash scripts/flat_timing.sh --checks timing --out $(BUILD)/flat/timing
+
+clock-skew:
+	bash scripts/flat_timing.sh --checks skew --out $(BUILD)/flat/skew
+
+gate-scan:
+	bash tests/gate/run.sh scan tile
+	bash tests/gate/run.sh scan top
+
+gate-reset:
+	bash tests/gate/run.sh reset tile
+	bash tests/gate/run.sh reset top
+
+gate-self-test:
+	bash tests/gate/self_test.sh
+
+# ----------------------------------------------------------------------
+# Committed pictures and bump points
+# ----------------------------------------------------------------------
+# The flow's final report draws the layouts; these are scaled copies.
+TILE_REPORTS = $(BUILD)/sd_tile/reports/asap7/sd_tile/base
+TOP_REPORTS  = $(BUILD)/sd_top/reports/asap7/sd_top/base
+
+pictures:
+	convert $(TILE_REPORTS)/final_all.webp.png -resize 480x -colors 64 doc/images/sd_tile_routed.png
+	convert $(TOP_REPORTS)/final_all.webp.png -resize 900x -colors 64 doc/images/sd_top_routed.png
+	convert $(TOP_REPORTS)/final_clocks.webp.png -resize 900x -colors 32 doc/images/sd_top_clock.png
+
+power-sources:
+	$(PYTHON) scripts/power_sources.py --def $(TOP_RESULTS)/6_final.def --out signoff/sd_top.power.toml
+
+# ----------------------------------------------------------------------
+# Own layout checks
+# ----------------------------------------------------------------------
+# The self-test makes its bad inputs from the tile that ci-flow placed.
+own-checks:
+	status=0; \
+	$(PYTHON) scripts/check_floorplan.py tile --targets-only \
+	  --def $(TILE_RESULTS)/6_final.def --config flow/sd_tile/config.mk || status=1; \
+	$(PYTHON) scripts/check_floorplan.py top --targets-only \
+	  --def $(TOP_RESULTS)/6_final.def --config flow/sd_top/config.mk \
+	  --lef $(TOP_TILE_VIEWS)/sd_tile.lef || status=1; \
+	exit $$status
+
+own-checks-selftest:
+	$(PYTHON) scripts/test_own_checks.py --jobs 4 --out $(BUILD)/checks/selftest \
+	  --tile $(BUILD)/sd_tile/ci/results/asap7/sd_tile/base/3_3_place_gp.def
 
 -include flow/flow.mk
 -include flow/top.mk

@@ -32,6 +32,11 @@ synthesis the tile has 33,418 cells at C = 1 and 40,422 at
 C = 2, against about 28,000 planned. Every result of the design is bit-exact
 against the reference model (``model/sd_model.py``) for the C in use.
 
+The RTL is frozen at commit ``37d21dd``, the source of both routed levels.
+A later change to ``rtl/`` must give its reason from a report, a review or a
+failing test, and it reopens every layout check of the levels that it
+touches.
+
 Ports
 =====
 
@@ -559,11 +564,25 @@ and the two factor banks of each tile.
 Floorplan
 =========
 
-A tile holds about 3,500 um2 of cells, so at 58% utilization its core is
-about 75 x 80 um. The top's own cells and SRAMs, about 4,500 um2, give a
-strip about 49 um wide across the die height at 52%. The top's utilization
+The outlines follow from the placed cell areas at the frozen RTL
+(``CHILDREN_PER_CYCLE`` = 1). A tile holds 4,427 um2 of cells with its scan
+flops, so 58% utilization asks for a core of 7,633 um2. The top's utilization
 is taken over the strip alone, because the channels and the turn column are
-sized by their function. The die is then about 381 x 174 um, near 2.2:1.
+sized by their function. Its own cells (3,612 um2 with scan flops) and SRAMs
+(2,468 um2) at 52% ask for 11,691 um2, which over the row height of the
+strip gives a strip 61.992 um wide (1,148 sites).
+
+The die width and height are
+
+  W = S + 4 w + 3 c + t + 2 m,    H = 2 h + r + 2 m,
+
+where S is the strip width, w and h are the tile's outer width and height,
+c = 4.968 um the column channel, t = 7.992 um the turn column, r = 9.990 um
+the channel between the rows and m = 1.080 um the die margin. For W = 2.2 H
+this gives w = 1.1 h - 15.1 um, and with the core (w - 2.16) (h - 2.16)
+equal to 7,633 um2 the tile comes to about 86.7 x 92.5 um. Rounded to whole
+sites, rows and routing pitches the tile is 86.832 x 92.880 um (core 84.672 x
+90.720 um), and the die is 434.376 x 197.910 um (0.0860 mm2, 2.19:1).
 
 From west to east the die contains the strip, the tile array and the turn
 column. The strip holds a column of SRAMs against the west edge, mirrored so
@@ -617,8 +636,13 @@ hold uncertainty                                     10 ps
 
 Ring paths run from an output register of one tile to an input register of
 the next across a 5 um channel. Each tile keeps 20% of the period for the
-in-tile part of these paths and 60 ps of hold margin at its ring inputs,
-which covers the neighbour skew, 5% OCV and the hold uncertainty. The north
+in-tile part at its ring outputs and 30% at its ring inputs, which carry the
+hold buffers. The 60 ps of hold margin between neighbours is split, so an
+output holds its value 30 ps past the mean clock arrival and an input may
+change 30 ps before it. At FF the stock tree clocks the ring input
+registers about 25 ps after the mean, and a buffer costs 2.2 times its FF
+delay at SS, so a 20% input share with all 60 ps at the input left no
+buffer count that met both corners. The north
 row runs with the clock's lag and loses setup margin, and the south row runs
 against it and loses hold margin. The top's port budgets are 470 ps for
 inputs and 530 ps for outputs in ``func``, and 40% and 45% of the period in

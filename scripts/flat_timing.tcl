@@ -32,9 +32,10 @@ set orders {
   scan {strip tile0 tile1 tile2 tile3 turn tile4 tile5 tile6 tile7 port}
 }
 
-# In func mode the SDC drops setup into u_tile*/scan_in, but it names
-# those pins as endpoints, which they are not in the flat netlist. The
-# same exception is set here through them, and those groups are left out.
+# In func mode the SDC drops setup into u_tile*/scan_in and to scan_out,
+# but it names the tile pins as endpoints, which they are not in the flat
+# netlist. The same exception is set here through them, and those groups
+# are left out.
 if {$mode eq "func"} {
   set_false_path -setup -through [get_pins {u_tile*/scan_in[*]}]
 }
@@ -44,7 +45,7 @@ foreach check {setup hold} {
   set groups {}
   dict for {bus order} $orders {
     foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
-      if {$bus eq "scan" && $check eq "setup" && $mode eq "func" && [string match tile* $to]} continue
+      if {$bus eq "scan" && $check eq "setup" && $mode eq "func" && $to in {tile0 tile1 tile2 tile3 tile4 tile5 tile6 tile7 port}} continue
       lappend groups "$bus $from>$to"
     }
   }

@@ -144,13 +144,3 @@ plusargs = ["+test=hold", "+test=pass", "+test=reset", "+test=deep"]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "each scan chain ends in a lockup latch that holds its last bit for the next partition"
-
-# Yosys's FSM pass re-encodes the search's step and stage counters one-hot
-# and merges their end flags, and constant top bits of the set-up bases are
-# folded, so these registers have no partner of the same name.
-[[retimed]]
-registers = ["u_search.setup_step*", "u_search.setup_end", "u_search.refill_step*",
-             "u_search.refill_index*", "u_search.refill_end", "u_search.u_setup.stage*",
-             "u_search.u_setup.root_imag_base*", "u_search.u_setup.root_real_base*",
-             "u_search.u_setup.setup_imag_base*", "u_search.u_setup.setup_real_base*"]
-reason    = "synthesis recodes the search's step counters and folds constant base bits"

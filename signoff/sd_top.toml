@@ -2,7 +2,7 @@
 # sd_top.toml    Detector top sign-off configuration
 # ----------------------------------------------------------------------
 
-include  = "signoff/sd_top.limits.toml"
+include  = ["signoff/sd_top.limits.toml", "signoff/sd_top.power.toml"]
 design   = "designs/sd_top.json"
 patience = 4
 
@@ -49,3 +49,21 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset.sync_first"]
+modes  = ["func"]
+reason = "the asynchronous reset pin feeds only the two-flop synchronizer, and every partition takes the synchronized reset"
+
+# ----------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each scan chain leaves the strip and the turn column through a lockup latch that holds its last bit for the next tile"
