@@ -23,11 +23,17 @@ routed tile alone is shown in `doc/images/sd_tile_routed.png`.
 
 The design is **not signed off**. Both levels are routed to GDS and have been
 through a whole `signoff run` in both modes (run signoff_01). The RTL is
-frozen at commit `37d21dd`, the source of both routed levels. The tile's run ends OPEN on three rows and the RTL comparison, and
-the top's on hold, slew, clock-slew and comparison rows, all listed with
-their figures in `signoff/pending`. Flat timing across the hierarchy meets
-every neighbour path (ring, turn, scan, reset) at SS and FF in both modes,
-and misses only two paths inside the strip by 1.5 to 7.6 ps.
+frozen at commit `37d21dd`, the source of both routed levels. The tile's run
+leaves open its control mutants, one slew net, its unbuffered scan outputs
+and the RTL comparison, and the top's run leaves open hold on two paths,
+one slew net, clock-pin slew and the comparisons, all listed with their
+figures in `signoff/pending`. Flat timing across the hierarchy meets every
+neighbour path (ring, turn, scan, reset) at SS and FF in both modes, and
+misses two paths inside the strip by 1.5 to 7.6 ps. Clock skew over the
+nine partitions is 6.5 ps over its limit at SS. The ECO stage that would
+fix the slew and port-buffer rows has not finished, and `make signoff` has
+run step by step on these builds but not yet in one piece from a clean
+checkout.
 
 The table below gives each target against its measured figure. All figures
 come from run signoff_01 (`runs/signoff_01.rst`): the builds used the RTL of
