@@ -88,10 +88,15 @@ Not met or not run
 ==================
 
 Every open item is in ``signoff/pending``. The tile's ECO stage
-(``make tile-eco``), which buffers the scan_out ports and splits the one net
-over the slew limit, did not finish. Its first run stopped on a scan pin
-without an access point (DRT-1231), and the second, with that net routed
-afresh, stayed at 256 metal spacing violations on M1 and M2 after two passes
-and was stopped. The top's ECO was not run, because its detailed routing
+(``make tile-eco``) buffers the scan_out ports and splits the one net over
+the slew limit. Its first run stopped on a scan pin without an access point
+(DRT-1231). With that net routed afresh it was stopped once at 256 metal
+spacing violations, and a third run, left to go on, reached no violations
+after four passes and wrote its GDS in 22 minutes. On that database an
+``--only slack,electrical,routing,clocks`` run passed electrical, routing
+and clocks, and missed output setup by 5.8 ps from scan_lockup_2 through its
+new port buffer to scan_out[2] at SS. The ECO database was not adopted,
+because the top would then need its GDS and sign-off again.
+The top's ECO was not run, because its detailed routing
 alone took 58 minutes. The retimed entries that were tried for the
 recoded state machines made the RTL comparison worse and were taken out.

@@ -30,8 +30,9 @@ one slew net, clock-pin slew and the comparisons, all listed with their
 figures in `signoff/pending`. Flat timing across the hierarchy meets every
 neighbour path (ring, turn, scan, reset) at SS and FF in both modes, and
 misses two paths inside the strip by 1.5 to 7.6 ps. Clock skew over the
-nine partitions is 6.5 ps over its limit at SS. The ECO stage that would
-fix the slew and port-buffer rows has not finished, and `make signoff` has
+nine partitions is 6.5 ps over its limit at SS. The tile's ECO stage fixes
+the slew and port-buffer rows in a trial but costs 5.8 ps of scan_out setup,
+so it is not adopted yet, and `make signoff` has
 run step by step on these builds but not yet in one piece from a clean
 checkout.
 
@@ -100,7 +101,7 @@ its inputs changed. The tile takes about 50 minutes and the top about 80 on
 
 Other targets are `make tile-final`, `make tile-views`, `make top-final`,
 `make tile-eco` and `make top-eco` (the ECO stage on a copy of the routed
-database, not yet finished on the tile), `make flat-timing`, `make
+database, not yet adopted), `make flat-timing`, `make
 clock-skew`, `make gate-scan`, `make gate-reset`, `make pictures` and `make
 power-sources` (see `Makefile`, `flow/flow.mk` and `flow/top.mk`). Builds go
 to `build/`. The sign-off configurations are `signoff/sd_tile.toml` and
