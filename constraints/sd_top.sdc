@@ -89,6 +89,13 @@ set_input_delay  {*}$outside -min 0              $test_inputs
 set_output_delay {*}$outside -max $output_budget $test_outputs
 set_output_delay {*}$outside -min 0              $test_outputs
 
+# scan_in feeds the QR unit's first scan flops, which hang two levels deep
+# under clock gates. Routing moved their clock 32 ps later against the port
+# reference, so the flow repairs these inputs with 40 ps of extra hold.
+if {[info exists ::env(SCAN_CONTROLS_FREE)] && $::env(SCAN_CONTROLS_FREE)} {
+  set_input_delay {*}$outside -min -40 [get_ports {scan_in[*]}]
+}
+
 # ----------------------------------------------------------------------
 # Scan chains through the tiles
 # ----------------------------------------------------------------------

@@ -43,18 +43,6 @@ build_level() {
 tile_final=build/sd_tile/results/asap7/sd_tile/base
 top_final=build/sd_top/results/asap7/sd_top/base
 
-inputs=(rtl/*.sv constraints/sd_tile.sdc flow/flow.mk flow/sd_tile/* flow/common/*)
-build_level tile build/sd_tile "$tile_final/6_final.gds" \
-  bash -c "make tile-final && make tile-views"
-
-inputs=(rtl/*.sv constraints/sd_top.sdc flow/top.mk flow/sd_top/* flow/common/*
-        build/sd_tile/views/sd_tile.lef build/sd_tile/views/sd_tile_slow.lib
-        build/sd_tile/views/sd_tile_fast.lib "$tile_final/6_final.gds")
-build_level top build/sd_top "$top_final/6_final.gds" make top-final
-
-# ----------------------------------------------------------------------
-# Sign-off and own checks
-# ----------------------------------------------------------------------
 step() {
   local name=$1
   shift
@@ -62,20 +50,51 @@ step() {
     echo "ok    $name"
   else
     echo "FAIL  $name (see $logs/$name.log)"
-    status=1
+    grep -E '^SIGNOFF ' "$logs/$name.log" || true
+    return 1
   fi
   grep -E '^SIGNOFF ' "$logs/$name.log" || true
 }
 
-step signoff_tile   signoff run signoff/sd_tile.toml -j 8 --record --out build/signoff/sd_tile
-step signoff_top    signoff run signoff/sd_top.toml -j 8 --record --out build/signoff/sd_top
-step flat_timing    bash scripts/flat_timing.sh --checks timing --out build/flat/timing
-step clock_skew     bash scripts/flat_timing.sh --checks skew --out build/flat/skew
-step layout_checks  make own-checks
-step scan_shift     bash -c "bash tests/gate/run.sh scan tile && bash tests/gate/run.sh scan top"
-step reset_x        bash -c "bash tests/gate/run.sh reset tile && bash tests/gate/run.sh reset top"
-step gate_selftest  bash tests/gate/self_test.sh
-step check_selftest python3 scripts/test_own_checks.py --jobs 4 --out build/checks/selftest \
-  --tile build/sd_tile/results/asap7/sd_tile/base/3_place.def
+# ----------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------
+inputs=(rtl/*.sv constraints/sd_tile.sdc flow/flow.mk flow/sd_tile/* flow/common/*)
+build_level tile build/sd_tile "$tile_final/6_final.gds" \
+  bash -c "make tile-final && make tile-views"
+
+# The tile's sign-off runs beside the top's build, which needs only its
+# views and GDS. Eight flow threads and six sign-off jobs fit the machine.
+step signoff_tile signoff run signoff/sd_tile.toml -j 6 --record --out build/signoff/sd_tile &
+tile_signoff=$!
+
+# ----------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------
+inputs=(rtl/*.sv constraints/sd_top.sdc flow/top.mk flow/sd_top/* flow/common/*
+        build/sd_tile/views/sd_tile.lef build/sd_tile/views/sd_tile_slow.lib
+        build/sd_tile/views/sd_tile_fast.lib "$tile_final/6_final.gds")
+build_level top build/sd_top "$top_final/6_final.gds" make top-final
+
+wait $tile_signoff || status=1
+
+# ----------------------------------------------------------------------
+# Sign-off of the top and own checks
+# ----------------------------------------------------------------------
+# The top's level check reads the tile's finished report, so it starts
+# only now. Flat timing and the gate-level runs share the other cores.
+step signoff_top signoff run signoff/sd_top.toml -j 8 --record --out build/signoff/sd_top &
+top_signoff=$!
+
+step flat_timing    bash scripts/flat_timing.sh --checks timing --out build/flat/timing || status=1
+step clock_skew     bash scripts/flat_timing.sh --checks skew --out build/flat/skew || status=1
+step layout_checks  make own-checks || status=1
+step scan_shift     bash -c "bash tests/gate/run.sh scan tile && bash tests/gate/run.sh scan top" || status=1
+step reset_x        bash -c "bash tests/gate/run.sh reset tile && bash tests/gate/run.sh reset top" || status=1
+step gate_selftest  bash tests/gate/self_test.sh || status=1
+step check_selftest python3 scripts/test_own_checks.py --jobs 2 --out build/checks/selftest \
+  --tile build/sd_tile/results/asap7/sd_tile/base/3_place.def || status=1
+
+wait $top_signoff || status=1
 
 exit $status

@@ -45,10 +45,10 @@ lib  = { slow = "build/sd_tile/views/sd_tile_slow.lib", typical = "build/sd_tile
 # Scan
 # ----------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_tile0/scan_in*" = 0, "u_tile4/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched by the flow after synthesis"
+reason = "scan flops are swapped in and stitched by the flow after synthesis; the stitch feeds u_tile0 and u_tile4 from the strip and the turn column, and in functional mode a tile's scan_in reaches only scan inputs that scan_en low deselects"
 
 # ----------------------------------------------------------------------
 # Crossings

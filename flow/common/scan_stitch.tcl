@@ -42,10 +42,28 @@ proc port_buffer {port} {
 # ----------------------------------------------------------------------
 # Chain ends
 # ----------------------------------------------------------------------
+set port_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+# Hook scripts are sourced inside a procedure, so the core is shared by
+# its global name.
+set ::scan_core [$block getCoreArea]
+
+# A cell's place next to a port, inside the core.
+proc port_spot {port} {
+  set core $::scan_core
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set margin [expr {2 * [[ord::get_db_block] getDefUnits]}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $margin)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $margin)}]
+  return [list $x $y]
+}
+
 # scan_in drives nothing in the RTL and scan_out is tied low, so each end
 # is taken past any port buffer and the tie is cut loose.
 set heads {}
 set tails {}
+set tail_buffers {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set port   [$block findBTerm "scan_in\[$chain\]"]
   set buffer [port_buffer $port]
@@ -55,18 +73,27 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend heads [[$buffer findITerm Y] getNet]
   }
 
+  # A tied output gets no port buffer from the flow, so one is added here
+  # beside the port, and the lockup latch goes next to it.
   set port   [$block findBTerm "scan_out\[$chain\]"]
   set buffer [port_buffer $port]
   set tail   [odb::dbNet_create $block "scan_out_lockup_$chain"]
   if {$buffer eq "NULL"} {
     set constant [$port getNet]
-    $port connect $tail
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    $port connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    lassign [port_spot $port] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   } else {
     set constant [[$buffer findITerm A] getNet]
-    [$buffer findITerm A] connect $tail
   }
+  [$buffer findITerm A] connect $tail
   drop_if_unloaded $constant
   lappend tails $tail
+  lappend tail_buffers $buffer
 }
 
 # ----------------------------------------------------------------------
@@ -158,8 +185,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   [$lockup findITerm CLK] connect $clock_net
   [$lockup findITerm D] connect $previous
   [$lockup findITerm Q] connect [lindex $tails $chain]
-  set last [lindex $orders $chain end 2]
-  $lockup setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+  # The latch opens at the falling edge, so its output is late in the
+  # cycle: it sits by the port buffer and its last flop reaches it early.
+  set buffer_box [[lindex $tail_buffers $chain] getBBox]
+  $lockup setLocation [$buffer_box xMin] [$buffer_box yMin]
   $lockup setPlacementStatus PLACED
 
   utl::info FLW 911 "scan chain $chain: [llength [lindex $orders $chain]] flops"

@@ -56,6 +56,8 @@ export ABC_CLOCK_PERIOD_IN_PS  = 1176
 # cells, which missed the rotation products by 85 ps. Left empty, the
 # carry logic is mapped for delay.
 export ADDER_MAP_FILE =
+# Keeps state registers as written, so the RTL comparison can pair them.
+export SYNTH_SCRIPT = $(COMMON_DIR)/synth.tcl
 
 # ----------------------------------------------------------------------
 # Floorplan
@@ -91,6 +93,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
+# One search net reached 0.349 ns of slew after routing against 0.32 ns,
+# 9% over its estimate, so repair aims 20% below the limit.
+export SLEW_MARGIN            = 20
 
 # An ECO's router found no access to this pin (DRT-1231), so its net is
 # routed afresh there.

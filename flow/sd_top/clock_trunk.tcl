@@ -112,9 +112,13 @@ set strip_tree [odb::dbNet_create $block clk_strip_tree]
 $strip_tree setSigType CLOCK
 move_loads $clock_net $strip_tree
 
+# The westward run keeps 3 um above the tap row. Routed beside it, it put
+# 10 fF of coupling on the root's east half, and columns 2 and 3 were
+# clocked 17 ps after columns 0 and 1.
+set trunk_y [expr {$channel_y + 3.0}]
 set net [tree_buffer clk_trunk_0 $clock_net $port_x $port_y]
-set net [tree_run clk_trunk_down $net $port_x $port_y $port_x $channel_y $pitch]
-set trunk_end [tree_run clk_trunk_west $net $port_x $channel_y [expr {$centre_x + 1.0}] $channel_y $pitch]
+set net [tree_run clk_trunk_down $net $port_x $port_y $port_x $trunk_y $pitch]
+set trunk_end [tree_run clk_trunk_west $net $port_x $trunk_y [expr {$centre_x + 1.0}] $trunk_y $pitch]
 
 # ----------------------------------------------------------------------
 # Balanced taps, each feeding the two tiles of a column

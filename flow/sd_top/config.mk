@@ -72,6 +72,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # QR multiplier stage 270 ps over the period after placement. Without it
 # ABC maps the carry logic for delay.
 export ADDER_MAP_FILE =
+# Keeps state registers as written, so the RTL comparison can pair them.
+export SYNTH_SCRIPT = $(COMMON_DIR)/synth.tcl
 
 # ----------------------------------------------------------------------
 # Floorplan
@@ -129,6 +131,11 @@ export PLACE_DENSITY                = 0.60
 # ----------------------------------------------------------------------
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/clock_hold.tcl
+# With clusters sized by buffer load, leaves under the configuration
+# registers' gates drove up to 24 pins over 55 um, and their clock slew
+# reached 64 ps at TT against 60 ps.
+export CTS_CLUSTER_SIZE       = 12
+export CTS_CLUSTER_DIAMETER   = 25
 # Delay stages ahead of the column taps and the turn tap. A trial tree
 # without them clocked the tiles' registers 39 ps (SS) and 27 ps (FF)
 # before the strip's, counting the tiles' own insertion of 157 to 222 ps
@@ -140,6 +147,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
+# A scan lockup latch's net to u_tile0 reached 0.327 ns of slew after
+# routing against 0.32 ns, so repair aims 20% below the limit.
+export SLEW_MARGIN            = 20
 
 # ----------------------------------------------------------------------
 # Reports
