@@ -677,6 +677,14 @@ with the test enable tied to ``test_mode`` or ``scan_en``. They gate the
 factor banks, the slot queue, the rotation unit, the search state and the
 QR working matrix.
 
+The tile testbench can also hold up to four vectors in a tile (``+depth=4``),
+more than the dispatcher's two credits ever send. Such a vector waits in the
+slot queue entry of the vector two places ahead, so it is sent only once that
+vector has been in the tile for 48 cycles, twice the budget of slot queue,
+rotation and root set-up. This run exercises slot-queue enables that the top
+never reaches, and its spacing follows the RTL's timing rather than a rule of
+the interface.
+
 Reference Model
 ===============
 

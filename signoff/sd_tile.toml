@@ -135,7 +135,7 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 [[extra_bench]]
 top      = "sd_tile_tb"
 files    = ["tb/sd_tile_tb.sv"]
-plusargs = ["+test=hold", "+test=pass", "+test=reset", "+test=deep"]
+plusargs = ["+test=hold", "+test=pass", "+test=reset", "+test=deep", "+test=pass +depth=4"]
 
 # ----------------------------------------------------------------------
 # Netlist structure

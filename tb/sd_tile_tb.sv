@@ -11,6 +11,8 @@ module sd_tile_tb;
   localparam int MAX_VECTORS = 1024;
   localparam int WATCHDOG    = 60000;
   localparam int STALL_LIMIT = 600;
+  localparam int MAX_DEPTH   = 4;
+  localparam int SETTLE      = 48;
 
   localparam logic [3:0] CODE_END     = 4'd0;
   localparam logic [3:0] CODE_BEAT    = 4'd1;
@@ -61,12 +63,18 @@ module sd_tile_tb;
   logic [49:0]  expected [MAX_VECTORS];
   string        test_name = "hold";
   int           vectors   = 0;
+  int           depth     = CREDITS_PER_TILE;
 
   initial begin
     for (int i = 0; i < MAX_RECORDS; i++) begin
       records[i] = '0;
     end
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("depth=%d", depth));
+    if (depth < CREDITS_PER_TILE || depth > MAX_DEPTH) begin
+      $display("BENCH FAIL: depth %0d outside %0d to %0d", depth, CREDITS_PER_TILE, MAX_DEPTH);
+      $finish;
+    end
     $readmemh({"tests/cases/tile_bench_", test_name, ".hex"}, records);
     for (int i = 0; i < MAX_RECORDS; i++) begin
       if (records[i][131:128] == CODE_EXPECT) begin
@@ -93,6 +101,8 @@ module sd_tile_tb;
   int strict_end    = 0;
   int strict_left   = 0;
   int strict_last   = 0;
+  int held_most     = 0;
+  int sent_cycle    [MAX_VECTORS];
 
   task automatic fail(input string text);
     errors++;
@@ -190,6 +200,20 @@ module sd_tile_tb;
     drive_idle();
   endtask
 
+  // A depth above the dispatcher's two credits leaves rotated vectors
+  // waiting in the slot queue behind a search and a finished root set-up,
+  // which the top never does. Such a vector shares its queue entry with the
+  // one two places ahead, and an earlier push would overwrite that entry.
+  // It is therefore sent only after that vector has been in the tile for
+  // SETTLE cycles, which cover the pin registers, the rotation ahead of it,
+  // its own rotation and the root set-up.
+  function automatic logic may_send();
+    if (sent - returned < CREDITS_PER_TILE) begin
+      return 1'b1;
+    end
+    return sent - returned < depth && cycle - sent_cycle[sent - 2] >= SETTLE;
+  endfunction
+
   // ---------------------------------------------------------------------
   // Record player
   // ---------------------------------------------------------------------
@@ -214,8 +238,9 @@ module sd_tile_tb;
           index++;
         end
         CODE_VECTOR: begin
-          if (sent - returned < 2) begin
+          if (may_send()) begin
             fwd_in = records[index][111:0];
+            sent_cycle[sent] = cycle;
             sent++;
             index++;
           end else begin
@@ -274,8 +299,11 @@ module sd_tile_tb;
       drive_idle();
     end
 
-    $display("vectors %0d of %0d, at the cap %0d, fwd beats %0d, ret beats %0d, longest wait %0d cycles",
-             returned, vectors, cap_hits, checked_fwd, checked_ret, held_max);
+    $display("vectors %0d of %0d, at the cap %0d, fwd beats %0d, ret beats %0d, longest wait %0d cycles, at most %0d in the tile",
+             returned, vectors, cap_hits, checked_fwd, checked_ret, held_max, held_most);
+    if (held_most < depth) begin
+      fail($sformatf("the tile never held %0d vectors at once (at most %0d)", depth, held_most));
+    end
     if (errors == 0 && sent == vectors && returned == vectors) begin
       $display("BENCH PASS");
     end else begin
@@ -366,9 +394,12 @@ module sd_tile_tb;
       end
     end
 
-    // Track how long a vector sits in the tile
+    // Track how long a vector sits in the tile, and how many it holds
     if (sent > returned && cycle - last_progress > held_max) begin
       held_max = cycle - last_progress;
+    end
+    if (sent - returned > held_most) begin
+      held_most = sent - returned;
     end
 
     // Vectors in the tile are lost in its reset
