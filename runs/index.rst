@@ -6,8 +6,8 @@ Every run that decided something is listed below, with its record where one
 was written. Timing is at the slow corner (SS, 0.63 V, 100 C) with placement
 parasitics and an ideal clock unless the stage says otherwise. Hold is at the
 fast corner. A dot marks a figure that the run did not produce. Figures of
-run signoff_01 are sign-off's, with extracted parasitics and propagated
-clocks.
+runs signoff_01 and signoff_02 are sign-off's, with extracted parasitics
+and propagated clocks.
 
 ===============  =====  =====  ==========  ========  =========  =========  ========  ===  =======  ==============
 Run              Level  C      Stage       WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC  Cells    Record
@@ -24,6 +24,8 @@ top 3            top    2      placed      +54.7     0          -13.0      .    
 top 4            top    1      placed      +23.4     0          -13.9      .         .    29,956   size_01
 tile signoff     tile   1      routed      +29.9     0          +7.0       0         0    34,228   signoff_01
 top signoff      top    1      routed      +13.2     0          -22.2      0         0    30,935   signoff_01
+tile make        tile   1      routed      +23.6     0          +7.4       0         0    33,501   signoff_02
+top make         top    1      routed      +24.3     0          +5.9       0         0    30,969   signoff_02
 ===============  =====  =====  ==========  ========  =========  =========  ========  ===  =======  ==============
 
 Cell counts are at synthesis for the tile and placed for top 4. Tile D is

@@ -12,7 +12,7 @@ in `doc/interface.rst` and the review of its plan in `doc/design_review.rst`.
 
 ![Routed top level](doc/images/sd_top_routed.png)
 
-The top level routed (run signoff_01 in `runs/index.rst`): the SRAM column
+The top level routed (run signoff_02 in `runs/index.rst`): the SRAM column
 and the strip at the west end, u_tile0 to u_tile3 in the north row (R0),
 u_tile4 to u_tile7 in the south row (R180) and the turn column at the east
 end. The clock trunk runs from the northeast pin down the turn column and
@@ -21,53 +21,58 @@ routed tile alone is shown in `doc/images/sd_tile_routed.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and have been
-through a whole `signoff run` in both modes (run signoff_01). The RTL is
-frozen at commit `37d21dd`, the source of both routed levels. The tile's run
-leaves open its control mutants, one slew net, its unbuffered scan outputs
-and the RTL comparison, and the top's run leaves open hold on two paths,
-one slew net, clock-pin slew and the comparisons, all listed with their
-figures in `signoff/pending`. Flat timing across the hierarchy meets every
-neighbour path (ring, turn, scan, reset) at SS and FF in both modes, and
-misses two paths inside the strip by 1.5 to 7.6 ps. Clock skew over the
-nine partitions is 6.5 ps over its limit at SS. The tile's ECO stage fixes
-the slew and port-buffer rows in a trial but costs 5.8 ps of scan_out setup,
-so it is not adopted yet, and `make signoff` has
-run step by step on these builds but not yet in one piece from a clean
-checkout.
+Both levels are signed off: the tile's and the top's whole `signoff run`
+ended SIGNOFF PASS on the builds of run signoff_02. `make signoff` ran in
+one piece from a clean clone of commit `b5109d9` (run signoff_02,
+`runs/signoff_02.rst`) and built both levels to GDS in 84
+minutes, the whole run taking 109. The RTL is frozen at commit `37d21dd`.
+Every check of both levels passed in that run except two rows of
+`signoff/pending` that the new build had made stale, and commit `c22ef7f`
+removed them. The tile's whole `signoff run` and the top's were then run
+again on the same build at that commit, and both ended **SIGNOFF PASS**
+(tile 26 checks passed, top 29, each in both modes). Flat timing across the
+hierarchy meets every path at SS and FF in both modes, and clock skew over the nine partitions meets its limit with
+2.5 ps to spare.
 
 The table below gives each target against its measured figure. All figures
-come from run signoff_01 (`runs/signoff_01.rst`): the builds used the RTL of
-commit `37d21dd` and the flow files of commit `ce7bacb` (the top's flow ran
-before its functional-mode `scan_out` exception was added), and the figures
-are those of the whole `signoff run` of each level, the flat and clock
-checks, the gate-level runs and the layout checks on those builds. The
-tile's mutant figures come from its run of the same commit.
+come from run signoff_02, on the builds of commit `b5109d9`.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Clock, 5% OCV, 35 ps uncertainty | 1.176 ns | tile setup +29.9 ps (SS), hold +7.0 ps (FF); top setup +13.2 ps, hold -22.2 ps on 2 scan-input paths | tile met, top open |
-| Flat timing, neighbour paths | 0 | ring, turn, scan and reset hops met at SS and FF, both modes; strip paths -7.6 ps setup, -3.1 ps hold | open |
-| Clock insertion, flat | 600 ps | 549.6 ps SS, 361.3 ps FF | met |
-| Clock skew over nine partitions | 100 ps | 106.5 ps SS, 70.6 ps FF | open at SS |
+| Clock, 5% OCV, 35 ps uncertainty | 1.176 ns | tile setup +23.6 ps (SS), hold +7.4 ps (FF); top setup +24.3 ps, hold +5.9 ps | met |
+| Flat timing, every path | 0 | worst setup +11.0 ps (SS), worst hold +5.9 ps (FF), both modes | met |
+| Clock insertion, flat | 600 ps | 518.3 ps SS, 339.3 ps FF | met |
+| Clock skew over nine partitions | 100 ps | 97.5 ps SS, 66.5 ps FF | met |
 | Throughput at the cap | 8 cycles a vector | 8.00 (`FIGURE vector_interval_cycles`) | met |
 | Latency, uncontended | 150 cycles | 111 (`FIGURE latency_cycles`) | met |
 | Decisions against the model | bit-exact | every bench run at both levels, RTL and gate level | met |
-| Tile size | about 28,000 cells | 33,418 at synthesis, 34,228 placed, `CHILDREN_PER_CYCLE` = 1 | over, listed |
-| Top size | about 16,000 cells | 26,913 at synthesis, 30,935 placed (QR unit about 18,500) | over, listed |
-| Tile utilization | 58% | 61.0% routed (57.2% placed) | met within 54 to 62% |
+| Cells over all levels | about 240,000 | 276,398 | met |
+| Tile size | about 28,000 cells | 33,501 at synthesis, 34,202 placed, `CHILDREN_PER_CYCLE` = 1 | over, listed |
+| Top size | about 16,000 cells | 26,843 at synthesis, 30,969 placed (QR unit about 18,500) | over, listed |
+| Tile utilization | 58% | 61.2% routed | met within 54 to 62% |
 | Top utilization (strip) | 52% | 53.9% routed | met within 48 to 56% |
 | Die | about 2.2:1 | 434.376 x 197.910 um, 0.0860 mm2, 2.19:1 | met |
-| Channels between tiles | at most 10 um | 4.94 to 4.99 um, 9.96 um between rows | met |
+| Channels between tiles | at most 10 um | 4.944 to 4.992 um, 9.960 um between rows | met |
 | Facing ring pin offsets | 0 | 0.000 um over 1,056 pairs | met |
-| SLVT share | at most 35% | tile 19.6%, top 10.9% | met |
-| Static IR drop | 3% (2.2% top, 0.8% tile) | tile 0.18%; top 1.94% with bumps over the SRAM column (2.53% without them) | met |
-| Power at TT, capped workload | . | tile 3.56 mW, top 21.1 mW with its tiles | . |
+| SLVT share | at most 35% | tile 18.5%, top 10.3% | met |
+| Static IR drop | 3% (2.2% top, 0.8% tile) | top 1.94% with bumps over the SRAM column | met |
+| Power at TT, capped workload | . | tile 3.50 mW, top 49.3 mW with its tiles and SRAMs | . |
 | DRC, LVS, routing | clean | both levels clean, no router violations | met |
-| Scan shift, every chain | pass | tile 8 chains of 544, top 8 chains of 4,793 to 4,794 | met |
+| Scan shift, every chain | pass | tile 8 chains of 543 and 544, top 8 chains of 4,785 to 4,794 | met |
 | Four-state reset | no X on control outputs | tile and top, 4 and 16 cycles | met |
-| Mutants | 85% and 70% | top 26 of 30, 16 of 20; tile 28 of 30, 13 of 20 | tile control open |
-| Coverage | 90% lines and branches | tile 99.6% and 99.1%, top 99.8% and 99.2% | met, in CI |
+| Mutants | 85% and 70% | tile 28 of 30 and 16 of 20 (12 of 20 by the design bench alone); top passes | met, see below |
+| Coverage | 90% lines and branches | both levels pass, in CI | met |
+
+Two weaknesses stay. The tile's control mutants pass only with the tile
+bench's `+depth=4` run, which sends a tile more vectors than the
+dispatcher's two credits allow, with a spacing taken from the RTL's timing.
+A release judges the design bench alone, which catches 12 of 20. Of the
+four control survivors left (100, 101, 104 and 111), reading the RTL found
+no input that exposes them, but none is proved equivalent.
+The functional-mode false paths into `u_tile*/scan_in` and to `scan_out`
+rest on the integration rule that scan data is read only in shift mode.
+The cell counts of both levels are over the plan, as `signoff/pending`
+lists.
 
 ## Using it
 
@@ -96,12 +101,13 @@ check over the nine partitions (`scripts/flat_timing.sh`), the layout checks
 (`make own-checks`), the scan shift and four-state reset simulations
 (`tests/gate/run.sh`) and the self-tests of those checks, and fails where any
 of them fails. A level is rebuilt from an empty folder when the content of
-its inputs changed. The tile takes about 50 minutes and the top about 80 on
-8 threads, and the sign-off runs about an hour more.
+its inputs changed. The tile's sign-off runs beside the top's build, and the
+top's beside the flat timing and gate-level runs. From a clean clone it took
+109 minutes on 8 flow threads (run signoff_02).
 
 Other targets are `make tile-final`, `make tile-views`, `make top-final`,
 `make tile-eco` and `make top-eco` (the ECO stage on a copy of the routed
-database, not yet adopted), `make flat-timing`, `make
+database, not needed by run signoff_02), `make flat-timing`, `make
 clock-skew`, `make gate-scan`, `make gate-reset`, `make pictures` and `make
 power-sources` (see `Makefile`, `flow/flow.mk` and `flow/top.mk`). Builds go
 to `build/`. The sign-off configurations are `signoff/sd_tile.toml` and
