@@ -27,3 +27,8 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# outline at RTL freeze: core at 58% utilization, 86.832 x 92.880 um die
+[[goal]]
+figure = "die_area_um2"
+max    = 8065.0

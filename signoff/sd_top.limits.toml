@@ -58,3 +58,9 @@ max    = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 150
+
+# outline at RTL freeze: strip at 52% utilization beside eight tiles,
+# 434.376 x 197.910 um die (2.19:1)
+[[goal]]
+figure = "die_area_um2"
+max    = 85968.0
