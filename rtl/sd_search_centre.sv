@@ -24,7 +24,7 @@ module sd_search_centre import sd_pkg::*; (
   endfunction
 
   logic [11:0][35:0] rows;
-  logic [35:0]       scaled;
+  logic [35:18]      scaled;
   logic [16:0]       index_raw;
 
   // Product rows
@@ -36,7 +36,8 @@ module sd_search_centre import sd_pkg::*; (
     .ROWS     (12),
     .WIDTH    (36),
     .CONSTANT (OFFSET),
-    .LIVE     (live_bits())
+    .LIVE     (live_bits()),
+    .LOW      (18)
   ) u_sum (
     .rows (rows),
     .sum  (scaled)

@@ -39,7 +39,7 @@ module sd_search_error import sd_pkg::*; #(
   endfunction
 
   logic [ROWS-1:0][23:0] rows;
-  logic [23:0]           residual;
+  logic [23:2]           residual;
   logic signed [21:0]    rounded;
 
   // Product rows
@@ -58,7 +58,8 @@ module sd_search_error import sd_pkg::*; #(
     .ROWS     (ROWS),
     .WIDTH    (24),
     .CONSTANT (CONSTANT),
-    .LIVE     (live_bits())
+    .LIVE     (live_bits()),
+    .LOW      (2)
   ) u_sum (
     .rows (rows),
     .sum  (residual)

@@ -6,10 +6,11 @@ module sd_search_sum #(
   parameter int                          ROWS     = 3,
   parameter int                          WIDTH    = 24,
   parameter logic [WIDTH-1:0]            CONSTANT = '0,
-  parameter logic [ROWS-1:0][WIDTH-1:0]  LIVE     = '1
+  parameter logic [ROWS-1:0][WIDTH-1:0]  LIVE     = '1,
+  parameter int                          LOW      = 0
 ) (
   input  logic [ROWS-1:0][WIDTH-1:0] rows,
-  output logic [WIDTH-1:0]           sum
+  output logic [WIDTH-1:LOW]         sum
 );
 
   // Products are written out as rows and reduced here by 3:2 compressors,
@@ -17,6 +18,8 @@ module sd_search_sum #(
   // adders that ripples through the full-adder cells. LIVE marks the bits
   // that a row can set, so that synthesis, which keeps this module apart
   // from its user, still drops the compressors of bits that are always 0.
+  // For the same reason a user that reads only the upper bits sets LOW, and
+  // the sum bits below it are left out.
   localparam int TOTAL = ROWS + (CONSTANT != '0 ? 1 : 0);
 
   function automatic int rows_after(int levels);
@@ -80,8 +83,7 @@ module sd_search_sum #(
 
   // Final adder
   // A Kogge-Stone prefix tree, written out because the flow's first ABC
-  // pass turns an inferred adder into a ripple chain. The first prefix
-  // level is kept, which stops that pass from merging the levels.
+  // pass turns an inferred adder into a ripple chain.
   localparam int PREFIX = $clog2(WIDTH);
 
   logic [WIDTH-1:0] left_row;
@@ -118,20 +120,13 @@ module sd_search_sum #(
       end
     end
 
-    if (l == 1) begin : held
-      (* keep *) logic [WIDTH-1:0] generate_kept;
-      (* keep *) logic [WIDTH-1:0] propagate_kept;
-
-      assign generate_kept  = generate_raw;
-      assign propagate_kept = propagate_raw;
-      assign generate_bits  = generate_kept;
-      assign propagate_bits = propagate_kept;
-    end else begin : free
-      assign generate_bits  = generate_raw;
-      assign propagate_bits = propagate_raw;
-    end
+    assign generate_bits  = generate_raw;
+    assign propagate_bits = propagate_raw;
   end
 
-  assign sum = prefix[0].propagate_bits ^ {prefix[PREFIX].generate_bits[WIDTH-2:0], 1'b0};
+  logic [WIDTH-1:0] total;
+
+  assign total = prefix[0].propagate_bits ^ {prefix[PREFIX].generate_bits[WIDTH-2:0], 1'b0};
+  assign sum   = total[WIDTH-1:LOW];
 
 endmodule
