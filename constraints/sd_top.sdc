@@ -102,8 +102,10 @@ if {[info exists ::env(SCAN_CONTROLS_FREE)] && $::env(SCAN_CONTROLS_FREE)} {
 # A tile view times its scan_in pins in every mode. In functional mode
 # scan_en holds every scan flop on its D input, so nothing that reaches a
 # tile's scan_in is captured, and setup to those pins is not checked.
-# Their hold check stays. The testbench drives random data into scan_in
-# in every run, so a leak shows as a wrong decision at gate level.
+# Their hold check stays. In make signoff, scripts/scan_in_proof.sh
+# proves on the routed tile netlist that with scan_en at 0 no next state,
+# register clock or tile output depends on scan_in. The testbenches also
+# drive random data into scan_in in every run.
 if {$mode eq "func"} {
   set_false_path -setup -to [get_pins {u_tile*/scan_in[*]}]
 }
@@ -112,7 +114,8 @@ if {$mode eq "func"} {
 # falling edge, so scan_out changes half a period late by design. The
 # tester samples scan_out only in shift mode, and in functional mode the
 # port carries no function, so its setup is not checked there. Its hold
-# check stays.
+# check stays. This rests on the integration rule for scan_out, not on a
+# proof. Shift mode times the port for setup and hold.
 if {$mode eq "func"} {
   set_false_path -setup -to [get_ports {scan_out[*]}]
 }
