@@ -677,6 +677,23 @@ with the test enable tied to ``test_mode`` or ``scan_en``. They gate the
 factor banks, the slot queue, the rotation unit, the search state and the
 QR working matrix.
 
+In ``func`` the top's constraints drop the setup checks into the tiles'
+``scan_in`` pins and to the ``scan_out`` ports, and keep both hold checks.
+The first exception is proved on the routed tile netlist by
+``scripts/scan_in_proof.sh``, which ``make signoff`` runs. Every flip-flop,
+latch and clock gate latch is cut into a free current state and a compare
+point for its next state and its clock. Two copies of the tile that share
+the state and every input but ``scan_in`` are then compared by SAT with
+``scan_en`` at 0 and ``test_mode`` free, and no next state, register clock
+or output may differ. A copy of the netlist in which the first flop of
+chain 0 has its scan enable tied high must fail this proof. The sign-off
+equivalence check of the tile also holds ``scan_en`` at 0, but its report
+does not show whether ``scan_in`` is left free, so it is not relied on here.
+The second exception rests on the integration rule that ``scan_out`` is
+sampled only in ``shift``, where it is timed for setup and hold. In
+``func`` it follows a lockup latch from a functional register and carries
+no function.
+
 The tile testbench can also hold up to four vectors in a tile (``+depth=4``),
 more than the dispatcher's two credits ever send. Such a vector waits in the
 slot queue entry of the vector two places ahead, so it is sent only once that
@@ -684,6 +701,15 @@ vector has been in the tile for 48 cycles, twice the budget of slot queue,
 rotation and root set-up. This run exercises slot-queue enables that the top
 never reaches, and its spacing follows the RTL's timing rather than a rule of
 the interface.
+
+The caps run of the top testbench ends with vectors whose symbol 3 lies just
+past the outer symbols, on channels with R(3,3) from 482 to 511. Their root
+targets of about 34 R(3,3) exceed 2^14, so the refill of the root level
+reaches the upper carries of its base adder. No top run reaches the engine's
+hold phase. A search lasts at least 20 cycles, and the seven tiles ahead of
+a tile fill at most 14 of any 20 return slots, so a result always leaves
+before the next one is ready. The tile testbench's hold run covers that
+phase.
 
 Reference Model
 ===============

@@ -132,6 +132,14 @@ class Channel:
             symbols[column] = (symbols[column][0], outer)
         return sd_model.channel(self.h, symbols)
 
+    def edge_vector(self, rng):
+        # Symbol 3 lies just past the outer real symbol and further past the
+        # outer imaginary one. The imaginary term keeps the radius wide enough
+        # for a second real root candidate.
+        symbols = [(rng.choice(ODD_SYMBOLS), rng.choice(ODD_SYMBOLS)) for _ in range(3)]
+        symbols.append((34, rng.choice((-1, 1)) * rng.randint(38, 45)))
+        return sd_model.channel(self.h, symbols)
+
     def exhausted_vectors(self, rng, radius, children, count):
         # Searches that fail at level 0 before the largest cap, grouped by
         # their last cycle until one group is full
@@ -374,6 +382,18 @@ def case_caps():
         case.vector(channel.outer_vector(rng))
     for _ in range(64):
         case.vector(channel.vector(rng, 6))
+
+    # Root targets past the constellation edge on a strong last column. With
+    # R(3,3) from 482 to 511, a target of 34 R(3,3) crosses 2^14 while the
+    # diagonal stays below 2^9, which exercises the upper carries of the
+    # refill base adder.
+    for _ in range(4):
+        channel = Channel(rng, scales=(2, 2, 2, rng.uniform(1.0, 2.27)))
+        while not 482 <= channel.factors["rdiag"][3] <= 511:
+            channel = Channel(rng, scales=(2, 2, 2, rng.uniform(1.0, 2.27)))
+        case.rows(channel)
+        for _ in range(8):
+            case.vector(channel.edge_vector(rng))
     return case
 
 
