@@ -11,7 +11,8 @@ export TMPDIR := /tmp
 
 .PHONY: ci model-test cases cases-check unit bench-tile bench-top ci-flow ci-views early-tile early-top \
         signoff flat-timing clock-skew gate-scan gate-reset gate-self-test pictures power-sources \
-        own-checks own-checks-selftest clean
+        own-checks own-checks-selftest handoff handoff-selftest scan-in-proof scan-in-selftest \
+        flat-selftest clean
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -102,6 +103,18 @@ gate-self-test:
 	bash tests/gate/self_test.sh
 
 # ----------------------------------------------------------------------
+# Scan exception proof and flat timing self-test
+# ----------------------------------------------------------------------
+scan-in-proof:
+	bash scripts/scan_in_proof.sh --out $(BUILD)/proof/scan_in
+
+scan-in-selftest:
+	$(PYTHON) scripts/scan_in_selftest.py --out $(BUILD)/proof/scan_in_selftest
+
+flat-selftest:
+	bash scripts/flat_timing_selftest.sh --jobs 2 --out $(BUILD)/flat/selftest
+
+# ----------------------------------------------------------------------
 # Committed pictures and bump points
 # ----------------------------------------------------------------------
 # The flow's final report draws the layouts; these are scaled copies.
@@ -132,6 +145,19 @@ own-checks:
 own-checks-selftest:
 	$(PYTHON) scripts/test_own_checks.py --jobs 4 --out $(BUILD)/checks/selftest \
 	  --tile $(BUILD)/sd_tile/ci/results/asap7/sd_tile/base/3_3_place_gp.def
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+# Views, ring pin report and read-back of both routed levels in BUILD.
+HANDOFF_OUT ?= $(BUILD)/handoff
+
+handoff:
+	bash scripts/handoff/handoff.sh --build $(BUILD) --out $(HANDOFF_OUT)
+
+handoff-selftest:
+	$(PYTHON) scripts/handoff/ring_pins_selftest.py --work $(HANDOFF_OUT)/work/selftest \
+	  --def $(BUILD)/sd_top/results/asap7/sd_top/base/6_final.def --lef $(BUILD)/sd_tile/views/sd_tile.lef
 
 -include flow/flow.mk
 -include flow/top.mk

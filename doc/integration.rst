@@ -8,61 +8,276 @@ Placement in the Modem
 ======================
 
 The modem carries two detectors, one for each radio carrier. Each is a
-separate ``sd_top`` instance with its own clock pin, reset and streams, and the
-two share nothing. The equalizer drives ``s_axis`` from the west, decisions
-leave on ``m_axis`` at the south edge within the strip, and the clock enters
-at the northeast corner, where the modem PLL sits. Reset and the scan controls
-enter on the north edge above the strip.
+separate ``sd_top`` block of 434.376 x 197.910 um with its own clock pin,
+reset and streams, and the two share nothing. The equalizer drives
+``s_axis`` from the west, decisions leave on ``m_axis`` at the south edge
+within the strip, and the clock enters at the northeast corner, where the
+modem PLL sits. Reset and the scan controls enter on the north edge above the
+strip. The block routes on M1 to M7 and carries its supply grid up to M9,
+so the modem must keep its own routing off the block's area on every layer.
 
-Port Timing Reference
+Figures in these notes come from run signoff_02 (the builds of commit
+``b5109d9``) or from run handoff_01, which read those builds. Each table
+names its run.
+
+Pin Map
+=======
+
+The signal pins are placed as below (run handoff_01, from the top's final
+DEF of run signoff_02). Positions are pin centres along the edge, x on the
+north and south edges and y on the west edge, measured from the lower left
+corner of the block.
+
+===================  ======  ====  =====  =====  ================
+Port                 Dir     Bits  Edge   Layer  Position (um)
+===================  ======  ====  =====  =====  ================
+``clk``              in      1     north  M5     429.324
+``rst_n``            in      1     north  M5     39.564
+``scan_en``          in      1     north  M5     39.660
+``test_mode``        in      1     north  M5     39.756
+``scan_in``          in      8     north  M5     39.852 to 40.524
+``scan_out``         out     8     north  M5     40.620 to 41.292
+``m_axis_tvalid``    out     1     south  M5     37.836
+``m_axis_tready``    in      1     south  M5     37.932
+``m_axis_tdata``     out     48    south  M5     38.028 to 43.020
+``s_axis_tvalid``    in      1     west   M6     146.576
+``s_axis_tready``    out     1     west   M6     146.704
+``s_axis_tuser``     in      2     west   M6     146.832 to 146.960
+``s_axis_tdata``     in      96    west   M6     147.088 to 161.936
+===================  ======  ====  =====  =====  ================
+
+The DEF has no supply pins. The hand-off LEF gives ``VDD`` and ``VSS`` as
+block pins made of the whole grid, and the modem connects them through the
+bumps on the M9 straps (section Power).
+
+Clock and Port Timing
 =====================
 
-The port budgets of the specification (input delay 470 ps, output delay 530
-ps at 850 MHz, and 40% and 45% of the period in scan shift) count from the
-mean arrival of the clock at the detector's port registers, not from the
-``clk`` pin. The detector's clock tree places that arrival several hundred
-picoseconds after the pin. The modem must clock the registers that drive
-``s_axis`` and take ``m_axis`` from a point of its own tree balanced to that
-arrival, which chip-level clock tree synthesis does when it is given the
-detector's clock latency from its timing view. A modem register clocked at the
-pin's phase would lose that latency from every output path and gain it on
-every input hold check.
+Clock
+-----
+
+``clk`` runs at 850 MHz (1,176 ps) in functional mode and at 100 MHz in scan
+shift, with no other clock. The tree inside the block is built and must not
+be rebalanced by the modem. Its latency from the ``clk`` pin is given below
+(run handoff_01, top registers at each corner in func mode, with the 5%
+derates of sign-off, and the flat insertion of run signoff_02 counting the
+registers inside the tiles).
+
+=========================================  ========  ========
+Latency from the ``clk`` pin (ps)          SS        FF
+=========================================  ========  ========
+mean arrival at the top's registers        441.4     285.8
+reference register, early                  405.5     264.2
+reference register, late                   477.2     307.4
+earliest top register                      358.2     235.0
+latest top register                        503.5     329.9
+latest register, flat                      518.3     339.3
+=========================================  ========  ========
+
+The mean arrival at TT is 342.1 ps (run signoff_02).
+
+Port budgets
+------------
+
+The port budgets of the specification are 470 ps for inputs and 530 ps for
+outputs at 850 MHz, and 40% and 45% of the period in scan shift. They count
+from the mean arrival of the clock at the top's registers, not from the
+``clk`` pin. The signed-off SDC takes that arrival from the clock pin of one
+reference register near the mean, late for setup and early for hold. The
+modem must clock the registers that drive ``s_axis`` and take ``m_axis``
+from a point of its own tree balanced to the mean arrival in the table
+above. A modem register clocked at the pin's phase would lose that latency
+from every output path and gain it on every input hold check.
+
+Port figures
+------------
+
+The port figures below are those of the routed top at each corner, with the
+5% derates, in func mode, against the edge at the ``clk`` pin (run
+handoff_01). Each is the worst over the port group. A negative setup time
+means that data may arrive after the edge at the pin.
+
+=====================  =============================  ========  ========
+Port group             Figure (ps)                    SS        FF
+=====================  =============================  ========  ========
+``s_axis`` inputs      setup                          -73.2     -92.0
+``s_axis`` inputs      hold                           343.1     238.6
+``m_axis_tready``      setup                          169.5     82.8
+``m_axis_tready``      hold                           331.0     235.7
+``scan_in``            setup                          -121.0    -112.3
+``scan_in``            hold                           291.9     204.8
+``s_axis_tready``      clock to output, longest       656.1     402.8
+``s_axis_tready``      clock to output, shortest      555.1     346.6
+``m_axis`` outputs     clock to output, longest       647.2     402.1
+``m_axis`` outputs     clock to output, shortest      477.8     299.8
+``scan_out``           clock to output, shortest      1186.1    963.7
+=====================  =============================  ========  ========
+
+``scan_out`` follows a lockup latch that opens at the falling edge, so its
+setup is timed only in shift mode. ``scan_en`` and ``test_mode`` are held
+low in func mode and have no figure there. ``rst_n`` is asynchronous (section
+Reset).
+
+The Liberty views give the same figures from delays without derate, with
+one clock-to-output value for each arc. Read back in a wrapper, they are
+optimistic by up to 49 ps (SS) and 31 ps (FF) on input setup and hold and
+on the longest clock-to-output, and by up to 58 ps (SS) and 33 ps (FF) on
+the shortest clock-to-output (run handoff_01). A modem that times the
+detector from its views must hold margins of that size, or check the ports
+against the table above. The clock-tree-path values in the top's views understate the latest
+register arrival by about 240 ps (SS), and the modem must take the latency
+from the table in section Clock instead.
 
 Reset
 =====
 
 ``rst_n`` is asynchronous at the pin and may be driven from any domain. It
-must stay low for at least 4 clock cycles. The detector synchronizes it and
-applies it to every partition in the same cycle, and nothing accepted before
-a reset leaves after it. The equalizer must resend a configuration and a
-channel matrix after every reset, because vectors are dropped until the first
+must stay low for at least 4 rising edges of ``clk``. The detector
+synchronizes it in two stages and applies it to every partition in the same
+cycle. The first transfer after a reset can complete at the fifth rising
+edge after ``rst_n`` is first sampled high. Nothing accepted before a reset
+leaves after it. The equalizer must resend a configuration and a channel
+matrix after every reset, because vectors are dropped until the first
 complete matrix.
+
+The signed-off SDC bounds the path from the pin to the first synchronizer
+stage to one period and gives it no hold check. The views carry this path
+as a setup arc that includes the internal clock latency, so their figure for
+``rst_n`` is no budget for the modem.
 
 Test
 ====
 
-Eight scan chains run from ``scan_in`` through the strip and then every tile
-in ring order to ``scan_out``, with a lockup latch at the end of each tile's
-part. Shift runs at up to 100 MHz on ``clk`` with ``scan_en`` and
-``test_mode`` high. In functional operation both must be held low. The
-tester must sample ``scan_out`` only in shift mode, because it follows a
-lockup latch that opens at the falling edge and is not timed for setup in
-functional mode.
+Scan shift runs at up to 100 MHz on ``clk`` with ``scan_en`` and
+``test_mode`` high. In functional operation both must be held low. The eight
+chains run from ``scan_in`` through the strip, ``u_tile0`` to ``u_tile3``,
+the turn column and ``u_tile4`` to ``u_tile7`` to ``scan_out``. The chains
+are given below (run signoff_02, gate-level shift simulation of the routed
+netlists).
+
+========================  ==========================================================
+Item                      Value
+========================  ==========================================================
+chains                    8
+flops in chains 0 to 2    4,785 each
+flops in chain 3          4,793
+flops in chains 4 to 6    4,785 each
+flops in chain 7          4,794
+lockup latches a chain    10 (one at the end of each tile and two in the top)
+polarity at ``scan_out``  inverted on chains 0 to 6, true on chain 7
+shift clock               ``clk`` at 100 MHz, as simulated
+========================  ==========================================================
+
+The tester must sample ``scan_out`` only in shift mode. The functional-mode
+timing leaves setup to ``scan_out`` and to the tiles' ``scan_in`` pins
+unchecked, which holds only while scan data is read in shift mode.
 
 Power
 =====
 
-The supply is taken from M9 over the whole block, with a VDD and a VSS bump
-over the SRAM column. The static drop limit of 3% is shared out as 2.2% in the
-top and 0.8% in each tile, because the drops add. Each SRAM is taken at 2 mW,
-an estimate from typical-only models.
+The supply is taken from M9 over the whole block. The top's grid has M1 and
+M2 rails and straps on M5 to M9, and the tiles bring theirs up to M6. Bumps
+are placed on a 50 um pitch for each rail, the two rails offset by half a
+pitch, with a VDD and a VSS bump column over the SRAMs at the west edge.
+Each 16 um pad feeds its M9 strap at three points, as listed in
+``signoff/sd_top.power.toml``.
+
+The static drop limit of 3% is shared between the levels, because their drops
+add. The shares and the measured drops are given below (run signoff_02).
+Each SRAM is taken at 2 mW, an estimate.
+
+=============  =====  ===================
+Level          Share  Measured
+=============  =====  ===================
+top            2.2%   1.94% (13.6 mV)
+tile           0.8%   0.23% (1.6 mV)
+sum            3.0%   2.17%
+=============  =====  ===================
+
+At TT the capped workload (4,085 ns, one vector every 8 cycles with every
+search at the cap) draws 49.3 mW in the whole block, of which the eight
+tiles and four SRAMs give 45.7 mW (run signoff_02). One tile draws
+3.50 mW.
+
+Memories
+========
+
+The four SRAMs are ASAP7 fakeram macros at the top level. Their views are
+not characterized silicon and their Liberty has a typical corner only, so
+every SRAM timing, power and drop figure is an estimate, and their timing
+carries twice the derate of the standard cells. They have no layout, and
+their cells stay empty in the hand-off GDS. The production memories must
+take their place at the positions below (run signoff_02).
+
+==================================  ===================  ================  ======
+Instance                            Macro                Origin (um)       Orient
+==================================  ===================  ================  ======
+``u_vector_buffer/u_high/u_macro``  ``fakeram_256x64``   (1.080, 154.848)  FN
+``u_vector_buffer/u_low/u_macro``   ``fakeram_256x64``   (1.080, 111.792)  FN
+``u_factor_store/u_store/u_macro``  ``fakeram7_128x64``  (1.080, 89.088)   FN
+``u_collector/u_reorder/u_macro``   ``fakeram_256x64``   (1.080, 1.104)    FN
+==================================  ===================  ================  ======
 
 Hand-off Views
 ==============
 
-The hand-off is the tile and top LEF, Liberty at the slow and fast corners,
-GDS, netlists, SPEF and SDC, and a report of the ring pin offsets. Neither
-level is routed yet, so only placement-stage tile views exist
-(``make tile-abstract``), and no view is released. Ring pins sit at identical
-offsets on the west and east tile edges, on M4, and the floorplan check
-reports a difference of 0.000 um on the placed tile.
+The views are built from a routed build with the command below, which takes
+about 4 minutes.
+
+::
+
+    make handoff BUILD=build HANDOFF_OUT=build/handoff
+
+It writes the files below, where NAME stands for ``sd_tile`` and for
+``sd_top``. The manifest gives the SHA-256 sum of every file, the commit and
+whether the tree was clean, the build stamps and the sign-off verdicts, and
+whether the build still holds the files that sign-off judged.
+
+=========================  =======================================================
+File                       Content
+=========================  =======================================================
+``NAME.gds``               final layout (SRAM cells empty)
+``NAME.lef``               abstract with pins, obstructions and ``VDD`` and ``VSS``
+``NAME_slow.lib``          Liberty at SS (0.63 V, 100 C), func mode
+``NAME_fast.lib``          Liberty at FF (0.77 V, 0 C), func mode
+``NAME.v``                 final netlist
+``NAME.spef``              extracted parasitics, for SS and FF alike
+``NAME_func.sdc``          signed-off SDC in func mode
+``NAME_shift.sdc``         signed-off SDC in shift mode
+``reports/ring_pins.rpt``  every facing ring pin pair of the top, with its offset
+``reports/pin_map.rpt``    top pins by edge and layer
+``reports/readback.rpt``   the top's views against the routed top, at SS and FF
+``manifest.txt``           provenance and the list of files with their sums
+``sha256sums``             the same sums for ``sha256sum -c``
+=========================  =======================================================
+
+Each Liberty view is written in an OpenROAD session that loads only its own
+corner, from an SDC without a driving cell, with ``scan_en`` and
+``test_mode`` held low. The ASAP7 platform has one extraction rule set, so
+there is no separate slow or fast SPEF. The SDC files source
+``/opt/signoff/sdc.tcl``, which places the port budgets at the mean clock
+arrival. The top's views time each tile by the tile's own views, as sign-off
+did.
+
+In run handoff_01 the report found 1,056 facing ring pin pairs, 176 on each
+of the six links between neighbouring tiles, all at an offset of 0.000 um
+and each on M4.
+
+Open Items
+==========
+
+The items below are known to be open at the hand-off of run handoff_01.
+
+* The tile has 33,501 cells at synthesis against about 28,000 planned, and
+  the top 30,969 placed against about 16,000. Both stand in
+  ``signoff/pending``.
+* Four of the tile's control mutants (100, 101, 104 and 111) survive, and
+  none is proved equivalent.
+* The functional-mode false paths into the tiles' ``scan_in`` and to
+  ``scan_out`` rest on the rule that scan data is read only in shift mode.
+* The Liberty views leave out the 5% derates and the early clock arrival
+  (section Port figures), and their clock-tree-path values do not give the
+  register latency.
+* The SRAM views are estimates and the GDS holds no SRAM layout.
+* Views are written in func mode only. Scan timing at the modem must use
+  the netlists with the SDC of mode shift.
