@@ -143,6 +143,11 @@ export CTS_CLUSTER_DIAMETER   = 25
 export TILE_CLOCK_PAD         = 2
 export STRIP_CLOCK_PAD        = 0
 export TURN_CLOCK_PAD         = 6
+# After the trunk, the strip's gated branches are raised in whole buffer
+# stages to within 35 ps of its latest register, and the input stream's
+# registers to 25 ps below that floor (clock_balance.tcl).
+export STRIP_CLOCK_WINDOW     = 35
+export STRIP_PORT_EARLY       = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
