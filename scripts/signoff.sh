@@ -97,6 +97,7 @@ step check_selftest python3 scripts/test_own_checks.py --jobs 2 --out build/chec
 step scan_in_proof  bash scripts/scan_in_proof.sh "$tile_final/6_final.v" || status=1
 step proof_selftest python3 scripts/scan_in_selftest.py "$tile_final/6_final.v" || status=1
 step flat_selftest  bash scripts/flat_timing_selftest.sh --jobs 2 || status=1
+step hold_buffers   python3 scripts/hold_buffers.py "$top_final/6_final.v" || status=1
 
 wait $top_signoff || status=1
 

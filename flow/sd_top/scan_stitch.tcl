@@ -80,34 +80,56 @@ proc centre_x {inst} {
   expr {([$box xMin] + [$box xMax]) / 2}
 }
 
-# Splits flops into equal groups by height, north first, and runs each
-# group in rows of about ten cell rows, alternating in direction.
+# Clock net of a flop, which before the tree names its clock gate
+proc clock_domain {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  expr {$net eq "NULL" ? "" : [$net getName]}
+}
+
+# Runs flops in rows of about ten cell rows, alternating in direction.
+proc serpentine {members} {
+  set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  set band  [expr {10 * $row_height}]
+  set order {}
+  set west_first 1
+  while {[llength $members]} {
+    set high [lindex $members 0 0]
+    set strip [lmap member $members {
+      if {[lindex $member 0] <= $high - $band} continue
+      set member
+    }]
+    set members [lrange $members [llength $strip] end]
+    if {$west_first} {
+      lappend order {*}[lmap member [lsort -integer -index 1 $strip] {lindex $member 2}]
+    } else {
+      lappend order {*}[lmap member [lsort -integer -decreasing -index 1 $strip] {lindex $member 2}]
+    }
+    set west_first [expr {!$west_first}]
+  }
+  return $order
+}
+
+# Splits flops into equal groups by height, north first. Within a group
+# the flops of one clock gate are stitched together, in the order in
+# which the gates first appear from the north. A hop between two gated
+# branches has the gates and their subtrees outside the common clock
+# path, and in run signoff_02 such hops needed most of the top's hold
+# buffers.
 proc chain_groups {flops groups} {
-  set block      [ord::get_db_block]
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set sorted     [lsort -integer -decreasing -index 0 \
-                    [lmap flop $flops { list [centre_y $flop] [centre_x $flop] $flop }]]
+  set sorted [lsort -integer -decreasing -index 0 \
+                [lmap flop $flops { list [centre_y $flop] [centre_x $flop] $flop }]]
   set total [llength $sorted]
   set orders {}
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $sorted [expr {$group * $total / $groups}] \
                    [expr {($group + 1) * $total / $groups - 1}]]
-    set band  [expr {10 * $row_height}]
+    set domains [dict create]
+    foreach member $members {
+      dict lappend domains [clock_domain [lindex $member 2]] $member
+    }
     set order {}
-    set west_first 1
-    while {[llength $members]} {
-      set high [lindex $members 0 0]
-      set strip [lmap member $members {
-        if {[lindex $member 0] <= $high - $band} continue
-        set member
-      }]
-      set members [lrange $members [llength $strip] end]
-      if {$west_first} {
-        lappend order {*}[lmap member [lsort -integer -index 1 $strip] {lindex $member 2}]
-      } else {
-        lappend order {*}[lmap member [lsort -integer -decreasing -index 1 $strip] {lindex $member 2}]
-      }
-      set west_first [expr {!$west_first}]
+    dict for {domain list} $domains {
+      lappend order {*}[serpentine $list]
     }
     lappend orders $order
   }
