@@ -13,8 +13,10 @@ Each fault below was shown with a concrete failing case. Severity is high where
 decisions are lost or wrong without any sign, and medium where the design hangs,
 misses a target or holds only under one reading of a rule. Rows 1 to 10 were
 found in the plan before design started, rows 11 to 13 during the first
-implementation, and row 14 in the tile's route trial (run tile_route_01). Rows
-8 and 9 rest on delay and drop estimates from the platform files, not on a run.
+implementation, row 14 in the tile's route trial (run tile_route_01) and rows
+15 to 21 in the reports of the first two sign-off runs (signoff_01 and
+signoff_02). Rows 8, 9 and 13 were found from delay and drop estimates and
+have since been shown at layout.
 
 2. Findings
 ===========
@@ -83,13 +85,14 @@ specification and the test or run that must show it.
      - medium
      - The turn registers take the clock from the column-3 tap through a
        branch padded to the tile insertion.
-     - Flat timing at both corners and the skew report (not yet run).
+     - Flat timing at both corners and the nine-partition clock check of
+       make signoff (runs signoff_02 and signoff_03).
    * - 9
      - Three SRAMs at 2 mW in about 2,100 um2 form an IR drop hot spot.
      - medium
      - A VDD and a VSS bump over the SRAM column, with source points spread
        under each 16 um pad.
-     - The ``ir`` check of the top (not yet run).
+     - The ``ir`` check of the top (1.94% in run signoff_02).
    * - 10
      - The top's utilization holds only when taken over the strip.
      - medium
@@ -121,7 +124,8 @@ specification and the test or run that must show it.
      - The port budgets count from the mean clock arrival at the port
        registers, as the specification's limits state. The integration notes
        require the modem to clock its interface registers at that arrival.
-     - Port budget check of the top's sign-off (not yet run at layout).
+     - The port budgets of the top's sign-off and flat timing (runs
+       signoff_02 and signoff_03).
    * - 14
      - Ring inputs with 20% of the period in the tile and 60 ps of hold
        margin. At FF the ring input registers are clocked about 25 ps after
@@ -134,3 +138,63 @@ specification and the test or run that must show it.
        30 ps allowed at each input.
      - The tile's slack check at both corners and the flat timing of the
        ring paths.
+   * - 15
+     - Whole gated branches of the strip arrive apart, each tight in
+       itself, because the tree builder hangs every gate's subtree with its
+       own latency guess. Skew over nine partitions was 97.5 ps at SS
+       against 100 (run signoff_02).
+     - medium
+     - After the trunk, ``clock_balance.tcl`` puts whole buffer stages
+       ahead of every strip branch whose earliest register is more than
+       35 ps before the strip's latest.
+     - The nine-partition clock check of make signoff (run signoff_03).
+   * - 16
+     - 3,650 hold buffers at the top after the tree, 2,500 of them on scan
+       hops between gated branches and about 600 on the input stream's
+       registers, which sat late against the mean arrival that the port
+       budgets count from.
+     - medium
+     - Scan flops are stitched by clock gate within each chain's band, and
+       the input stream's gate hangs on the strip root 25 ps below the
+       others. No hold buffer serves an SRAM input.
+     - The hold buffer table of make signoff (run signoff_03).
+   * - 17
+     - The functional-mode setup false path into ``u_tile*/scan_in`` rested
+       on an integration rule only.
+     - medium
+     - ``scan_in_proof.sh`` proves on the routed tile that with ``scan_en``
+       at 0 nothing depends on ``scan_in``, and fails on a copy with one
+       scan enable tied high.
+     - make signoff (run signoff_03).
+   * - 18
+     - The tile's control mutants stand at 12 of 20 by the top testbench
+       alone, against 14, which a release judges.
+     - medium
+     - New caps vectors past the constellation edge. The eight survivors
+       are listed in the specification's test section with the reason that
+       no input within the interface exposes each.
+     - The tile's ``signoff run --release`` (open, ``signoff/pending``).
+   * - 19
+     - The top placed 30,969 cells against an estimate of 16,000, and the
+       QR unit holds its working matrix and results in flops.
+     - medium
+     - Accounting by group (run size_02). Moving the QR results into the
+       factor store would save at most about 1,700 cells, because the
+       store's words interleave columns and lack a write mask, so the RTL
+       stays and the planned sizes are corrected to the measured ones.
+     - Run size_02 and the specification's design section.
+   * - 20
+     - 339 tile cells drove nothing after synthesis. The search adders'
+       kept prefix level got driver cells of its own, and the centre and
+       error sums built low bits that nobody reads.
+     - medium
+     - The kept level is gone and the sums leave out the unread bits (48
+       cells remain, in constant padding of the factor banks and two narrow
+       users of the set-up's sums).
+     - Tile synthesis and the structure check (run signoff_03).
+   * - 21
+     - The flat timing check had no committed run on a bad input.
+     - medium
+     - ``flat_timing_selftest.sh`` slows one ring net in a copy of the top
+       SPEF and expects a setup miss on that path alone.
+     - make signoff (run signoff_03).

@@ -711,6 +711,30 @@ a tile fill at most 14 of any 20 return slots, so a result always leaves
 before the next one is ready. The tile testbench's hold run covers that
 phase.
 
+By the top testbench alone, which a release judges, the tile's control
+mutants stand at 12 of 20 against 14. The table below lists each survivor
+of that draw with the reason that no input within the interface exposes it.
+None of them is proved equivalent, and mutants 96, 106, 107 and 112 are
+caught by the tile testbench.
+
+==========  ===============================================  =================================================
+Mutant      Change                                           Why no top input exposes it
+==========  ===============================================  =================================================
+96, 106     slot-queue symbol write enables                  they act only while a rotated vector waits
+                                                             unread, and with two credits the root set-up is
+                                                             free when the second vector finishes rotation
+107         ``hold_cap_hit`` on the final cycle              acts only in the hold phase, which no top run
+                                                             reaches
+112         ``result_ready`` of the return stage             as 107
+100, 101    ``term_q`` of levels 1 and 2                     at one child per cycle the window after a take is
+                                                             empty, so ``term_q`` is never read while valid
+104         ``index_q`` of level 3                           the level-3 gate opens only when a set-up at level
+                                                             2 ends, where the compare already holds, or in
+                                                             the first reset cycle, whose value is overwritten
+111         root list clock-gate enable                      outside the centred stage the recomputed list
+                                                             equals the stored one
+==========  ===============================================  =================================================
+
 Reference Model
 ===============
 
