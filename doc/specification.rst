@@ -2,6 +2,9 @@
 Jackstay-SD Sphere Detector Specification
 ==========================================
 
+Revision 1.0. It describes release 1.0: the RTL of commit ``834efac`` and
+the layout of run signoff_03.
+
 .. sectnum::
 
 Design
@@ -22,20 +25,32 @@ eight-level real-valued tree of 32-PAM symbols, in zig-zag order, shrinking
 the radius at each leaf. The search stops at a cap of at most 64 cycles and
 returns the best leaf.
 
-The block runs on one clock (``clk``) at 850 MHz (1.176 ns) on ASAP7. It is
-sized at about 240,000 placed cells, of which about 28,000 are in each tile
-and 16,000 in the top. These sizes are estimates until the first synthesis.
+The block runs on one clock (``clk``) at 850 MHz (1.176 ns) on ASAP7. The
+plan sized it at about 240,000 placed cells, 28,000 in each tile and 16,000
+in the top, and those figures were estimates made before any synthesis. The
+measured sizes below replace them. They come from run signoff_03, and run
+size_02 accounts them by group.
+
+=========  ====================  ==============  ===========================
+Level      Cells at synthesis    Cells placed    Largest part
+=========  ====================  ==============  ===========================
+tile       32,232                33,731          search engine, 21,100
+top        26,843                TOP_PLACED      QR unit, 19,100
+all        .                     ALL_CELLS       eight tiles and the top
+=========  ====================  ==============  ===========================
+
 The main size parameter is ``CHILDREN_PER_CYCLE`` (C) in package ``sd_pkg``,
 the number of zig-zag candidates evaluated in one cycle. 1 to 3 are accepted,
-and it is set to 1 because that comes nearest the planned tile size. At
-synthesis the tile has 33,418 cells at C = 1 and 40,422 at
-C = 2, against about 28,000 planned. Every result of the design is bit-exact
-against the reference model (``model/sd_model.py``) for the C in use.
+and it is set to 1 because that comes nearest the planned tile size. At the
+first synthesis the tile had 33,418 cells at C = 1 and 40,422 at C = 2.
+Every result of the design is bit-exact against the reference model
+(``model/sd_model.py``) for the C in use.
 
-The RTL is frozen at commit ``37d21dd``, the source of both routed levels.
-A later change to ``rtl/`` must give its reason from a report, a review or a
-failing test, and it reopens every layout check of the levels that it
-touches.
+The RTL is frozen at commit ``834efac``, the source of both routed levels.
+It differs from the first freeze (``37d21dd``) only in the search adders,
+which no longer build bits that nobody reads. A later change to ``rtl/``
+must give its reason from a report, a review or a failing test, and it
+reopens every layout check of the levels that it touches.
 
 Ports
 =====
@@ -558,8 +573,12 @@ factor store           1 x ``fakeram7_128x64``   16.72 x 21.6    current block, 
 =====================  ========================  ==============  ======================================
 
 Each macro has one port, so its controller arbitrates reads against writes.
-The only large flop arrays are the 256-bit valid map of the reorder buffer
-and the two factor banks of each tile.
+Flop arrays remain beside them. The reorder buffer keeps a 256-bit valid
+map, each tile keeps two factor banks and a 775-bit level store, and the QR
+unit keeps its working matrix (592 bits) and its results (624 bits). The
+results stay in flops because the factor store's words interleave columns
+and have no write mask, so writing them there would cost more cells than it
+saves (run size_02).
 
 Floorplan
 =========

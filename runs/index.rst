@@ -6,7 +6,7 @@ Every run that decided something is listed below, with its record where one
 was written. Timing is at the slow corner (SS, 0.63 V, 100 C) with placement
 parasitics and an ideal clock unless the stage says otherwise. Hold is at the
 fast corner. A dot marks a figure that the run did not produce. Figures of
-runs signoff_01 and signoff_02 are sign-off's, with extracted parasitics
+runs signoff_01 to signoff_03 are sign-off's, with extracted parasitics
 and propagated clocks.
 
 ===============  =====  =====  ==========  ========  =========  =========  ========  ===  =======  ==============
@@ -26,6 +26,10 @@ tile signoff     tile   1      routed      +29.9     0          +7.0       0    
 top signoff      top    1      routed      +13.2     0          -22.2      0         0    30,935   signoff_01
 tile make        tile   1      routed      +23.6     0          +7.4       0         0    33,501   signoff_02
 top make         top    1      routed      +24.3     0          +5.9       0         0    30,969   signoff_02
+top balance      top    1      routed      +12.6     .          +3.9       0         .    .        signoff_03
+top stitch       top    1      routed      +24.1     .          +2.7       0         .    .        signoff_03
+tile closure     tile   1      routed      +27.1     0          +8.1       0         0    32,232   signoff_03
+top closure      top    1      routed      TOP_SETUP_N  0          TOP_HOLD_N  0         0    TOP_PLACED   signoff_03
 ===============  =====  =====  ==========  ========  =========  =========  ========  ===  =======  ==============
 
 Cell counts are at synthesis for the tile and placed for top 4. Tile D is
@@ -34,3 +38,15 @@ tile C's RTL and settings in the outline derived from it (86.832 x 92. 880 um,
 80% budget. Top 4 used the views of tile D and soft blockages over the tile
 channels, and placed the strip at 51.2% in a die of 434.4 x 197.9 um (2.19:1).
 Runs tile D and top 4 were made from commit ``24c71cc``.
+
+Runs top balance and top stitch were trials on the placement of run
+signoff_02 (commit ``b5109d9``) with the signoff_02 tile, judged by flat
+timing (their WNS and hold columns are flat timing's worst setup and hold).
+Top balance added the strip clock balance and cut skew from 97.5 to 65.7 ps
+at SS. Top stitch added the stitch by clock gate and cut the final netlist's
+hold buffers from 3,206 to 1,007. Tile closure and top closure are the
+builds of run signoff_03 (commits ``41b8b72`` and ``34bc0c2``).
+
+Runs size_02 (cells of the QR unit and the search by group) and handoff_01
+(hand-off views, ring pin report and read-back, on the signoff_02 build) have
+records but no row above.
