@@ -31,13 +31,13 @@ in the top, and those figures were estimates made before any synthesis. The
 measured sizes below replace them. They come from run signoff_03, and run
 size_02 accounts them by group.
 
-=========  ====================  ==============  ===========================
-Level      Cells at synthesis    Cells placed    Largest part
-=========  ====================  ==============  ===========================
+=========  ====================  ==============  ==========================
+Level      Cells at synthesis    Cells placed    Largest part, synthesis
+=========  ====================  ==============  ==========================
 tile       32,232                33,731          search engine, 21,100
-top        26,843                TOP_PLACED      QR unit, 19,100
-all        .                     ALL_CELLS       eight tiles and the top
-=========  ====================  ==============  ===========================
+top        26,843                29,009          QR unit, 19,100
+all        .                     267,334         eight tiles and the top
+=========  ====================  ==============  ==========================
 
 The main size parameter is ``CHILDREN_PER_CYCLE`` (C) in package ``sd_pkg``,
 the number of zig-zag candidates evaluated in one cycle. 1 to 3 are accepted,

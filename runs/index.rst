@@ -29,7 +29,7 @@ top make         top    1      routed      +24.3     0          +5.9       0    
 top balance      top    1      routed      +12.6     .          +3.9       0         .    .        signoff_03
 top stitch       top    1      routed      +24.1     .          +2.7       0         .    .        signoff_03
 tile closure     tile   1      routed      +27.1     0          +8.1       0         0    32,232   signoff_03
-top closure      top    1      routed      TOP_SETUP_N  0          TOP_HOLD_N  0         0    TOP_PLACED   signoff_03
+top closure      top    1      routed      +29.7     0          +1.9       0         0    29,009   signoff_03
 ===============  =====  =====  ==========  ========  =========  =========  ========  ===  =======  ==============
 
 Cell counts are at synthesis for the tile and placed for top 4. Tile D is

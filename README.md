@@ -12,7 +12,7 @@ in `doc/interface.rst` and the review of its plan in `doc/design_review.rst`.
 
 ![Routed top level](doc/images/sd_top_routed.png)
 
-The top level routed (run signoff_02 in `runs/index.rst`): the SRAM column
+The top level routed (run signoff_03 in `runs/index.rst`): the SRAM column
 and the strip at the west end, u_tile0 to u_tile3 in the north row (R0),
 u_tile4 to u_tile7 in the south row (R180) and the turn column at the east
 end. The clock trunk runs from the northeast pin down the turn column and
@@ -21,58 +21,75 @@ routed tile alone is shown in `doc/images/sd_tile_routed.png`.
 
 ## Status
 
-Both levels are signed off: the tile's and the top's whole `signoff run`
-ended SIGNOFF PASS on the builds of run signoff_02. `make signoff` ran in
-one piece from a clean clone of commit `b5109d9` (run signoff_02,
-`runs/signoff_02.rst`) and built both levels to GDS in 84
-minutes, the whole run taking 109. The RTL is frozen at commit `37d21dd`.
-Every check of both levels passed in that run except two rows of
-`signoff/pending` that the new build had made stale, and commit `c22ef7f`
-removed them. The tile's whole `signoff run` and the top's were then run
-again on the same build at that commit, and both ended **SIGNOFF PASS**
-(tile 26 checks passed, top 29, each in both modes). Flat timing across the
-hierarchy meets every path at SS and FF in both modes, and clock skew over the nine partitions meets its limit with
-2.5 ps to spare.
+Both levels are signed off. `make signoff` ran in a fresh clone of commit
+`34bc0c2` (run signoff_03, `runs/signoff_03.rst`), and the tile's and the
+top's whole `signoff run --record` ended **SIGNOFF PASS** (tile 27 checks
+passed, top 29, each in both modes). The tile's build in that run was
+kept from a first attempt at commit `41b8b72` whose inputs had the same
+content. Flat timing across the hierarchy meets every path at SS and FF in
+both modes, and clock skew over the nine partitions is 69.1 ps at SS
+against 100. The RTL is frozen at commit `834efac`.
 
 The table below gives each target against its measured figure. All figures
-come from run signoff_02, on the builds of commit `b5109d9`.
+come from run signoff_03 on the builds of commit `34bc0c2` unless the row
+names another run.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Clock, 5% OCV, 35 ps uncertainty | 1.176 ns | tile setup +23.6 ps (SS), hold +7.4 ps (FF); top setup +24.3 ps, hold +5.9 ps | met |
-| Flat timing, every path | 0 | worst setup +11.0 ps (SS), worst hold +5.9 ps (FF), both modes | met |
-| Clock insertion, flat | 600 ps | 518.3 ps SS, 339.3 ps FF | met |
-| Clock skew over nine partitions | 100 ps | 97.5 ps SS, 66.5 ps FF | met |
+| Clock, 5% OCV, 35 ps uncertainty | 1.176 ns | tile setup +27.1 ps (SS), hold +8.1 ps (FF); top setup +29.7 ps, hold +1.9 ps | met |
+| Flat timing, every path | 0 | worst setup +24.5 ps (SS), worst hold +1.9 ps (FF), both modes | met |
+| Clock insertion, flat | 600 ps | 531.6 ps SS, 341.3 ps FF | met |
+| Clock skew over nine partitions | 100 ps | 69.1 ps SS, 44.1 ps FF | met |
 | Throughput at the cap | 8 cycles a vector | 8.00 (`FIGURE vector_interval_cycles`) | met |
 | Latency, uncontended | 150 cycles | 111 (`FIGURE latency_cycles`) | met |
 | Decisions against the model | bit-exact | every bench run at both levels, RTL and gate level | met |
-| Cells over all levels | about 240,000 | 276,398 | met |
-| Tile size | about 28,000 cells | 33,501 at synthesis, 34,202 placed, `CHILDREN_PER_CYCLE` = 1 | over, listed |
-| Top size | about 16,000 cells | 26,843 at synthesis, 30,969 placed (QR unit about 18,500) | over, listed |
-| Tile utilization | 58% | 61.2% routed | met within 54 to 62% |
-| Top utilization (strip) | 52% | 53.9% routed | met within 48 to 56% |
-| Die | about 2.2:1 | 434.376 x 197.910 um, 0.0860 mm2, 2.19:1 | met |
+| Cells over all levels | about 240,000 (estimate) | 267,334 | over the estimate by 11% |
+| Tile size | about 28,000 cells (estimate) | 32,232 at synthesis, 33,731 placed, `CHILDREN_PER_CYCLE` = 1 | over the estimate by 20%; the specification now states the measured size |
+| Top size | about 16,000 cells (estimate) | 26,843 at synthesis, 29,009 placed (QR unit 19,100 at synthesis) | over the estimate by 81%; the specification now states the measured size |
+| Tile utilization | 58% | 60.1% routed | met within 54 to 62% |
+| Top utilization (strip) | 52% | 52.8% routed | met within 48 to 56% |
+| Die | about 2.2:1, at most 85,968 um2 (top) and 8,065 um2 (tile) | 434.376 x 197.910 um (85,967 um2, 2.19:1); tile 86.832 x 92.880 um (8,065 um2) | met |
 | Channels between tiles | at most 10 um | 4.944 to 4.992 um, 9.960 um between rows | met |
 | Facing ring pin offsets | 0 | 0.000 um over 1,056 pairs | met |
-| SLVT share | at most 35% | tile 18.5%, top 10.3% | met |
-| Static IR drop | 3% (2.2% top, 0.8% tile) | top 1.94% with bumps over the SRAM column | met |
-| Power at TT, capped workload | . | tile 3.50 mW, top 49.3 mW with its tiles and SRAMs | . |
+| SLVT share | at most 35% | tile 15.6%, top 11.0% | met |
+| Static IR drop | 3% (2.2% top, 0.8% tile) | top 1.94% with bumps over the SRAM column, tile 0.20% | met |
+| Power at TT, capped workload | . | tile 3.49 mW, top 49.2 mW with its tiles and SRAMs | . |
 | DRC, LVS, routing | clean | both levels clean, no router violations | met |
 | Scan shift, every chain | pass | tile 8 chains of 543 and 544, top 8 chains of 4,785 to 4,794 | met |
 | Four-state reset | no X on control outputs | tile and top, 4 and 16 cycles | met |
-| Mutants | 85% and 70% | tile 28 of 30 and 16 of 20 (12 of 20 by the design bench alone); top passes | met, see below |
-| Coverage | 90% lines and branches | both levels pass, in CI | met |
+| Mutants | 85% and 70% | tile 29 of 30 and 16 of 20 with the tile bench; 26 of 30 and 12 of 20 by the design bench alone; top 26 of 30 and 16 of 20 | met, release bar missed at the tile |
+| Coverage | 90% lines and branches | tile 99.6% and 99.1%, top 99.8% and 99.2% | met |
+| Top hold buffers | . | 1,074 in the final netlist (3,311 in run signoff_02) | . |
 
-Two weaknesses stay. The tile's control mutants pass only with the tile
-bench's `+depth=4` run, which sends a tile more vectors than the
-dispatcher's two credits allow, with a spacing taken from the RTL's timing.
-A release judges the design bench alone, which catches 12 of 20. Of the
-four control survivors left (100, 101, 104 and 111), reading the RTL found
-no input that exposes them, but none is proved equivalent.
-The functional-mode false paths into `u_tile*/scan_in` and to `scan_out`
-rest on the integration rule that scan data is read only in shift mode.
-The cell counts of both levels are over the plan, as `signoff/pending`
-lists.
+What stays open:
+
+- The tile's control mutants reach 12 of 20 by the top testbench alone
+  against 14, which binds at a release, so the tile's `signoff run
+  --release` fails on that bar (run signoff_03). Three attempts did not
+  close it: the tile bench's four-vector run (outside the interface, so it
+  counts only as an extra bench), new caps vectors past the constellation
+  edge, and a probe over every run and 40 more seeds. The specification's
+  test section gives each of the eight survivors and why no input within the
+  interface exposes it. `signoff/pending` lists it as `tile_release_mutants`.
+- The func-mode setup false path to `scan_out` rests on the integration rule
+  that the tester reads scan_out only in shift mode. The one into
+  `u_tile*/scan_in` is proved on the routed tile by `scripts/scan_in_proof.sh`
+  in `make signoff`.
+- The input stream's registers still take 390 hold buffers, because the port
+  budgets assume that the modem launches at the mean arrival with no
+  clock-to-output delay.
+- 48 tile cells still drive nothing at synthesis (constant padding of the
+  factor banks and narrow users of two set-up sums).
+- The hand-off views are written without derates and are 18 to 58 ps
+  optimistic against the routed top (run handoff_01); flat timing binds.
+- The ECO stage (`make tile-eco`, `make top-eco`) was not needed and did not
+  run.
+- The hand-off of release 1.0 is not finished. `make handoff` builds every
+  view of both levels from the signoff_03 build, and its ring pin report
+  shows 1,056 facing pairs at 0.000 um, but `doc/integration.rst` still
+  carries the figures of runs signoff_02 and handoff_01, and the top's
+  `signoff run --release` did not finish in this session. The tile's
+  `--release` run fails only on the control mutant bar above.
 
 ## Using it
 
@@ -99,15 +116,16 @@ views one corner a session, builds the top with eight tile instances to GDS,
 runs `signoff run --record` on both levels, the flat timing and the clock
 check over the nine partitions (`scripts/flat_timing.sh`), the layout checks
 (`make own-checks`), the scan shift and four-state reset simulations
-(`tests/gate/run.sh`) and the self-tests of those checks, and fails where any
-of them fails. A level is rebuilt from an empty folder when the content of
+(`tests/gate/run.sh`), the proof of the func-mode scan_in exception, the
+self-tests of those checks and the table of the top's hold buffers by
+endpoint (`scripts/hold_buffers.py`), and fails where any of them fails. A level is rebuilt from an empty folder when the content of
 its inputs changed. The tile's sign-off runs beside the top's build, and the
 top's beside the flat timing and gate-level runs. From a clean clone it took
-109 minutes on 8 flow threads (run signoff_02).
+133 minutes on 8 flow threads (first attempt of run signoff_03).
 
 Other targets are `make tile-final`, `make tile-views`, `make top-final`,
 `make tile-eco` and `make top-eco` (the ECO stage on a copy of the routed
-database, not needed by run signoff_02), `make flat-timing`, `make
+database, not needed by run signoff_03), `make handoff` (views of both levels with a manifest, the ring pin report and a read-back of the top's views), `make flat-timing`, `make
 clock-skew`, `make gate-scan`, `make gate-reset`, `make pictures` and `make
 power-sources` (see `Makefile`, `flow/flow.mk` and `flow/top.mk`). Builds go
 to `build/`. The sign-off configurations are `signoff/sd_tile.toml` and
