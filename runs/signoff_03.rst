@@ -10,6 +10,11 @@ level whose inputs have the same content. That first attempt built both
 levels, and every check passed except the top's ``electrical`` check (two
 nets over the slew limit, below). Commit ``34bc0c2`` fixed them, and the
 second run rebuilt the top from an empty folder and repeated every check.
+In that run the top's ``levels`` check failed once, because the tile's
+``signoff run --release``, started beside it in ``build/signoff``, had left
+the newest tile report, which fails its mutant bar. With that report moved
+out of ``build/signoff``, the top's whole ``signoff run --record`` was
+repeated on the same build and passed every check.
 
 .. code-block:: text
 
