@@ -26,7 +26,10 @@ Both levels are signed off. `make signoff` ran in a fresh clone of commit
 top's whole `signoff run --record` ended **SIGNOFF PASS** (tile 27 checks
 passed, top 29, each in both modes). The tile's build in that run was
 kept from a first attempt at commit `41b8b72` whose inputs had the same
-content. Flat timing across the hierarchy meets every path at SS and FF in
+content. In that run the top's `levels` check first read the report of a
+tile `--release` run started beside it, and failed; the top's whole run was
+then repeated on the same build and passed. So no single `make signoff` from
+a clean clone has yet ended with both levels at PASS. Flat timing across the hierarchy meets every path at SS and FF in
 both modes, and clock skew over the nine partitions is 69.1 ps at SS
 against 100. The RTL is frozen at commit `834efac`.
 
