@@ -147,7 +147,8 @@ specification and the test or run that must show it.
      - After the trunk, ``clock_balance.tcl`` puts whole buffer stages
        ahead of every strip branch whose earliest register is more than
        35 ps before the strip's latest.
-     - The nine-partition clock check of make signoff (run signoff_03).
+     - The nine-partition clock check of make signoff (runs signoff_03 and
+       signoff_04).
    * - 16
      - 3,650 hold buffers at the top after the tree, 2,500 of them on scan
        hops between gated branches and about 600 on the input stream's
@@ -157,7 +158,8 @@ specification and the test or run that must show it.
      - Scan flops are stitched by clock gate within each chain's band, and
        the input stream's gate hangs on the strip root 25 ps below the
        others. No hold buffer serves an SRAM input.
-     - The hold buffer table of make signoff (run signoff_03).
+     - The hold buffer table of make signoff (runs signoff_03 and
+       signoff_04).
    * - 17
      - The functional-mode setup false path into ``u_tile*/scan_in`` rested
        on an integration rule only.
@@ -165,7 +167,7 @@ specification and the test or run that must show it.
      - ``scan_in_proof.sh`` proves on the routed tile that with ``scan_en``
        at 0 nothing depends on ``scan_in``, and fails on a copy with one
        scan enable tied high.
-     - make signoff (run signoff_03).
+     - make signoff (runs signoff_03 and signoff_04).
    * - 18
      - The tile's control mutants stand at 12 of 20 by the top testbench
        alone, against 14, which a release judges.
@@ -173,7 +175,8 @@ specification and the test or run that must show it.
      - New caps vectors past the constellation edge. The eight survivors
        are listed in the specification's test section with the reason that
        no input within the interface exposes each.
-     - The tile's ``signoff run --release`` (open, ``signoff/pending``).
+     - The tile's ``signoff run --release`` (runs signoff_03 and
+       release_1_0; open, ``signoff/pending``).
    * - 19
      - The top placed 30,969 cells against an estimate of 16,000, and the
        QR unit holds its working matrix and results in flops.
@@ -197,4 +200,4 @@ specification and the test or run that must show it.
      - medium
      - ``flat_timing_selftest.sh`` slows one ring net in a copy of the top
        SPEF and expects a setup miss on that path alone.
-     - make signoff (run signoff_03).
+     - make signoff (runs signoff_03 and signoff_04).

@@ -6,7 +6,7 @@ Every run that decided something is listed below, with its record where one
 was written. Timing is at the slow corner (SS, 0.63 V, 100 C) with placement
 parasitics and an ideal clock unless the stage says otherwise. Hold is at the
 fast corner. A dot marks a figure that the run did not produce. Figures of
-runs signoff_01 to signoff_03 are sign-off's, with extracted parasitics
+runs signoff_01 to signoff_04 are sign-off's, with extracted parasitics
 and propagated clocks.
 
 ===============  =====  =====  ==========  ========  =========  =========  ========  ===  =======  ==============
@@ -30,6 +30,8 @@ top balance      top    1      routed      +12.6     .          +3.9       0    
 top stitch       top    1      routed      +24.1     .          +2.7       0         .    .        signoff_03
 tile closure     tile   1      routed      +27.1     0          +8.1       0         0    32,232   signoff_03
 top closure      top    1      routed      +29.7     0          +1.9       0         0    29,009   signoff_03
+tile release     tile   1      routed      +27.1     0          +8.1       0         0    32,232   signoff_04
+top release      top    1      routed      +29.7     0          +1.9       0         0    29,009   signoff_04
 ===============  =====  =====  ==========  ========  =========  =========  ========  ===  =======  ==============
 
 Cell counts are at synthesis for the tile and placed for top 4. Tile D is
@@ -45,8 +47,13 @@ timing (their WNS and hold columns are flat timing's worst setup and hold).
 Top balance added the strip clock balance and cut skew from 97.5 to 65.7 ps
 at SS. Top stitch added the stitch by clock gate and cut the final netlist's
 hold buffers from 3,206 to 1,007. Tile closure and top closure are the
-builds of run signoff_03 (commits ``41b8b72`` and ``34bc0c2``).
+builds of run signoff_03 (commits ``41b8b72`` and ``34bc0c2``). Tile release and top
+release are the builds of run signoff_04, ``make signoff`` from a clean clone
+of the release commit ``af7e5a0``, whose final databases equal those of run
+signoff_03; their ``signoff run --release`` runs are recorded in
+``runs/release_1_0.rst``.
 
-Runs size_02 (cells of the QR unit and the search by group) and handoff_01
-(hand-off views, ring pin report and read-back, on the signoff_02 build) have
-records but no row above.
+Runs size_02 (cells of the QR unit and the search by group), handoff_01
+(hand-off views, ring pin report and read-back, on the signoff_02 build) and
+handoff_02 (the same on the signoff_04 build, for release 1.0) have records
+but no row above.
