@@ -4,29 +4,50 @@ Jackstay-SD Detector Integration Notes
 
 .. sectnum::
 
+These notes describe release 1.0 of the detector as it is handed to chip
+integration. Their figures come from run signoff_04 (``make signoff`` from a
+clean clone of commit ``af7e5a0``) or from run handoff_02, which built the
+hand-off views from that run's build. Each table names its run.
+
 Placement in the Modem
 ======================
 
 The modem carries two detectors, one for each radio carrier. Each is a
-separate ``sd_top`` block of 434.376 x 197.910 um with its own clock pin,
-reset and streams, and the two share nothing. The equalizer drives
-``s_axis`` from the west, decisions leave on ``m_axis`` at the south edge
-within the strip, and the clock enters at the northeast corner, where the
-modem PLL sits. Reset and the scan controls enter on the north edge above the
-strip. The block routes on M1 to M7 and carries its supply grid up to M9,
-so the modem must keep its own routing off the block's area on every layer.
+separate ``sd_top`` block of 434.376 x 197.910 um (85,967 um2) with its own
+clock pin, reset and streams, and the two share nothing. The equalizer
+drives ``s_axis`` from the west, decisions leave on ``m_axis`` at the south
+edge within the strip, and the clock enters at the northeast corner, where
+the modem PLL sits. Reset and the scan controls enter on the north edge
+above the strip. The block routes on M1 to M7 and carries its supply grid
+up to M9, so the modem must keep its own routing off the block's area on
+every layer.
 
-Figures in these notes come from run signoff_02 (the builds of commit
-``b5109d9``) or from run handoff_01, which read those builds. Each table
-names its run.
+Inside the block the strip (SRAM column, QR unit, dispatcher and collector)
+fills the west end, ``u_tile0`` to ``u_tile3`` stand in the north row, and
+``u_tile4`` to ``u_tile7`` in the south row, turned by 180 degrees. The tiles
+are hardened ``sd_tile`` blocks of 86.832 x 92.880 um. Their origins in the
+top's final DEF are below (run signoff_04).
+
+===========  ==================  ======
+Instance     Origin (um)         Orient
+===========  ==================  ======
+``u_tile0``  (63.072, 103.920)   N
+``u_tile1``  (154.896, 103.920)  N
+``u_tile2``  (246.672, 103.920)  N
+``u_tile3``  (338.496, 103.920)  N
+``u_tile4``  (338.472, 1.080)    S
+``u_tile5``  (246.696, 1.080)    S
+``u_tile6``  (154.872, 1.080)    S
+``u_tile7``  (63.096, 1.080)     S
+===========  ==================  ======
 
 Pin Map
 =======
 
-The signal pins are placed as below (run handoff_01, from the top's final
-DEF of run signoff_02). Positions are pin centres along the edge, x on the
-north and south edges and y on the west edge, measured from the lower left
-corner of the block.
+The signal pins are placed as below (run handoff_02, ``reports/pin_map.rpt``
+from the top's final DEF). Positions are pin centres along the edge, x on
+the north and south edges and y on the west edge, measured from the lower
+left corner of the block. The east edge has no pins.
 
 ===================  ======  ====  =====  =====  ================
 Port                 Dir     Bits  Edge   Layer  Position (um)
@@ -46,9 +67,9 @@ Port                 Dir     Bits  Edge   Layer  Position (um)
 ``s_axis_tdata``     in      96    west   M6     147.088 to 161.936
 ===================  ======  ====  =====  =====  ================
 
-The DEF has no supply pins. The hand-off LEF gives ``VDD`` and ``VSS`` as
-block pins made of the whole grid, and the modem connects them through the
-bumps on the M9 straps (section Power).
+The DEF has 170 signal pins and no supply pins. The hand-off LEF gives ``VDD`` and ``VSS`` as block pins
+made of the whole grid, and the modem connects them through the bumps on the
+M9 straps (section Power).
 
 Clock and Port Timing
 =====================
@@ -58,23 +79,33 @@ Clock
 
 ``clk`` runs at 850 MHz (1,176 ps) in functional mode and at 100 MHz in scan
 shift, with no other clock. The tree inside the block is built and must not
-be rebalanced by the modem. Its latency from the ``clk`` pin is given below
-(run handoff_01, top registers at each corner in func mode, with the 5%
-derates of sign-off, and the flat insertion of run signoff_02 counting the
-registers inside the tiles).
+be rebalanced by the modem. Its trunk runs from the northeast pin down the
+turn column and west along the channel between the rows, and the strip's
+gated branches are balanced by added buffer stages. Its latency from the ``clk`` pin is given below: the top's
+registers at each corner in func mode with the 5% derates of sign-off (run
+handoff_02, read from the routed top), and the flat figures counting the
+registers inside the tiles (flat clock check of run signoff_04, late
+arrivals).
 
-=========================================  ========  ========
-Latency from the ``clk`` pin (ps)          SS        FF
-=========================================  ========  ========
-mean arrival at the top's registers        441.4     285.8
-reference register, early                  405.5     264.2
-reference register, late                   477.2     307.4
-earliest top register                      358.2     235.0
-latest top register                        503.5     329.9
-latest register, flat                      518.3     339.3
-=========================================  ========  ========
+==========================================  ========  ========
+Latency from the ``clk`` pin (ps)           SS        FF
+==========================================  ========  ========
+mean arrival at the top's registers         462.6     300.7
+reference register, late                    500.9     323.8
+reference register, early                   424.2     277.6
+earliest top register, early                396.9     257.9
+latest top register, late                   520.8     341.3
+mean arrival, flat, over all registers      508.6     324.8
+latest register, flat                       531.6     341.3
+skew over the nine partitions, flat         69.1      44.1
+==========================================  ========  ========
 
-The mean arrival at TT is 342.1 ps (run signoff_02).
+The mean arrival at the top's registers takes each register midway between
+its early and late arrival and leaves out the SRAMs and the tiles; it is the
+point that the port budgets count from (``/opt/signoff/sdc.tcl``). The flat
+mean is the mean of the nine partitions' late means, weighted by their
+registers. The earliest registers are those of the input stream, whose
+clock gate hangs on the strip root 25 ps below the other branches by design.
 
 Port budgets
 ------------
@@ -89,44 +120,53 @@ from a point of its own tree balanced to the mean arrival in the table
 above. A modem register clocked at the pin's phase would lose that latency
 from every output path and gain it on every input hold check.
 
+The budgets take the modem's launching registers to change their outputs at
+the mean arrival with no clock-to-output delay. To hold the input registers
+against that, the top carries 390 hold buffers on the ``s_axis`` paths
+(run signoff_04). A modem register with its own clock-to-output delay has
+that much more hold margin.
+
 Port figures
 ------------
 
 The port figures below are those of the routed top at each corner, with the
 5% derates, in func mode, against the edge at the ``clk`` pin (run
-handoff_01). Each is the worst over the port group. A negative setup time
-means that data may arrive after the edge at the pin.
+handoff_02, the column "routed" of ``reports/readback.rpt``). Each is the
+worst over the port group. A negative setup time means that data may arrive
+after the edge at the pin.
 
 =====================  =============================  ========  ========
 Port group             Figure (ps)                    SS        FF
 =====================  =============================  ========  ========
-``s_axis`` inputs      setup                          -73.2     -92.0
-``s_axis`` inputs      hold                           343.1     238.6
-``m_axis_tready``      setup                          169.5     82.8
-``m_axis_tready``      hold                           331.0     235.7
-``scan_in``            setup                          -121.0    -112.3
-``scan_in``            hold                           291.9     204.8
-``s_axis_tready``      clock to output, longest       656.1     402.8
-``s_axis_tready``      clock to output, shortest      555.1     346.6
-``m_axis`` outputs     clock to output, longest       647.2     402.1
-``m_axis`` outputs     clock to output, shortest      477.8     299.8
-``scan_out``           clock to output, shortest      1186.1    963.7
+``s_axis`` inputs      setup                          -49.6     -83.7
+``s_axis`` inputs      hold                           362.3     250.1
+``m_axis_tready``      setup                          140.4     51.9
+``m_axis_tready``      hold                           339.1     242.6
+``scan_in``            setup                          -136.5    -121.9
+``scan_in``            hold                           295.0     214.2
+``s_axis_tready``      clock to output, longest       679.9     418.4
+``s_axis_tready``      clock to output, shortest      578.0     360.9
+``m_axis`` outputs     clock to output, longest       668.9     415.1
+``m_axis`` outputs     clock to output, shortest      509.2     321.3
+``scan_out``           clock to output, shortest      1187.2    963.8
 =====================  =============================  ========  ========
 
 ``scan_out`` follows a lockup latch that opens at the falling edge, so its
 setup is timed only in shift mode. ``scan_en`` and ``test_mode`` are held
-low in func mode and have no figure there. ``rst_n`` is asynchronous (section
-Reset).
+low in func mode and have no figure there. ``rst_n`` is asynchronous
+(section Reset).
 
 The Liberty views give the same figures from delays without derate, with
 one clock-to-output value for each arc. Read back in a wrapper, they are
 optimistic by up to 49 ps (SS) and 31 ps (FF) on input setup and hold and
 on the longest clock-to-output, and by up to 58 ps (SS) and 33 ps (FF) on
-the shortest clock-to-output (run handoff_01). A modem that times the
-detector from its views must hold margins of that size, or check the ports
-against the table above. The clock-tree-path values in the top's views understate the latest
-register arrival by about 240 ps (SS), and the modem must take the latency
-from the table in section Clock instead.
+the shortest clock-to-output (run handoff_02). Without the derates the
+inputs and the longest clock-to-output agree within 7.4 ps (SS) and 4.4 ps
+(FF). A modem that times the detector from its views must hold margins of
+that size, or check the ports against the table above. The clock-tree-path
+values in the top's views understate the latest register arrival by about
+244 ps (SS) and 18 ps (FF), and the modem must take the latency from the
+table in section Clock instead.
 
 Reset
 =====
@@ -138,12 +178,15 @@ cycle. The first transfer after a reset can complete at the fifth rising
 edge after ``rst_n`` is first sampled high. Nothing accepted before a reset
 leaves after it. The equalizer must resend a configuration and a channel
 matrix after every reset, because vectors are dropped until the first
-complete matrix.
+complete matrix. The four-state reset simulation of the routed netlists
+(run signoff_04) left no X on any control output of the tile after 4 cycles
+or of the top after 16.
 
 The signed-off SDC bounds the path from the pin to the first synchronizer
 stage to one period and gives it no hold check. The views carry this path
 as a setup arc that includes the internal clock latency, so their figure for
-``rst_n`` is no budget for the modem.
+``rst_n`` (a slack 454 ps larger than the routed top's at SS) is no budget
+for the modem.
 
 Test
 ====
@@ -151,9 +194,10 @@ Test
 Scan shift runs at up to 100 MHz on ``clk`` with ``scan_en`` and
 ``test_mode`` high. In functional operation both must be held low. The eight
 chains run from ``scan_in`` through the strip, ``u_tile0`` to ``u_tile3``,
-the turn column and ``u_tile4`` to ``u_tile7`` to ``scan_out``. The chains
-are given below (run signoff_02, gate-level shift simulation of the routed
-netlists).
+the turn column and ``u_tile4`` to ``u_tile7`` to ``scan_out``. Within the
+strip each chain runs the flops of one clock gate together. The chains are
+given below (run signoff_04, gate-level shift simulation of the routed
+netlists, 64 bits through each chain).
 
 ========================  ==========================================================
 Item                      Value
@@ -163,6 +207,7 @@ flops in chains 0 to 2    4,785 each
 flops in chain 3          4,793
 flops in chains 4 to 6    4,785 each
 flops in chain 7          4,794
+flops in each tile        543 on chains 0 to 2 and 4 to 6, 544 on chains 3 and 7
 lockup latches a chain    10 (one at the end of each tile and two in the top)
 polarity at ``scan_out``  inverted on chains 0 to 6, true on chain 7
 shift clock               ``clk`` at 100 MHz, as simulated
@@ -170,7 +215,10 @@ shift clock               ``clk`` at 100 MHz, as simulated
 
 The tester must sample ``scan_out`` only in shift mode. The functional-mode
 timing leaves setup to ``scan_out`` and to the tiles' ``scan_in`` pins
-unchecked, which holds only while scan data is read in shift mode.
+unchecked. For the tiles' ``scan_in`` pins, a proof on the routed tile
+(``scripts/scan_in_proof.sh``, run by ``make signoff``) shows that with
+``scan_en`` low no register, clock or output depends on ``scan_in``. The
+exception on ``scan_out`` holds only while scan data is read in shift mode.
 
 Power
 =====
@@ -179,25 +227,28 @@ The supply is taken from M9 over the whole block. The top's grid has M1 and
 M2 rails and straps on M5 to M9, and the tiles bring theirs up to M6. Bumps
 are placed on a 50 um pitch for each rail, the two rails offset by half a
 pitch, with a VDD and a VSS bump column over the SRAMs at the west edge.
-Each 16 um pad feeds its M9 strap at three points, as listed in
-``signoff/sd_top.power.toml``.
+Each 16 um pad feeds its M9 strap at three points (108 points for VDD and 90
+for VSS), as listed in ``signoff/sd_top.power.toml``.
 
-The static drop limit of 3% is shared between the levels, because their drops
-add. The shares and the measured drops are given below (run signoff_02).
-Each SRAM is taken at 2 mW, an estimate.
+The static drop limit of 3% is shared between the levels, because their
+drops add. The shares and the measured drops are given below (run
+signoff_04). The worst drop of the top is on VSS, over the upper vector
+buffer SRAM.
 
 =============  =====  ===================
 Level          Share  Measured
 =============  =====  ===================
 top            2.2%   1.94% (13.6 mV)
-tile           0.8%   0.23% (1.6 mV)
-sum            3.0%   2.17%
+tile           0.8%   0.20% (1.4 mV)
+sum            3.0%   2.14%
 =============  =====  ===================
 
 At TT the capped workload (4,085 ns, one vector every 8 cycles with every
-search at the cap) draws 49.3 mW in the whole block, of which the eight
-tiles and four SRAMs give 45.7 mW (run signoff_02). One tile draws
-3.50 mW.
+search at the cap) draws 49.2 mW in the whole block (run signoff_04). The
+eight tiles and the four SRAMs give 45.6 mW of that. Each tile counts with
+the 3.49 mW of the tile's own run, and each SRAM is an estimate (the
+specification's 2 mW a macro and the fakeram Liberty's figures). The top's own
+cells leak 0.6 mW at TT.
 
 Memories
 ========
@@ -207,7 +258,11 @@ not characterized silicon and their Liberty has a typical corner only, so
 every SRAM timing, power and drop figure is an estimate, and their timing
 carries twice the derate of the standard cells. They have no layout, and
 their cells stay empty in the hand-off GDS. The production memories must
-take their place at the positions below (run signoff_02).
+take their place at the positions below (run signoff_04). The worst hold of
+the whole block, +1.9 ps at FF in flat timing, is on a data input of the
+reorder SRAM (``u_collector/u_reorder/u_macro/wd_in[27]``), so a production
+memory with a longer hold time than the fakeram's 50 ps needs more delay on
+its inputs.
 
 ==================================  ===================  ================  ======
 Instance                            Macro                Origin (um)       Orient
@@ -221,8 +276,8 @@ Instance                            Macro                Origin (um)       Orien
 Hand-off Views
 ==============
 
-The views are built from a routed build with the command below, which takes
-about 4 minutes.
+The views are built from a routed build with the command below, which took
+4 min 36 s with its self-test in run handoff_02.
 
 ::
 
@@ -259,25 +314,33 @@ there is no separate slow or fast SPEF. The SDC files source
 arrival. The top's views time each tile by the tile's own views, as sign-off
 did.
 
-In run handoff_01 the report found 1,056 facing ring pin pairs, 176 on each
+In run handoff_02 the report found 1,056 facing ring pin pairs, 176 on each
 of the six links between neighbouring tiles, all at an offset of 0.000 um
 and each on M4.
 
 Open Items
 ==========
 
-The items below are known to be open at the hand-off of run handoff_01.
+The items below are known to be open at release 1.0 (run signoff_04 and
+its ``--release`` runs, ``runs/release_1_0.rst``).
 
-* The tile has 33,501 cells at synthesis against about 28,000 planned, and
-  the top 30,969 placed against about 16,000. Both stand in
-  ``signoff/pending``.
-* Four of the tile's control mutants (100, 101, 104 and 111) survive, and
-  none is proved equivalent.
-* The functional-mode false paths into the tiles' ``scan_in`` and to
-  ``scan_out`` rest on the rule that scan data is read only in shift mode.
+* The tile's ``signoff run --release`` fails one bar, control mutants at
+  60% against 70%; the top's passes every release bar.
+
+* The tile has 32,232 cells at synthesis and the top 29,009 placed, against
+  plan estimates of about 28,000 and 16,000. The specification states the
+  measured sizes, and all levels hold 267,334 cells.
+* Eight of the tile's control mutants survive the top testbench alone, which
+  a release judges (12 of 20 caught against 14). With the tile's own bench
+  16 of 20 are caught. The specification's test section gives each
+  survivor's reason, and ``signoff/pending`` lists the miss.
+* The functional-mode false path to ``scan_out`` rests on the rule that scan
+  data is read only in shift mode.
+* The worst hold of the block is +1.9 ps at FF, on an SRAM data input whose
+  view has a typical corner only.
 * The Liberty views leave out the 5% derates and the early clock arrival
   (section Port figures), and their clock-tree-path values do not give the
   register latency.
 * The SRAM views are estimates and the GDS holds no SRAM layout.
-* Views are written in func mode only. Scan timing at the modem must use
-  the netlists with the SDC of mode shift.
+* Views are written in func mode only, at SS and FF. Scan timing at the
+  modem must use the netlists with the SDC of mode shift.
