@@ -2,8 +2,9 @@
 Jackstay-SD Sphere Detector Specification
 ==========================================
 
-Revision 1.0. It describes release 1.0: the RTL of commit ``834efac`` and
-the layout of run signoff_03.
+Revision 1.0. It describes release 1.0 (commit ``af7e5a0``): the RTL of
+commit ``834efac`` and the layout of run signoff_04, which equals that of
+run signoff_03.
 
 .. sectnum::
 

@@ -12,30 +12,56 @@ in `doc/interface.rst` and the review of its plan in `doc/design_review.rst`.
 
 ![Routed top level](doc/images/sd_top_routed.png)
 
-The top level routed (run signoff_03 in `runs/index.rst`): the SRAM column
+The top level routed (run signoff_04 in `runs/index.rst`): the SRAM column
 and the strip at the west end, u_tile0 to u_tile3 in the north row (R0),
 u_tile4 to u_tile7 in the south row (R180) and the turn column at the east
 end. The clock trunk runs from the northeast pin down the turn column and
 west along the channel between the rows (`doc/images/sd_top_clock.png`). The
 routed tile alone is shown in `doc/images/sd_tile_routed.png`.
 
+## Release 1.0
+
+Release 1.0 is commit `af7e5a0`. Run signoff_04
+(`runs/signoff_04.rst`) ran `make signoff` in a clean clone of that commit,
+with an empty build folder and an empty HOME, and in 114 minutes on 8 flow
+threads it built both levels to GDS and ended with the tile's and the top's
+whole `signoff run --record` at **SIGNOFF PASS** (tile 27 checks passed, top
+29, each in both modes), with every own check of the script passed. Its
+final databases, netlists and views have the same SHA-256 sums as those of
+run signoff_03. The commits after `af7e5a0` add only the records of that
+run, the integration notes, pictures and documents; the RTL, constraints and
+scripts of the release are those of `af7e5a0`.
+
+`signoff run --release` on that build (`runs/release_1_0.rst`):
+
+- top: **SIGNOFF PASS**, 30 checks passed; its mutant draw caught 26 of 30
+  and 16 of 20 in control logic by the top testbench.
+- tile: **SIGNOFF FAIL** on one bar only, `mutants`: control 60% against 70%
+  (12 of 20 caught by the top testbench alone, 3 others proved equivalent).
+  Every other check passed (27). The eight survivors and why no input
+  within the interface exposes each are in the specification's test section,
+  and `signoff/pending` lists the miss as `tile_release_mutants`.
+
+Signed off: both levels in functional and shift mode, with flat timing met
+over the hierarchy at SS and FF and clock skew over the nine partitions at
+69.1 ps against 100. Open: the tile's release mutant bar above, and the
+items listed under "What stays open". The hand-off views of both levels are
+built by `make handoff` (run handoff_02, `runs/handoff_02.rst`): 1,056 facing
+ring pin pairs at 0.000 um, and a read-back of the top's views against the
+routed top. `doc/integration.rst` gives the clock latency, port timing, pin
+map, reset, scan, power and memories of this build. The specification
+states revision 1.0.
+
 ## Status
 
-Both levels are signed off. `make signoff` ran in a fresh clone of commit
-`34bc0c2` (run signoff_03, `runs/signoff_03.rst`), and the tile's and the
-top's whole `signoff run --record` ended **SIGNOFF PASS** (tile 27 checks
-passed, top 29, each in both modes). The tile's build in that run was
-kept from a first attempt at commit `41b8b72` whose inputs had the same
-content. In that run the top's `levels` check first read the report of a
-tile `--release` run started beside it, and failed; the top's whole run was
-then repeated on the same build and passed. So no single `make signoff` from
-a clean clone has yet ended with both levels at PASS. Flat timing across the hierarchy meets every path at SS and FF in
-both modes, and clock skew over the nine partitions is 69.1 ps at SS
-against 100. The RTL is frozen at commit `834efac`.
+Both levels are signed off by run signoff_04 (above). Flat timing across the
+hierarchy meets every path at SS and FF in both modes, and clock skew over
+the nine partitions is 69.1 ps at SS against 100. The RTL is frozen at
+commit `834efac`.
 
 The table below gives each target against its measured figure. All figures
-come from run signoff_03 on the builds of commit `34bc0c2` unless the row
-names another run.
+come from run signoff_04 on the build of commit `af7e5a0`, which equals that
+of run signoff_03 (commit `34bc0c2`), unless the row names another run.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -68,31 +94,31 @@ What stays open:
 
 - The tile's control mutants reach 12 of 20 by the top testbench alone
   against 14, which binds at a release, so the tile's `signoff run
-  --release` fails on that bar (run signoff_03). Three attempts did not
-  close it: the tile bench's four-vector run (outside the interface, so it
-  counts only as an extra bench), new caps vectors past the constellation
-  edge, and a probe over every run and 40 more seeds. The specification's
-  test section gives each of the eight survivors and why no input within the
-  interface exposes it. `signoff/pending` lists it as `tile_release_mutants`.
+  --release` fails on that bar (runs signoff_03 and release_1_0). Three
+  attempts did not close it: the tile bench's four-vector run (outside the
+  interface, so it counts only as an extra bench), new caps vectors past the
+  constellation edge, and a probe over every run and 40 more seeds. The
+  specification's test section gives each of the eight survivors and why no
+  input within the interface exposes it. `signoff/pending` lists it as
+  `tile_release_mutants`.
 - The func-mode setup false path to `scan_out` rests on the integration rule
   that the tester reads scan_out only in shift mode. The one into
   `u_tile*/scan_in` is proved on the routed tile by `scripts/scan_in_proof.sh`
   in `make signoff`.
+- The worst hold of the block, +1.9 ps at FF in the top's sign-off and in
+  flat timing, is on a data input of the reorder SRAM, whose view has a
+  typical corner only and carries the doubled derate.
 - The input stream's registers still take 390 hold buffers, because the port
   budgets assume that the modem launches at the mean arrival with no
   clock-to-output delay.
 - 48 tile cells still drive nothing at synthesis (constant padding of the
   factor banks and narrow users of two set-up sums).
-- The hand-off views are written without derates and are 18 to 58 ps
-  optimistic against the routed top (run handoff_01); flat timing binds.
+- The hand-off views are written without derates and are 17 to 58 ps
+  optimistic against the routed top, and their clock-tree-path values leave
+  out the tiles' own latency (run handoff_02); flat timing binds, and the
+  integration notes publish the routed top's figures.
 - The ECO stage (`make tile-eco`, `make top-eco`) was not needed and did not
   run.
-- The hand-off of release 1.0 is not finished. `make handoff` builds every
-  view of both levels from the signoff_03 build, and its ring pin report
-  shows 1,056 facing pairs at 0.000 um, but `doc/integration.rst` still
-  carries the figures of runs signoff_02 and handoff_01, and the top's
-  `signoff run --release` did not finish in this session. The tile's
-  `--release` run fails only on the control mutant bar above.
 
 ## Using it
 
@@ -124,11 +150,20 @@ self-tests of those checks and the table of the top's hold buffers by
 endpoint (`scripts/hold_buffers.py`), and fails where any of them fails. A level is rebuilt from an empty folder when the content of
 its inputs changed. The tile's sign-off runs beside the top's build, and the
 top's beside the flat timing and gate-level runs. From a clean clone it took
-133 minutes on 8 flow threads (first attempt of run signoff_03).
+114 minutes on 8 flow threads (run signoff_04).
+
+The release bars are checked after `make signoff` on its build, with
+
+    signoff run signoff/sd_top.toml --release --out build/release/sd_top
+    signoff run signoff/sd_tile.toml --release --out build/release/sd_tile
+
+Their output must stay outside `build/signoff`, because the top's `levels`
+check reads the newest tile report there, and a failing tile `--release`
+report would fail it (run signoff_03).
 
 Other targets are `make tile-final`, `make tile-views`, `make top-final`,
 `make tile-eco` and `make top-eco` (the ECO stage on a copy of the routed
-database, not needed by run signoff_03), `make handoff` (views of both levels with a manifest, the ring pin report and a read-back of the top's views), `make flat-timing`, `make
+database, not needed by runs signoff_03 and signoff_04), `make handoff` (views of both levels with a manifest, the ring pin report and a read-back of the top's views), `make flat-timing`, `make
 clock-skew`, `make gate-scan`, `make gate-reset`, `make pictures` and `make
 power-sources` (see `Makefile`, `flow/flow.mk` and `flow/top.mk`). Builds go
 to `build/`. The sign-off configurations are `signoff/sd_tile.toml` and
