@@ -94,7 +94,7 @@ mean arrival at the top's registers         462.6     300.7
 reference register, late                    500.9     323.8
 reference register, early                   424.2     277.6
 earliest top register, early                396.9     257.9
-latest top register, late                   520.8     341.3
+latest top register, late                   520.8     341.2
 mean arrival, flat, over all registers      508.6     324.8
 latest register, flat                       531.6     341.3
 skew over the nine partitions, flat         69.1      44.1
@@ -106,6 +106,10 @@ point that the port budgets count from (``/opt/signoff/sdc.tcl``). The flat
 mean is the mean of the nine partitions' late means, weighted by their
 registers. The earliest registers are those of the input stream, whose
 clock gate hangs on the strip root 25 ps below the other branches by design.
+The read-back session of each corner chose its own reference register
+(``u_dispatcher/fwd_beat[9]`` at SS, ``u_factor_store/qr_load_data[54]`` at
+FF). At TT the mean arrival at the top's registers is 359.4 ps (sign-off's
+clock check of run signoff_04).
 
 Port budgets
 ------------
@@ -118,7 +122,7 @@ reference register near the mean, late for setup and early for hold. The
 modem must clock the registers that drive ``s_axis`` and take ``m_axis``
 from a point of its own tree balanced to the mean arrival in the table
 above. A modem register clocked at the pin's phase would lose that latency
-from every output path and gain it on every input hold check.
+on the setup check of every output and on the hold check of every input.
 
 The budgets take the modem's launching registers to change their outputs at
 the mean arrival with no clock-to-output delay. To hold the input registers
@@ -164,9 +168,10 @@ the shortest clock-to-output (run handoff_02). Without the derates the
 inputs and the longest clock-to-output agree within 7.4 ps (SS) and 4.4 ps
 (FF). A modem that times the detector from its views must hold margins of
 that size, or check the ports against the table above. The clock-tree-path
-values in the top's views understate the latest register arrival by about
-244 ps (SS) and 18 ps (FF), and the modem must take the latency from the
-table in section Clock instead.
+values in the top's views leave out the tiles' own latency at SS, where
+their maximum understates the latest register arrival of the routed top by
+244 ps with the derates (224 ps without), and the modem must take the
+latency from the table in section Clock instead.
 
 Reset
 =====
@@ -179,8 +184,10 @@ edge after ``rst_n`` is first sampled high. Nothing accepted before a reset
 leaves after it. The equalizer must resend a configuration and a channel
 matrix after every reset, because vectors are dropped until the first
 complete matrix. The four-state reset simulation of the routed netlists
-(run signoff_04) left no X on any control output of the tile after 4 cycles
-or of the top after 16.
+(run signoff_04) passed at both levels with ``rst_n`` held low for 4 and for
+16 cycles. ``s_axis_tready`` first rises 4 edges after the release, and
+``m_axis_tdata`` stays unknown until the first decision, because it is a
+data register without reset.
 
 The signed-off SDC bounds the path from the pin to the first synchronizer
 stage to one period and gives it no hold check. The views carry this path
@@ -210,12 +217,14 @@ flops in chain 7          4,794
 flops in each tile        543 on chains 0 to 2 and 4 to 6, 544 on chains 3 and 7
 lockup latches a chain    10 (one at the end of each tile and two in the top)
 polarity at ``scan_out``  inverted on chains 0 to 6, true on chain 7
-shift clock               ``clk`` at 100 MHz, as simulated
+shift clock               ``clk`` at 100 MHz, timed in shift mode
 ========================  ==========================================================
 
 The tester must sample ``scan_out`` only in shift mode. The functional-mode
 timing leaves setup to ``scan_out`` and to the tiles' ``scan_in`` pins
-unchecked. For the tiles' ``scan_in`` pins, a proof on the routed tile
+unchecked. The gate-level shift simulation runs at a 10 ns period without
+delays, so it checks the chain order and polarity and not the shift timing.
+For the tiles' ``scan_in`` pins, a proof on the routed tile
 (``scripts/scan_in_proof.sh``, run by ``make signoff``) shows that with
 ``scan_en`` low no register, clock or output depends on ``scan_in``. The
 exception on ``scan_out`` holds only while scan data is read in shift mode.
@@ -232,8 +241,9 @@ for VSS), as listed in ``signoff/sd_top.power.toml``.
 
 The static drop limit of 3% is shared between the levels, because their
 drops add. The shares and the measured drops are given below (run
-signoff_04). The worst drop of the top is on VSS, over the upper vector
-buffer SRAM.
+signoff_04). The worst drop of the top is on VSS (13.6 mV), over the upper
+vector buffer SRAM, and on VDD it is 1.68% (11.7 mV), at the factor store
+SRAM. Both sit where the SRAM power estimate below draws the most.
 
 =============  =====  ===================
 Level          Share  Measured
@@ -246,9 +256,10 @@ sum            3.0%   2.14%
 At TT the capped workload (4,085 ns, one vector every 8 cycles with every
 search at the cap) draws 49.2 mW in the whole block (run signoff_04). The
 eight tiles and the four SRAMs give 45.6 mW of that. Each tile counts with
-the 3.49 mW of the tile's own run, and each SRAM is an estimate (the
-specification's 2 mW a macro and the fakeram Liberty's figures). The top's own
-cells leak 0.6 mW at TT.
+the 3.49 mW of the tile's own run (27.9 mW together). Each SRAM counts about
+4.4 mW (17.7 mW together), which is the 2.4 mW of the fakeram Liberty and the
+2 mW a macro that the specification's limits add, and is an estimate. The
+top's own cells leak 0.6 mW at TT.
 
 Memories
 ========
@@ -286,25 +297,27 @@ The views are built from a routed build with the command below, which took
 It writes the files below, where NAME stands for ``sd_tile`` and for
 ``sd_top``. The manifest gives the SHA-256 sum of every file, the commit and
 whether the tree was clean, the build stamps and the sign-off verdicts, and
-whether the build still holds the files that sign-off judged.
+whether the build still holds the files that sign-off judged. The session
+logs in ``work/`` are not listed.
 
-=========================  =======================================================
-File                       Content
-=========================  =======================================================
-``NAME.gds``               final layout (SRAM cells empty)
-``NAME.lef``               abstract with pins, obstructions and ``VDD`` and ``VSS``
-``NAME_slow.lib``          Liberty at SS (0.63 V, 100 C), func mode
-``NAME_fast.lib``          Liberty at FF (0.77 V, 0 C), func mode
-``NAME.v``                 final netlist
-``NAME.spef``              extracted parasitics, for SS and FF alike
-``NAME_func.sdc``          signed-off SDC in func mode
-``NAME_shift.sdc``         signed-off SDC in shift mode
-``reports/ring_pins.rpt``  every facing ring pin pair of the top, with its offset
-``reports/pin_map.rpt``    top pins by edge and layer
-``reports/readback.rpt``   the top's views against the routed top, at SS and FF
-``manifest.txt``           provenance and the list of files with their sums
-``sha256sums``             the same sums for ``sha256sum -c``
-=========================  =======================================================
+==================================  =======================================================
+File                                Content
+==================================  =======================================================
+``NAME.gds``                        final layout (SRAM cells empty)
+``NAME.lef``                        abstract with pins, obstructions and ``VDD`` and ``VSS``
+``NAME_slow.lib``                   Liberty at SS (0.63 V, 100 C), func mode
+``NAME_fast.lib``                   Liberty at FF (0.77 V, 0 C), func mode
+``NAME.v``                          final netlist
+``NAME.spef``                       extracted parasitics, for SS and FF alike
+``NAME_func.sdc``                   signed-off SDC in func mode
+``NAME_shift.sdc``                  signed-off SDC in shift mode
+``reports/ring_pins.rpt``           every facing ring pin pair of the top, with its offset
+``reports/pin_map.rpt``             top pins by edge and layer
+``reports/readback.rpt``            the top's views against the routed top, at SS and FF
+``reports/ring_pins_selftest.log``  the ring pin report's self-test on three broken copies
+``manifest.txt``                    provenance and the list of files with their sums
+``sha256sums``                      the same sums for ``sha256sum -c``
+==================================  =======================================================
 
 Each Liberty view is written in an OpenROAD session that loads only its own
 corner, from an SDC without a driving cell, with ``scan_en`` and
@@ -327,8 +340,8 @@ its ``--release`` runs, ``runs/release_1_0.rst``).
 * The tile's ``signoff run --release`` fails one bar, control mutants at
   60% against 70%; the top's passes every release bar.
 
-* The tile has 32,232 cells at synthesis and the top 29,009 placed, against
-  plan estimates of about 28,000 and 16,000. The specification states the
+* The tile has 33,731 cells placed (32,232 at synthesis) and the top
+  29,009, against plan estimates of about 28,000 and 16,000. The specification states the
   measured sizes, and all levels hold 267,334 cells.
 * Eight of the tile's control mutants survive the top testbench alone, which
   a release judges (12 of 20 caught against 14). With the tile's own bench
@@ -342,5 +355,6 @@ its ``--release`` runs, ``runs/release_1_0.rst``).
   (section Port figures), and their clock-tree-path values do not give the
   register latency.
 * The SRAM views are estimates and the GDS holds no SRAM layout.
-* Views are written in func mode only, at SS and FF. Scan timing at the
-  modem must use the netlists with the SDC of mode shift.
+* Views are written in func mode only, at SS and FF, and no port figures
+  are given in shift mode. Scan timing at the modem must use the netlists
+  with the SDC of mode shift.

@@ -15,15 +15,15 @@ one thread, one session at a time. The run took 4 min 36 s together with its sel
 
 A first run of ``make handoff`` on the same build, started while the
 pictures were being written into that clone, recorded a dirty tree (three
-pictures changed) in its manifest. Its reports equal this run's apart from
-the paths in their headers. That folder was set aside and the run was
-repeated with the tree clean.
+pictures changed) in its manifest. Its four reports are byte for byte those
+of this run. That folder was set aside and the run was repeated with the tree
+clean.
 
 Manifest
 ========
 
 The folder holds the GDS, LEF, Liberty at SS and FF, netlist, SPEF and the
-SDC of both modes for ``sd_tile`` and ``sd_top``, and three reports. Lines
+SDC of both modes for ``sd_tile`` and ``sd_top``, and four reports. Lines
 from the manifest:
 
 .. code-block:: text
@@ -129,9 +129,9 @@ No port was timed in one run and not in the other. Every difference over
   (SS) and 5.0 ps (FF) without derates.
 * On the longest clock-to-output, 6.7 to 7.4 ps remain at SS without
   derates (3.9 to 4.4 ps at FF). The views were written with an ideal edge
-  at ``clk``, and the routed top has the driving cell's slew there; a trial
-  without driving cells in run handoff_01 brought that difference within
-  2.3 ps. It was not repeated on this build.
+  at ``clk``, and the routed top has the driving cell's slew there. Run
+  handoff_01 recorded a trial without driving cells that brought the
+  difference within 2.3 ps. It was not repeated on this build.
 * ``rst_n`` is bounded by ``set_max_delay -ignore_clock_latency``. A view arc
   folds the capture clock latency into its setup value, so the view's slack
   is larger by that latency (453 ps at SS, 300 ps at FF, nominal).
@@ -143,7 +143,8 @@ No port was timed in one run and not in the other. Every difference over
   latency, which the routed top adds (219.7 ps rising late and 159.2 ps
   falling early, at SS). So the view understates the latest register by
   224 ps at SS, and the integration notes publish the latency of the routed
-  top instead.
+  top instead. At FF the view's rising latest (320.9 ps) is within 2 ps of
+  the routed top without derates.
 
 Not covered
 ===========

@@ -39,7 +39,8 @@ tile's report of run signoff_04 in ``build/signoff/sd_tile``, the tile's
 whole ``--record`` run, which says PASS. The tile's own ``--release`` report
 lies outside ``build/signoff`` and fails (below), so the top's PASS rests on
 the tile's sign-off and not on the tile's release bars. The ``record`` check
-compared the run's figures with ``runs/signoff.csv`` and found all 17 equal.
+compared the run's figures with ``runs/signoff.csv`` and passed all 17 of its
+items.
 
 Tile
 ====
@@ -49,7 +50,7 @@ The tool's last lines, with the survivors of the draw:
 .. code-block:: text
 
    FAIL  mutants      1 of 2 items passed, 647 s
-           fail control: 60 % (at least 70), 12 of 20 caught (3 others proved equivalent)
+           fail control: 60 % (at least 70), 12 of 20 caught (3 others proved equivalent); see .../mutants/mutants.csv
            note: survivor 2 (all): rtl/sd_search.sv:693: the value after 'hold_cap_hit <= !exhausted;' stuck at 0, in the logic of u_search.hold_cap_hit
            note: survivor 5 (all): rtl/sd_fwd_stage.sv:74: 'beat_valid && !beat_factor' stuck at 1 in 'beat_valid && !beat_factor && !hop_zero', in the logic of u_fwd.out_d
            note: survivor 19 (all): rtl/sd_symbol_setup.sv:389: 'centre_next || setup_step[1]' stuck at 1 in 'centre_next || setup_step[1] || accept', in the logic of u_search.u_setup.u_centre_operand_gate.enable
@@ -64,14 +65,18 @@ The tool's last lines, with the survivors of the draw:
            note: survivor 112 (control): rtl/sd_ret_stage.sv:44: u_ret.slot_busy stuck at 1 in '~slot_busy', in the logic of u_ret.result_ready
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
    figures: bench_vector_interval_cycles=8 bench_latency_cycles=111 synth_cells=32232 die_area_um2=8065 core_area_um2=7681.4 cell_area_um2=4618.9 wire_length_um=1.4254e+05 power_mw=3.4866 period_ns=1.176 setup_slack_ns=0.027108 hold_slack_ns=0.008064 timed_endpoints=17848 exceptions=2 excepted_endpoints=0
    SIGNOFF FAIL sd_tile (not signed off): 27 passed; failed: mutants; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-Three of the survivor lines are shortened above (``...``); the full lines
-are in the tool's log. The tile fails one release bar: control mutants at
+Four of the survivor lines (96, 100, 101 and 107) and the path in the fail
+line are shortened above (``...``), and the full lines are in the tool's
+log. The tile fails one release bar: control mutants at
 60% against 70% (12 of 20 caught by the top testbench alone, 3 proved
 equivalent). The "all" bar passes at 26 of 30 (86.7% against 85%). Every
-other check passed, as in run signoff_04. The eight control survivors are
+other check passed, and the ``record`` check, which a ``--record`` run does
+not judge, compared 16 items with ``runs/signoff.csv`` and passed. The eight control survivors are
 the same as in run signoff_03, and the specification's test section gives
 for each the reason that no input within the interface exposes it; 96, 106,
 107 and 112 are caught by the tile testbench, which a release does not

@@ -31,8 +31,8 @@ PASS and every own check passed. Its log:
 The commits after ``34bc0c2`` change only documents, the pending list and
 ``runs/signoff.csv``, so this run builds the design of run signoff_03. Its
 final databases, netlists, DEF, LEF and Liberty views have the same SHA-256
-sums as those of run signoff_03, at both levels. Only the GDS files differ,
-in their time stamps. Every figure of run signoff_03 therefore stands for
+sums as those of run signoff_03, at both levels. Only the GDS and SPEF files
+differ, in their time stamps. Every figure of run signoff_03 therefore stands for
 this run too, and the tables of ``runs/signoff_03.rst`` (clock balance, hold
 buffers by class, mutants) describe this build.
 

@@ -29,8 +29,9 @@ whole `signoff run --record` at **SIGNOFF PASS** (tile 27 checks passed, top
 29, each in both modes), with every own check of the script passed. Its
 final databases, netlists and views have the same SHA-256 sums as those of
 run signoff_03. The commits after `af7e5a0` add only the records of that
-run, the integration notes, pictures and documents; the RTL, constraints and
-scripts of the release are those of `af7e5a0`.
+run, the integration notes, pictures, documents and the header of the
+pending list; the RTL, constraints and scripts of the release are those of
+`af7e5a0`.
 
 `signoff run --release` on that build (`runs/release_1_0.rst`):
 
@@ -75,12 +76,12 @@ of run signoff_03 (commit `34bc0c2`), unless the row names another run.
 | Cells over all levels | about 240,000 (estimate) | 267,334 | over the estimate by 11% |
 | Tile size | about 28,000 cells (estimate) | 32,232 at synthesis, 33,731 placed, `CHILDREN_PER_CYCLE` = 1 | over the estimate by 20%; the specification now states the measured size |
 | Top size | about 16,000 cells (estimate) | 26,843 at synthesis, 29,009 placed (QR unit 19,100 at synthesis) | over the estimate by 81%; the specification now states the measured size |
-| Tile utilization | 58% | 60.1% routed | met within 54 to 62% |
-| Top utilization (strip) | 52% | 52.8% routed | met within 48 to 56% |
+| Tile utilization | 58% | 60.1% routed, cell area over core area (sign-off's `utilisation_pct` 60.6%) | met within 54 to 62% |
+| Top utilization (strip) | 52% | 52.8% routed (run signoff_03, same build) | met within 48 to 56% |
 | Die | about 2.2:1, at most 85,968 um2 (top) and 8,065 um2 (tile) | 434.376 x 197.910 um (85,967 um2, 2.19:1); tile 86.832 x 92.880 um (8,065 um2) | met |
 | Channels between tiles | at most 10 um | 4.944 to 4.992 um, 9.960 um between rows | met |
 | Facing ring pin offsets | 0 | 0.000 um over 1,056 pairs | met |
-| SLVT share | at most 35% | tile 15.6%, top 11.0% | met |
+| SLVT share | at most 35% | tile 15.6%, top 11.0% (run signoff_03, same build) | met |
 | Static IR drop | 3% (2.2% top, 0.8% tile) | top 1.94% with bumps over the SRAM column, tile 0.20% | met |
 | Power at TT, capped workload | . | tile 3.49 mW, top 49.2 mW with its tiles and SRAMs | . |
 | DRC, LVS, routing | clean | both levels clean, no router violations | met |
@@ -111,12 +112,12 @@ What stays open:
 - The input stream's registers still take 390 hold buffers, because the port
   budgets assume that the modem launches at the mean arrival with no
   clock-to-output delay.
-- 48 tile cells still drive nothing at synthesis (constant padding of the
-  factor banks and narrow users of two set-up sums).
+- 48 tile cells still drive nothing at synthesis, in constant padding of
+  the factor banks and narrow users of two set-up sums (run signoff_03).
 - The hand-off views are written without derates and are 17 to 58 ps
-  optimistic against the routed top, and their clock-tree-path values leave
-  out the tiles' own latency (run handoff_02); flat timing binds, and the
-  integration notes publish the routed top's figures.
+  optimistic against the routed top, and at SS their clock-tree-path values
+  leave out the tiles' own latency (run handoff_02). Flat timing binds, and
+  the integration notes publish the routed top's figures.
 - The ECO stage (`make tile-eco`, `make top-eco`) was not needed and did not
   run.
 
