@@ -134,8 +134,8 @@ levels with mutants at the top (the tile's own draw runs with the full
 sign-off), takes the tile through global placement with the floorplan and
 scan check, breaks that placement in each way that the own layout checks
 look for and expects each check to fail, and runs `signoff run --early` on
-the placed tile and on the top's synthesized netlist. It took about 20
-minutes on 15 cores.
+the placed tile and on the top's synthesized netlist. It took 16 minutes
+on 15 cores in clean clones of the release commits, with an empty HOME.
 
 The full sign-off is
 
