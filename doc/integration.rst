@@ -338,15 +338,15 @@ The items below are known to be open at release 1.0 (run signoff_04 and
 its ``--release`` runs, ``runs/release_1_0.rst``).
 
 * The tile's ``signoff run --release`` fails one bar, control mutants at
-  60% against 70%; the top's passes every release bar.
-
+  60% against 70%, and the top's passes every release bar. Eight of the
+  tile's control mutants survive the top testbench alone, which a release
+  judges (12 of 20 caught against 14). With the tile's own bench 16 of 20
+  are caught. The specification's test section gives each survivor's
+  reason, and ``signoff/pending`` lists the miss.
 * The tile has 33,731 cells placed (32,232 at synthesis) and the top
-  29,009, against plan estimates of about 28,000 and 16,000. The specification states the
-  measured sizes, and all levels hold 267,334 cells.
-* Eight of the tile's control mutants survive the top testbench alone, which
-  a release judges (12 of 20 caught against 14). With the tile's own bench
-  16 of 20 are caught. The specification's test section gives each
-  survivor's reason, and ``signoff/pending`` lists the miss.
+  29,009, against plan estimates of about 28,000 and 16,000. The
+  specification states the measured sizes, and all levels hold 267,334
+  cells.
 * The functional-mode false path to ``scan_out`` rests on the rule that scan
   data is read only in shift mode.
 * The worst hold of the block is +1.9 ps at FF, on an SRAM data input whose
