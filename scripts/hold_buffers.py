@@ -12,9 +12,18 @@ import sys
 
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "Z"}
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+ |\S+)\s*\((.*?)\);", re.S | re.M)
-PIN = re.compile(r"\.(\w+)\(\s*(\\\S+ |[^()\s]+)\s*\)")
+PIN = re.compile(r"\.(\w+)\(\s*(\{[^{}]*\}|\\\S+ |[^()\s]+)\s*\)")
 MACRO_OUTPUT = re.compile(r"^(rd_out|fwd_out|ret_out|scan_out)")
 PORT_DIRECTION = re.compile(r"^\s*(input|output)\s+(?:\[[^\]]*\]\s*)?(\\\S+ |\w+)", re.M)
+
+
+def bits(pin, net):
+    # A bus pin joined to a concatenation lists its nets from the top bit
+    # down, and each bit is a pin of its own here.
+    if not net.startswith("{"):
+        return [(pin, net.strip())]
+    nets = [item.strip() for item in net[1:-1].split(",")]
+    return [(f"{pin}[{len(nets) - 1 - index}]", item) for index, item in enumerate(nets)]
 
 
 def load(path):
@@ -26,7 +35,9 @@ def load(path):
         master, name, body = match.group(1), match.group(2).strip(), match.group(3)
         if master in ("module", "input", "output", "wire", "assign"):
             continue
-        pins = [(pin, net.strip()) for pin, net in PIN.findall(body)]
+        pins = []
+        for pin, net in PIN.findall(body):
+            pins.extend(bits(pin, net))
         instances[name] = (master, pins)
         macro = master.startswith(("sd_tile", "fakeram"))
         for pin, net in pins:
