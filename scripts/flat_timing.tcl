@@ -53,6 +53,9 @@ foreach check {setup hold} {
     lappend groups "reset strip>[string range $tile 2 end]"
   }
   lappend groups "worst all" "worst tile"
+  if {$check eq "hold"} {
+    lappend groups "sram inputs"
+  }
   dict set expected $check $groups
 }
 
@@ -112,6 +115,28 @@ foreach check {setup hold} {
 }
 
 # ----------------------------------------------------------------------
+# SRAM inputs
+# ----------------------------------------------------------------------
+# The SRAMs have a typical view alone, whose hold checks carry no derate,
+# so every SRAM input must hold 15 ps beyond its check at FF.
+set sram_hold_floor [dict get {slow 0 fast 15} $corner]
+set sram_cells  [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+set sram_inputs [get_pins -of_objects $sram_cells -filter "direction == input && !is_clock"]
+if {[llength $sram_cells] != 4 || ![llength $sram_inputs]} {
+  input_error "expected four SRAMs with inputs, found [llength $sram_cells]"
+}
+set sram_ends [find_timing_paths -path_delay min -to $sram_inputs -group_path_count 1000000 -endpoint_path_count 1]
+set sram_short 0
+foreach end $sram_ends {
+  keep hold "sram inputs" $end
+  if {[get_property $end slack] < $sram_hold_floor} {
+    incr sram_short
+  }
+}
+puts [format "sram inputs %s %s: %d pins timed, %d under %d ps of hold" \
+        $corner $mode [llength $sram_ends] $sram_short $sram_hold_floor]
+
+# ----------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------
 # Each scan hop must be timed on all eight chains. A chain whose first
@@ -130,7 +155,7 @@ foreach check {setup hold} {
     }
     lassign [dict get $results $check $key] slack endpoint
     set chains [llength [lsort -unique [dict get $endpoints "$check $key"]]]
-    if {$slack < 0} {
+    if {$slack < 0 || ($bus eq "sram" && $slack < $sram_hold_floor)} {
       set status MISS
     } elseif {$bus eq "scan" && $chains != 8} {
       set status PART
