@@ -23,6 +23,7 @@ module sd_tile_tb;
   localparam logic [3:0] CODE_WINDOW  = 4'd6;
   localparam logic [3:0] CODE_TRAFFIC = 4'd7;
   localparam logic [3:0] CODE_RESET   = 4'd8;
+  localparam logic [3:0] CODE_MEASURE = 4'd9;
 
   // ---------------------------------------------------------------------
   // Clock and design
@@ -102,7 +103,13 @@ module sd_tile_tb;
   int strict_left   = 0;
   int strict_last   = 0;
   int held_most     = 0;
+  int measure_left  = 0;
+  int measured      = 0;
+  int measure_first = 0;
+  int measure_last  = 0;
+  int latency_max   = -1;
   int sent_cycle    [MAX_VECTORS];
+  logic sent_empty  [MAX_VECTORS];
 
   task automatic fail(input string text);
     errors++;
@@ -169,12 +176,14 @@ module sd_tile_tb;
   endtask
 
   // scan_in toggles at random, because with scan_en low it must not matter.
-  // Pass counts stay below 15, since eight tiles never carry one that high.
+  // A busy slot reaching the last tile has passed at most six tiles, and the
+  // reserved bit is zero all round the ring.
   task automatic drive_return();
     logic [RET_WIDTH-1:0] beat;
     beat = {$urandom, $urandom};
     beat[RET_VALID] = (cycle < window_end) || (int'($urandom_range(99, 0)) < traffic);
-    beat[RET_PASS +: 4] = 4'($urandom_range(14, 0));
+    beat[RET_PASS +: 4] = 4'($urandom_range(TILES - 2, 0));
+    beat[RET_SPARE] = 1'b0;
     ret_in  = beat;
     scan_in = 8'($urandom);
   endtask
@@ -241,6 +250,7 @@ module sd_tile_tb;
           if (may_send()) begin
             fwd_in = records[index][111:0];
             sent_cycle[sent] = cycle;
+            sent_empty[sent] = sent == returned;
             sent++;
             index++;
           end else begin
@@ -280,6 +290,11 @@ module sd_tile_tb;
           apply_reset(count);
           index++;
         end
+        CODE_MEASURE: begin
+          drive_idle();
+          measure_left = count;
+          index++;
+        end
         default: begin
           drive_idle();
           break;
@@ -303,6 +318,21 @@ module sd_tile_tb;
              returned, vectors, cap_hits, checked_fwd, checked_ret, held_max, held_most);
     if (held_most < depth) begin
       fail($sformatf("the tile never held %0d vectors at once (at most %0d)", depth, held_most));
+    end
+
+    // Throughput and latency figures
+    if (measured > 1) begin
+      $display("FIGURE vector_interval_cycles %.2f", real'(measure_last - measure_first) / real'(measured - 1));
+      if (measure_last - measure_first > MAX_CAP * (measured - 1)) begin
+        fail($sformatf("%0d results took %0d cycles, more than %0d a vector", measured,
+                       measure_last - measure_first, MAX_CAP));
+      end
+    end
+    if (latency_max >= 0) begin
+      $display("FIGURE latency_cycles %0d", latency_max);
+    end
+    if (measure_left > 0) begin
+      fail($sformatf("%0d timed results never came", measure_left));
     end
     if (errors == 0 && sent == vectors && returned == vectors) begin
       $display("BENCH PASS");
@@ -385,6 +415,17 @@ module sd_tile_tb;
           end
           strict_last = cycle;
           strict_left--;
+        end
+        if (measure_left > 0) begin
+          if (measured == 0) begin
+            measure_first = cycle;
+          end
+          measure_last = cycle;
+          measured++;
+          measure_left--;
+          if (sent_empty[returned] && cycle - sent_cycle[returned] - 1 > latency_max) begin
+            latency_max = cycle - sent_cycle[returned] - 1;
+          end
         end
         cap_hits += int'(vector[40]);
         returned++;

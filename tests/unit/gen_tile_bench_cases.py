@@ -29,6 +29,8 @@
 #                  finished and must leave in consecutive cycles
 #   7     traffic  count percent of the other ret_in slots are busy
 #   8     reset    rst_n low for count rising edges, vectors in the tile lost
+#   9     measure  the next count results are timed for the throughput and
+#                  latency figures
 
 import argparse
 import random
@@ -54,6 +56,7 @@ CODE_WAIT    = 5
 CODE_WINDOW  = 6
 CODE_TRAFFIC = 7
 CODE_RESET   = 8
+CODE_MEASURE = 9
 
 FWD_VALID = 96
 FWD_KIND  = 97
@@ -63,6 +66,7 @@ FWD_SEQ   = 103
 FWD_LAST  = 111
 
 FULL_RADIUS = 0xFFFFFF
+MASK_24     = (1 << 24) - 1
 
 
 # ----------------------------------------------------------------------
@@ -106,8 +110,14 @@ def random_channel(rng):
     return [[(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(4)] for _ in range(4)]
 
 
-def make_block(rng, radius, cap):
-    H = random_channel(rng)
+def scaled_channel(rng, scales=(1, 1, 1, 1), zero_columns=(), amplitude=900):
+    return [[(0, 0) if column in zero_columns else
+             (round(rng.randint(-amplitude, amplitude) * scale), round(rng.randint(-amplitude, amplitude) * scale))
+             for column, scale in enumerate(scales)] for _ in range(4)]
+
+
+def make_block(rng, radius, cap, H=None):
+    H = H or random_channel(rng)
     image = model.factor_image(model.qr(H), radius, cap)
     fac, radius, cap = model.unpack_image(image)
     return dict(H=H, image=image, fac=fac, radius=radius, cap=cap)
@@ -153,6 +163,9 @@ class Case:
     def traffic(self, percent):
         self.add(CODE_TRAFFIC, percent)
 
+    def measure(self, count):
+        self.add(CODE_MEASURE, count)
+
     def reset(self, length=4):
         self.add(CODE_RESET, length)
         self.banks_in_use.clear()
@@ -172,6 +185,21 @@ class Case:
                 self.foreign() if self.rng.random() < 0.5 else self.idle()
         self.blocks[bank] = block
 
+    def send(self, bank, y, result):
+        self.add(CODE_VECTOR, 0, vector_beat(y, bank, 0, self.seq))
+        self.add(CODE_EXPECT, 0, result["decisions"] | result["cap_hit"] << 40 | bank << 41 | self.seq << 42)
+        self.banks_in_use.add(bank)
+        self.seq = (self.seq + 1) % 256
+        self.cap_hits += result["cap_hit"]
+        self.exhausts += 1 - result["cap_hit"]
+
+    def own_received(self, bank, y):
+        block = self.blocks[bank]
+        result = model.search(model.rotate(block["fac"]["q"], y), block["fac"], block["radius"], block["cap"],
+                              children=CHILDREN)
+        self.send(bank, y, result)
+        return result
+
     def own(self, bank, noise, want=None, select=None):
         block = self.blocks[bank]
         for _ in range(400):
@@ -180,13 +208,7 @@ class Case:
             result = model.search(z, block["fac"], block["radius"], block["cap"], children=CHILDREN)
             if (want is None or result["cap_hit"] == want) and (select is None or select(result)):
                 break
-        self.add(CODE_VECTOR, 0, vector_beat(y, bank, 0, self.seq))
-        word = result["decisions"] | result["cap_hit"] << 40 | bank << 41 | self.seq << 42
-        self.add(CODE_EXPECT, 0, word)
-        self.banks_in_use.add(bank)
-        self.seq = (self.seq + 1) % 256
-        self.cap_hits += result["cap_hit"]
-        self.exhausts += 1 - result["cap_hit"]
+        self.send(bank, y, result)
         return result
 
     def write(self):
@@ -364,6 +386,237 @@ def deep_case():
     case.write()
 
 
+# ----------------------------------------------------------------------
+# Sustained workload
+# ----------------------------------------------------------------------
+# Every search runs to the cap of 64 cycles and the return slots stay free,
+# so the tile holds both of its vectors and finishes one every 64 cycles.
+# The first vector finds the tile empty and gives the latency.
+def workload_case():
+    case = Case("workload", 15)
+    rng = case.rng
+    count = 48
+
+    case.traffic(0)
+    case.broadcast(make_block(rng, FULL_RADIUS, 64), 0)
+    case.broadcast(make_block(rng, FULL_RADIUS, 64), 1)
+    case.idle(4)
+    case.measure(count)
+    for number in range(count):
+        case.own(number % 2, rng.choice((8, 14, 30)), 1)
+    case.drain()
+    case.idle(8)
+    case.write()
+
+
+# ----------------------------------------------------------------------
+# Caps, radii and channels
+# ----------------------------------------------------------------------
+# Channels of the size that the QR unit sees most, with caps from 20 to 64,
+# small radii, weak columns that make the search refill its upper levels,
+# zero columns, a saturated Q entry and received vectors off the
+# constellation. Searches that fail at level 0 in the cycle before the cap
+# are each followed by a long idle time.
+def exhausted_group(rng, H, radius, count):
+    block = make_block(rng, radius, 64, H)
+    groups = {}
+    for _ in range(3000):
+        y = make_vector(rng, block, rng.choice((2, 6, 10)))
+        result = model.search(model.rotate(block["fac"]["q"], y), block["fac"], radius, 64, children=CHILDREN)
+        if result["cap_hit"] or result["cycles"] > 62:
+            continue
+        group = groups.setdefault(result["cycles"], [])
+        group.append(y)
+        if len(group) == count:
+            return result["cycles"], group
+    raise RuntimeError("no group of vectors ends its search early")
+
+
+def caps_case():
+    case = Case("caps", 17)
+    rng = case.rng
+
+    case.traffic(25)
+    for number, cap in enumerate((20, 21, 33, 63, 64, 40)):
+        bank = number % 2
+        case.broadcast(make_block(rng, FULL_RADIUS, cap, scaled_channel(rng)), bank)
+        for _ in range(6):
+            case.own(bank, 14, 1)
+        for _ in range(2):
+            case.own(bank, 0)
+
+    for number, radius in enumerate((0, 2000, 60000)):
+        bank = number % 2
+        case.broadcast(make_block(rng, radius, 64, scaled_channel(rng)), bank)
+        for _ in range(6):
+            case.own(bank, rng.choice((0, 6, 20)))
+
+    number = 0
+    for scales in ((1, 0.1, 0.1, 0.1), (0.2, 0.2, 1, 1)):
+        for radius in (FULL_RADIUS, 20000, 200000):
+            bank = number % 2
+            case.broadcast(make_block(rng, radius, 64, scaled_channel(rng, scales)), bank)
+            for noise in (0, 4, 14, 14):
+                case.own(bank, noise)
+            number += 1
+
+    for radius in (3000, 20000):
+        H = scaled_channel(rng)
+        last_cycle, vectors = exhausted_group(rng, H, radius, 4)
+        block = make_block(rng, radius, last_cycle + 1, H)
+        case.broadcast(block, 0)
+        for y in vectors:
+            case.drain()
+            case.own_received(0, y)
+            case.wait(150)
+
+    for number, zero_columns in enumerate(((2,), (0, 1, 2, 3), (0,))):
+        bank = number % 2
+        H = scaled_channel(rng, zero_columns=zero_columns)
+        if zero_columns == (0,):
+            H[0][0] = (1024, 0)
+        case.broadcast(make_block(rng, FULL_RADIUS, 64, H), bank)
+        for _ in range(4):
+            case.own(bank, 6)
+
+    # Received vectors off the constellation, then near it
+    block = make_block(rng, FULL_RADIUS, 64, scaled_channel(rng))
+    case.broadcast(block, 1)
+    for _ in range(8):
+        case.own_received(1, [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(4)])
+    for _ in range(16):
+        symbols = [(rng.randrange(-31, 32, 2), rng.randrange(-31, 32, 2)) for _ in range(4)]
+        column = rng.randrange(4)
+        outer = rng.choice((-1, 1)) * rng.randint(45, 90)
+        symbols[column] = (outer, symbols[column][1]) if rng.random() < 0.5 else (symbols[column][0], outer)
+        case.own_received(1, model.channel(block["H"], symbols))
+    for _ in range(8):
+        case.own(1, 6)
+    case.drain()
+    case.idle(8)
+    case.write()
+
+
+# ----------------------------------------------------------------------
+# Refill base carries
+# ----------------------------------------------------------------------
+# The refill base t + 2 - 31 r goes through two carry-save levels and a
+# Kogge-Stone adder (sd_search_sum). base_sum follows that structure and can
+# drop the group carry term p(i) & g(i - d) at prefix level l and column i.
+def base_sum(t, r, lost=None):
+    def compress(a, b, c):
+        return a ^ b ^ c, (((a & b) | (a & c) | (b & c)) << 1) & MASK_24
+
+    first, second = compress(t & MASK_24, r, ~(r << 5) & MASK_24)
+    left, right = compress(first, second, 3)
+    generate = [(left >> i) & (right >> i) & 1 for i in range(24)]
+    propagate = [((left ^ right) >> i) & 1 for i in range(24)]
+    half_sum = list(propagate)
+    for level in range(1, 6):
+        distance = 1 << (level - 1)
+        merged_generate = list(generate)
+        merged_propagate = list(propagate)
+        for i in range(distance, 24):
+            carry = propagate[i] & generate[i - distance]
+            merged_generate[i] = generate[i] | (0 if lost == (level, i) else carry)
+            merged_propagate[i] = propagate[i] & propagate[i - distance]
+        generate, propagate = merged_generate, merged_propagate
+    return sum((half_sum[i] ^ (generate[i - 1] if i else 0)) << i for i in range(24))
+
+
+# The model searches with every refill window taken from a base that lost
+# one group carry, as the refill error units would see it. Set-up windows
+# come from another adder and are left alone.
+def search_refills(z, block, lost=None, bases=None):
+    class RefillLevel(model.Level):
+        def fill(self, children):
+            if self.window:
+                return super().fill(children)
+            true_base = base_sum(self.target, self.r)
+            if bases is not None:
+                bases.append((self.target, self.r))
+            shift = (base_sum(self.target, self.r, lost) - true_base) & MASK_24
+            while len(self.window) < children and self.enumerator.remaining():
+                s = self.enumerator.next()
+                residual = model.signed(self.target - self.r * s + 2 + shift, 24)
+                error = model.sat(residual >> 2, -2048, 2047)
+                self.window.append((s, error * error))
+
+    level_class = model.Level
+    model.Level = RefillLevel
+    try:
+        return model.search(z, block["fac"], block["radius"], block["cap"], children=CHILDREN)
+    finally:
+        model.Level = level_class
+
+
+CARRIES = [(level, i) for level in range(1, 6) for i in range(max(14, 1 << (level - 1)), 24)]
+
+
+def exposed_carries(z, block):
+    bases = []
+    result = search_refills(z, block, bases=bases)
+    exposed = set()
+    for carry in CARRIES:
+        if all(base_sum(t, r, carry) == base_sum(t, r) for t, r in bases):
+            continue
+        lost = search_refills(z, block, carry)
+        if (lost["decisions"], lost["cap_hit"]) != (result["decisions"], result["cap_hit"]):
+            exposed.add(carry)
+    return result, exposed
+
+
+# ----------------------------------------------------------------------
+# Root targets past the constellation edge
+# ----------------------------------------------------------------------
+# Symbol 3 lies just past the outer real symbol (34) on channels whose
+# R(3,3) is 482 to 511, so root targets of about 34 R(3,3) cross 2^14 while
+# the diagonal stays below 2^9. A vector is kept only where the model shows
+# that one lost group carry above bit 13 of the refill base adder changes
+# its decisions, until every such carry seen has three vectors. The carry
+# out of bit 16 at the first prefix level must be among them.
+def edge_block(rng):
+    while True:
+        scale = rng.uniform(1.0, 2.27)
+        H = [[(round(rng.randint(-900, 900) * column), round(rng.randint(-900, 900) * column))
+              for column in (2, 2, 2, scale)] for _ in range(4)]
+        fac = model.qr(H)
+        if 482 <= fac["rdiag"][3] <= 511:
+            image = model.factor_image(fac, FULL_RADIUS, 64)
+            fac, radius, cap = model.unpack_image(image)
+            return dict(H=H, image=image, fac=fac, radius=radius, cap=cap)
+
+
+def edge_case():
+    case = Case("edge", 16)
+    rng = case.rng
+    seen = {carry: 0 for carry in CARRIES}
+
+    case.traffic(30)
+    for number in range(6):
+        bank = number % 2
+        block = edge_block(rng)
+        case.broadcast(block, bank)
+        for _ in range(60):
+            symbols = [(rng.randrange(-31, 32, 2), rng.randrange(-31, 32, 2)) for _ in range(3)]
+            symbols.append((34, rng.choice((-1, 1)) * rng.randint(38, 45)))
+            y = model.channel(block["H"], symbols)
+            result, exposed = exposed_carries(model.rotate(block["fac"]["q"], y), block)
+            if not any(seen[carry] < 3 for carry in exposed):
+                continue
+            for carry in exposed:
+                seen[carry] += 1
+            case.send(bank, y, result)
+        case.own(bank, 14)
+    if seen[(1, 17)] < 3:
+        raise RuntimeError("no edge vector exposes the carry out of bit 16 of the refill base adder")
+    case.drain()
+    case.idle(8)
+    case.write()
+    print("  refill base carries exposed (level, column: vectors):",
+          ", ".join(f"{level},{i}: {count}" for (level, i), count in seen.items() if count))
+
+
 def main():
     global CASES
     parser = argparse.ArgumentParser()
@@ -374,6 +627,9 @@ def main():
     pass_case()
     reset_case()
     deep_case()
+    workload_case()
+    caps_case()
+    edge_case()
 
 
 if __name__ == "__main__":
