@@ -45,10 +45,11 @@ unit:
 # ----------------------------------------------------------------------
 # Sign-off: function
 # ----------------------------------------------------------------------
-# The tile is tested where it stands, by the top's bench, and by a bench of
-# its own. Mutants are drawn in CI at the top, whose RTL holds the tile's;
-# the tile's own draw runs with the full sign-off, because one of its
-# control mutants is proved equivalent in some runs and not in others.
+# The tile's own bench is its design bench, and the top's bench tests all
+# eight tiles where they stand. Mutants are drawn in CI at the top, whose RTL
+# holds the tile's. The tile's own draw runs with the full sign-off, because
+# the equivalence proof of one control mutant has only about 3 s of its fixed
+# 11 s processor limit to spare, and a survivor there misses the bar.
 MUTANT_CORES ?= 12
 
 bench-tile:

@@ -31,44 +31,23 @@
     "sync": true
   },
   "bench": {
-    "top": "sd_top_tb",
+    "top": "sd_tile_tb",
     "files": [
-      "rtl/sd_pkg.sv",
-      "rtl/sd_collector.sv",
-      "rtl/sd_config.sv",
-      "rtl/sd_dispatcher.sv",
-      "rtl/sd_factor_store.sv",
-      "rtl/sd_qr.sv",
-      "rtl/sd_qr_mac.sv",
-      "rtl/sd_reset_sync.sv",
-      "rtl/sd_rsqrt.sv",
-      "rtl/sd_sram_128x64.sv",
-      "rtl/sd_sram_256x64.sv",
-      "rtl/sd_stream_in.sv",
-      "rtl/sd_top.sv",
-      "rtl/sd_turn.sv",
-      "rtl/sd_vector_buffer.sv",
-      "tb/sd_top_tb.sv"
+      "tb/sd_tile_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
-    "instance": "dut.u_tile0",
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
       "+test=hold",
-      "+test=caps",
-      "+test=blocks",
-      "+test=early",
-      "+test=malformed",
+      "+test=pass",
       "+test=reset",
-      "+test=reset_traffic",
-      "+test=reset_matrix",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=deep",
+      "+test=caps",
+      "+test=edge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -119,23 +119,15 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
 # ----------------------------------------------------------------------
-# Macros of the top, seen by the bench
+# Four vectors in a tile
 # ----------------------------------------------------------------------
-[[macro]]
-name  = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.sv"]
-
-[[macro]]
-name  = "fakeram7_128x64"
-model = ["tb/macros/fakeram7_128x64.sv"]
-
-# ----------------------------------------------------------------------
-# Tile bench
-# ----------------------------------------------------------------------
+# Two more vectors than the dispatcher's credits allow wait in the slot
+# queue. The run is outside the ring protocol, so it counts only outside a
+# release.
 [[extra_bench]]
 top      = "sd_tile_tb"
 files    = ["tb/sd_tile_tb.sv"]
-plusargs = ["+test=hold", "+test=pass", "+test=reset", "+test=deep", "+test=pass +depth=4"]
+plusargs = ["+test=pass +depth=4"]
 
 # ----------------------------------------------------------------------
 # Netlist structure
