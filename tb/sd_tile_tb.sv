@@ -24,6 +24,7 @@ module sd_tile_tb;
   localparam logic [3:0] CODE_TRAFFIC = 4'd7;
   localparam logic [3:0] CODE_RESET   = 4'd8;
   localparam logic [3:0] CODE_MEASURE = 4'd9;
+  localparam logic [3:0] CODE_QUIET   = 4'd10;
 
   // ---------------------------------------------------------------------
   // Clock and design
@@ -108,6 +109,7 @@ module sd_tile_tb;
   int measure_first = 0;
   int measure_last  = 0;
   int latency_max   = -1;
+  logic quiet       = 1'b0;
   int sent_cycle    [MAX_VECTORS];
   logic sent_empty  [MAX_VECTORS];
 
@@ -180,17 +182,20 @@ module sd_tile_tb;
   // reserved bit is zero all round the ring.
   task automatic drive_return();
     logic [RET_WIDTH-1:0] beat;
-    beat = {$urandom, $urandom};
+    beat = quiet ? '0 : {$urandom, $urandom};
     beat[RET_VALID] = (cycle < window_end) || (int'($urandom_range(99, 0)) < traffic);
-    beat[RET_PASS +: 4] = 4'($urandom_range(TILES - 2, 0));
+    beat[RET_PASS +: 4] = quiet ? 4'd0 : 4'($urandom_range(TILES - 2, 0));
     beat[RET_SPARE] = 1'b0;
     ret_in  = beat;
-    scan_in = 8'($urandom);
+    scan_in = quiet ? 8'd0 : 8'($urandom);
   endtask
 
+  // A quiet ring looks like the first tile's in the top. Idle beats keep the
+  // last payload, as the dispatcher's gated register does, and the return
+  // bus arrives all zero.
   task automatic drive_idle();
     logic [FWD_WIDTH-1:0] beat;
-    beat = {$urandom, $urandom, $urandom, $urandom};
+    beat = quiet ? fwd_in : {$urandom, $urandom, $urandom, $urandom};
     beat[FWD_VALID] = 1'b0;
     fwd_in = beat;
   endtask
@@ -293,6 +298,11 @@ module sd_tile_tb;
         CODE_MEASURE: begin
           drive_idle();
           measure_left = count;
+          index++;
+        end
+        CODE_QUIET: begin
+          quiet = count != 0;
+          drive_idle();
           index++;
         end
         default: begin

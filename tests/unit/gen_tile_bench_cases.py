@@ -31,6 +31,9 @@
 #   8     reset    rst_n low for count rising edges, vectors in the tile lost
 #   9     measure  the next count results are timed for the throughput and
 #                  latency figures
+#   10    quiet    count 1: idle beats keep the last payload, ret_in is zero
+#                  apart from busy slots and scan_in is held low; count 0:
+#                  random idle beats, ret_in and scan_in
 
 import argparse
 import random
@@ -57,6 +60,7 @@ CODE_WINDOW  = 6
 CODE_TRAFFIC = 7
 CODE_RESET   = 8
 CODE_MEASURE = 9
+CODE_QUIET   = 10
 
 FWD_VALID = 96
 FWD_KIND  = 97
@@ -65,6 +69,7 @@ FWD_HOP   = 99
 FWD_SEQ   = 103
 FWD_LAST  = 111
 
+TILES       = 8
 FULL_RADIUS = 0xFFFFFF
 MASK_24     = (1 << 24) - 1
 
@@ -166,14 +171,20 @@ class Case:
     def measure(self, count):
         self.add(CODE_MEASURE, count)
 
+    def quiet(self, on=True):
+        self.add(CODE_QUIET, int(on))
+
     def reset(self, length=4):
         self.add(CODE_RESET, length)
         self.banks_in_use.clear()
 
-    def foreign(self):
+    def foreign(self, y=None, bank=None, hop=None):
         rng = self.rng
-        y = [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(4)]
-        self.add(CODE_BEAT, 0, vector_beat(y, rng.randint(0, 1), rng.randint(1, 15), rng.getrandbits(8)))
+        if y is None:
+            y = [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(4)]
+        bank = rng.randint(0, 1) if bank is None else bank
+        hop = rng.randint(1, 15) if hop is None else hop
+        self.add(CODE_BEAT, 0, vector_beat(y, bank, hop, rng.getrandbits(8)))
 
     # A bank is written only while no vector of it is in the tile.
     def broadcast(self, block, bank, mix=False):
@@ -391,19 +402,27 @@ def deep_case():
 # ----------------------------------------------------------------------
 # Every search runs to the cap of 64 cycles and the return slots stay free,
 # so the tile holds both of its vectors and finishes one every 64 cycles.
-# The first vector finds the tile empty and gives the latency.
+# The first vector finds the tile empty and gives the latency. The ring is
+# that of the first tile at full throughput, one vector every 8 cycles of
+# which the other seven tiles take seven, so the run also gives the power
+# activity.
 def workload_case():
     case = Case("workload", 15)
     rng = case.rng
     count = 48
 
     case.traffic(0)
+    case.quiet()
     case.broadcast(make_block(rng, FULL_RADIUS, 64), 0)
     case.broadcast(make_block(rng, FULL_RADIUS, 64), 1)
     case.idle(4)
     case.measure(count)
     for number in range(count):
-        case.own(number % 2, rng.choice((8, 14, 30)), 1)
+        bank = number % 2
+        case.own(bank, rng.choice((8, 14, 30)), 1)
+        for hop in range(1, TILES):
+            case.foreign(make_vector(rng, case.blocks[bank], 14), bank, hop)
+            case.wait(6)
     case.drain()
     case.idle(8)
     case.write()
