@@ -47,7 +47,8 @@
       "+test=reset",
       "+test=deep",
       "+test=caps",
-      "+test=edge"
+      "+test=edge",
+      "+test=refill"
     ]
   },
   "spec": "doc/specification.rst",

@@ -636,6 +636,91 @@ def edge_case():
           ", ".join(f"{level},{i}: {count}" for (level, i), count in seen.items() if count))
 
 
+# ----------------------------------------------------------------------
+# Repeated refills
+# ----------------------------------------------------------------------
+# A decision at an imaginary level rewrites that level's pointer registers,
+# so a second refill of the level within one visit reads pointers that no
+# partner descent has reloaded. The model searches with one bit of the up
+# or down pointer (a symbol index, 32 or -1 when used up) flipped at every
+# such refill, and a vector is kept where that changes its decisions, until
+# each flip seen has three vectors. Bit 3 of the level-3 up pointer must be
+# among them.
+def flip_pointer(enumerator, side, bit):
+    index = ((enumerator.up if side == "up" else enumerator.down) + 31) // 2 & 63
+    index ^= 1 << bit
+    if side == "up":
+        enumerator.up = 2 * index - 31 if index < 32 else 33
+    else:
+        enumerator.down = 2 * index - 31 if index < 32 else -33
+
+
+def search_refilled(z, block, flip=None):
+    levels = []
+
+    class VisitLevel(model.Level):
+        def __init__(self):
+            object.__setattr__(self, "number", len(levels))
+            levels.append(self)
+            super().__init__()
+
+        # A new enumerator comes with a set-up or a partner descent.
+        def __setattr__(self, name, value):
+            if name == "enumerator":
+                object.__setattr__(self, "refills", 0)
+            object.__setattr__(self, name, value)
+
+        def fill(self, children):
+            if not self.window:
+                self.refills += 1
+                if flip and flip[0] == self.number and self.refills > 1:
+                    flip_pointer(self.enumerator, flip[1], flip[2])
+            return super().fill(children)
+
+    level_class = model.Level
+    model.Level = VisitLevel
+    try:
+        return model.search(z, block["fac"], block["radius"], block["cap"], children=CHILDREN)
+    finally:
+        model.Level = level_class
+
+
+FLIPS = [(level, side, bit) for level in (1, 3, 5) for side in ("up", "down") for bit in range(6)]
+
+
+def refill_case():
+    case = Case("refill", 18)
+    rng = case.rng
+    seen = {flip: 0 for flip in FLIPS}
+
+    case.traffic(30)
+    for number in range(6):
+        bank = number % 2
+        block = make_block(rng, FULL_RADIUS, 64, scaled_channel(rng))
+        case.broadcast(block, bank)
+        for _ in range(150):
+            y = make_vector(rng, block, rng.choice((6, 10, 14, 30)))
+            z = model.rotate(block["fac"]["q"], y)
+            result = search_refilled(z, block)
+            outcome = (result["decisions"], result["cap_hit"])
+            exposed = []
+            for flip in FLIPS:
+                if seen[flip] < 3:
+                    flipped = search_refilled(z, block, flip)
+                    if (flipped["decisions"], flipped["cap_hit"]) != outcome:
+                        exposed.append(flip)
+            if not exposed:
+                continue
+            for flip in exposed:
+                seen[flip] += 1
+            case.send(bank, y, result)
+    if seen[(3, "up", 3)] < 3:
+        raise RuntimeError("no vector refills level 3 twice with its up pointer in use")
+    case.drain()
+    case.idle(8)
+    case.write()
+
+
 def main():
     global CASES
     parser = argparse.ArgumentParser()
@@ -649,6 +734,7 @@ def main():
     workload_case()
     caps_case()
     edge_case()
+    refill_case()
 
 
 if __name__ == "__main__":
