@@ -48,7 +48,7 @@ unit:
 # The tile's own bench is its design bench, and the top's bench tests all
 # eight tiles where they stand. Mutants are drawn in CI at the top, whose RTL
 # holds the tile's. The tile's own draw runs with the full sign-off, because
-# the equivalence proof of one control mutant has only about 3 s of its fixed
+# the equivalence proof of one control mutant has only 2 to 4 s of its fixed
 # 11 s processor limit to spare, and a survivor there misses the bar.
 MUTANT_CORES ?= 12
 

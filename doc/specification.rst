@@ -714,38 +714,112 @@ sampled only in ``shift``, where it is timed for setup and hold. In
 ``func`` it follows a lockup latch from a functional register and carries
 no function.
 
+Tile testbench
+--------------
+
+The tile testbench (``tb/sd_tile_tb.sv``) is the design bench of
+``sd_tile``, and the top testbench stays the top's and tests all eight tiles
+where they stand. The tile testbench drives the ring ports from case files
+that ``tests/unit/gen_tile_bench_cases.py`` writes from the reference model.
+It predicts every bit of ``fwd_out`` and ``ret_out`` and checks each
+decision, cap-hit flag, bank and sequence number against the model. A
+watchdog and a limit of 600 cycles without a result stop a hung run.
+
+Every design bench run keeps to the ring protocol. The tile never holds more
+than two vectors, a bank is written only while no vector of it is in the
+tile, and each vector follows its block's factor beats. A busy return slot
+carries a pass count of 0 to 6 and a zero reserved bit. The protocol lets any
+incoming return slot be busy, so the bench also fills the return bus for up
+to 100 cycles, which the top's credits never do. Outputs are judged from the
+third cycle after the tile's reset register has acted, so every run also
+passes on the netlists from a random start.
+
+The runs are listed below.
+
+==============  ==========================================================================
+Run             Exercises
+==============  ==========================================================================
+``workload``    48 searches at the 64-cycle cap with both credits busy and every return
+                slot free, among vectors for the other seven tiles
+``hold``        busy return windows before, during and after pairs of searches, so
+                finished results wait in the hold phase and leave in consecutive slots
+``pass``        vectors for other tiles and factor beats among the tile's own, with 50%
+                and 90% of the return slots busy
+``reset``       4-cycle resets with vectors at the pins, in rotation, in the search and
+                held behind a busy window
+``deep``        searches whose best leaf returns to level 2 and takes level 3 from its
+                stored first window
+``caps``        caps from 20 to 64, radii from 0 to 200,000, weak and zero columns, a
+                saturated Q entry, received vectors off the constellation, and searches
+                that fail at level 0 in the cycle before the cap followed by idle time
+``edge``        root targets past the constellation edge, described below
+``refill``      second refills of an imaginary level within one visit, described below
+==============  ==========================================================================
+
+The workload run gives the tile's power activity, so its ring is that of
+``u_tile0`` at full throughput. One vector arrives every 8 cycles and seven
+of each eight are for other tiles. Idle beats keep the last payload, as the
+dispatcher's gated register does, and ``ret_in`` and ``scan_in`` stay at
+zero. The other runs fill idle beats, free return slots and ``scan_in`` with
+random bits.
+
+The workload run times its 48 results. It prints
+``FIGURE vector_interval_cycles``, which must not exceed 64, and measures
+64.00, so eight tiles give the 8 cycles a vector of the Throughput section.
+It also prints ``FIGURE latency_cycles``, counted from the cycle in which a vector
+that finds the tile empty is at ``fwd_in`` to the cycle in which its result
+is at ``ret_out``. The first vector of the run gives 89 cycles at the cap.
+On the routed tile of release 1.0 the run's activity gives 4.248 mW. The
+figures are from ``signoff run signoff/sd_tile.toml --release``.
+
 The tile testbench can also hold up to four vectors in a tile (``+depth=4``),
 more than the dispatcher's two credits ever send. Such a vector waits in the
 slot queue entry of the vector two places ahead, so it is sent only once that
 vector has been in the tile for 48 cycles, twice the budget of slot queue,
-rotation and root set-up. This run exercises slot-queue enables that the top
-never reaches, and its spacing follows the RTL's timing rather than a rule of
-the interface.
+rotation and root set-up. This run is outside the two-credit rule, so it is
+kept as the extra bench of ``signoff/sd_tile.toml`` and counts only outside a
+release. It exercises slot-queue enables that the design bench never
+reaches.
 
 The caps run of the top testbench ends with vectors whose symbol 3 lies just
 past the outer symbols, on channels with R(3,3) from 482 to 511. Their root
 targets of about 34 R(3,3) exceed 2^14, so the refill of the root level
-reaches the upper carries of its base adder. No top run reaches the engine's
-hold phase. A search lasts at least 20 cycles, and the seven tiles ahead of
-a tile fill at most 14 of any 20 return slots, so a result always leaves
-before the next one is ready. The tile testbench's hold run covers that
-phase.
+reaches the upper carries of its base adder. Whether a drawn vector also
+turns such a carry into a different decision is left to chance there. The
+edge run of the tile testbench draws the same vectors and keeps one only
+where the model, searching with one group carry above bit 13 of the refill
+base adder removed, gives different decisions. It stops keeping vectors
+for a carry once three have shown it, and the generator fails unless the
+carry out of bit 16 at the first prefix level is among them.
 
-By the top testbench alone, which a release judges, the tile's control
-mutants stand at 12 of 20 against 14. The table below lists each survivor
-of that draw with the reason that no input within the interface exposes it.
-None of them is proved equivalent, and mutants 96, 106, 107 and 112 are
-caught by the tile testbench.
+A decision at an imaginary level writes that level's pointer registers, so
+a second refill of the level within one visit reads pointers that no
+partner descent has reloaded. The refill run keeps a vector only where the
+model, with one bit of the up or down pointer flipped at every such refill,
+gives different decisions, again until three vectors show each flip. The
+generator fails unless bit 3 of the level-3 up pointer is among them.
+
+No top run reaches the engine's hold phase. A search lasts at least 20
+cycles, and the seven tiles ahead of a tile fill at most 14 of any 20 return
+slots, so a result always leaves before the next one is ready. The tile
+testbench's hold run covers that phase.
+
+Mutant Survivors
+----------------
+
+By the tile testbench alone, which a release judges, the tile's mutants
+stand at 29 of 30 and 14 of 20 in control logic, against bars of 26 and 14
+(``signoff run signoff/sd_tile.toml --release``). The table below lists each
+survivor with the reason that no input within the ring protocol exposes it.
+None of them is proved equivalent.
 
 ==========  ===============================================  =================================================
-Mutant      Change                                           Why no top input exposes it
+Mutant      Change                                           Why no input within the protocol exposes it
 ==========  ===============================================  =================================================
 96, 106     slot-queue symbol write enables                  they act only while a rotated vector waits
                                                              unread, and with two credits the root set-up is
-                                                             free when the second vector finishes rotation
-107         ``hold_cap_hit`` on the final cycle              acts only in the hold phase, which no top run
-                                                             reaches
-112         ``result_ready`` of the return stage             as 107
+                                                             free when the second vector finishes rotation.
+                                                             The ``+depth=4`` run catches both
 100, 101    ``term_q`` of levels 1 and 2                     at one child per cycle the window after a take is
                                                              empty, so ``term_q`` is never read while valid
 104         ``index_q`` of level 3                           the level-3 gate opens only when a set-up at level
@@ -753,7 +827,38 @@ Mutant      Change                                           Why no top input ex
                                                              the first reset cycle, whose value is overwritten
 111         root list clock-gate enable                      outside the centred stage the recomputed list
                                                              equals the stored one
+19          centre operand clock-gate enable stuck at 1      the extra loads write the root operands, which
+                                                             the register already holds or which nothing
+                                                             reads before the next accept loads it, and every
+                                                             cancellation cycle is followed by set-up step 1,
+                                                             which reloads it in both designs
 ==========  ===============================================  =================================================
+
+Mutant 18 inverts bit 3 of the value of the partner-descent branch of
+``up_q`` of level 3, so each cycle that writes level 3 through none of its
+branches flips that bit. It shows only at a second refill of level 3 within
+one visit, and the refill run catches it. The top testbench catches it on
+one vector of its ``reset_matrix`` run.
+
+Mutant 108 (bit 1 of ``step + 1`` stuck at 0 in the branch where a search
+ends or holds) is proved equivalent by the sign-off's spread proof, an ABC
+``pdr`` run on a model of the tile with 2,725 registers and 60,484 AND
+nodes. The tool limits that proof to 11 s of processor time, 8 s and 1 s for
+each MB of the model. The ``patience`` key scales wall-clock time-outs only
+and leaves this limit at 11 s. The proof needs about 8 s, almost all of it
+in ``pdr``, and more when other jobs load the memory system. It took 8.1 s
+in the tile's release run of release 1.0, and runs in which it needed more
+than 11 s kept 108 as a survivor, which takes the control count below the
+bar.
+
+With the tile testbench the runs of one mutant take 0.7 s of simulation in
+all, against 6.7 s with the top testbench. The tile's mutant check took 98 s
+in a function run and 450 s within the whole release run, against 647 s in
+the release run of release 1.0, so the proofs share the machine with much
+less work. In the function and release runs of this draw with 6 jobs the
+proof took 7.1 to 8.8 s, 2 to 4 s below the limit. The tile's draw still
+runs only with the full sign-off, because that margin does not rule out a
+flip on a loaded machine.
 
 Reference Model
 ===============
