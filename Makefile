@@ -155,9 +155,12 @@ HANDOFF_OUT ?= $(BUILD)/handoff
 handoff:
 	bash scripts/handoff/handoff.sh --build $(BUILD) --out $(HANDOFF_OUT)
 
+# The view read-back's self-test reads the sessions of the last make handoff.
 handoff-selftest:
 	$(PYTHON) scripts/handoff/ring_pins_selftest.py --work $(HANDOFF_OUT)/work/selftest \
 	  --def $(BUILD)/sd_top/results/asap7/sd_top/base/6_final.def --lef $(BUILD)/sd_tile/views/sd_tile.lef
+	$(PYTHON) scripts/handoff/views_selftest.py check --dir $(HANDOFF_OUT)/work/readback \
+	  --work $(HANDOFF_OUT)/work/selftest_views
 
 -include flow/flow.mk
 -include flow/top.mk

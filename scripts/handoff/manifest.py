@@ -16,17 +16,17 @@ LEVELS = ["sd_tile", "sd_top"]
 SKIPPED = {"manifest.txt", "sha256sums"}
 
 NOTES = [
-    "Liberty views are written by flow/common/write_views.tcl, one corner a session, in func mode",
-    "(scan_en and test_mode held at 0) and from an SDC without set_driving_cell.",
-    "They hold delays without the SDC's 5% derates. A chip that times the detector must add its own",
-    "on-chip variation, see reports/readback.rpt.",
-    "The top's views time each tile by the tile views of the build, as sign-off did.",
+    "Each level has an early and a late Liberty view at SS and at FF (NAME_CORNER_early.lib,",
+    "NAME_CORNER_late.lib), to be read with read_liberty -min and -max. They are written by",
+    "scripts/handoff/views.py from write_timing_model's views, with every arc moved to the signed-off",
+    "figure (5% derates, extracted parasitics, one corner a session), rounded toward pessimism.",
+    "The views carry the derates, so a chip must not derate the instance again.",
+    "The top's clock tree paths count the tiles' registers. reports/readback.rpt holds the read-back.",
     "The ASAP7 platform has one OpenRCX rule set (rcx_patterns.rules, one model), so there is no",
     "separate slow or fast extraction. Each level has one SPEF, the flow's 6_final.spef, which serves",
     "both the SS and the FF corner.",
-    "Each SDC is the project SDC as signed off, with the mode set at its head. It sources",
-    "/opt/signoff/sdc.tcl, which counts the port budgets from the mean clock arrival at the port",
-    "registers.",
+    "Each SDC (NAME_func.sdc, NAME_shift.sdc) is resolved from the project SDC by",
+    "scripts/handoff/resolve_sdc.tcl and stands alone. Its port budgets count from one named register.",
 ]
 
 
@@ -98,14 +98,15 @@ def build_lines(build):
 def corner_lines(out):
     lines = []
     for level in LEVELS:
-        for corner in ("slow", "fast"):
-            path = os.path.join(out, level, f"{level}_{corner}.lib")
+        for corner, view in ((corner, view) for corner in ("slow", "fast") for view in ("early", "late")):
+            path = os.path.join(out, level, f"{level}_{corner}_{view}.lib")
             if not os.path.isfile(path):
+                lines.append(f"Corner      {level}_{corner}_{view}.lib missing")
                 continue
             text = open(path).read(4096)
             voltage = re.search(r"nom_voltage\s*:\s*([\d.]+)", text)
             temperature = re.search(r"nom_temperature\s*:\s*([-\d.]+)", text)
-            lines.append(f"Corner      {level}_{corner}.lib at {voltage.group(1) if voltage else '?'} V, "
+            lines.append(f"Corner      {level}_{corner}_{view}.lib at {voltage.group(1) if voltage else '?'} V, "
                          f"{temperature.group(1) if temperature else '?'} C")
     return lines
 

@@ -1,0 +1,118 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# views_selftest.py    View read-back on broken copies
+# ----------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+VIEWS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "views.py")
+
+# The tile's slow views are broken, each copy in one arc.
+CASES = {
+    "optimistic": {"pin": "fwd_in[0]", "type": "setup_rising", "table": "rise_constraint", "delta": -5.0,
+                   "view": "late", "expect": r"FAIL  sd_tile slow fwd_in setup: optimistic by [45]\.\d+ ps at fwd_in\[0\] rise"},
+    "pessimistic": {"pin": "fwd_out[0]", "type": "rising_edge", "table": "cell_rise", "delta": 40.0,
+                    "view": "late", "expect": r"FAIL  sd_tile slow fwd_out clock to output, longest: 4\d\.\d+ ps "
+                                              r"pessimistic without a listed cause at fwd_out\[0\] rise"},
+}
+
+
+def shift_arc(text, pin, kind, table, delta):
+    start = text.find(f'pin("{pin}")')
+    if start < 0:
+        raise RuntimeError(f"no pin {pin}")
+    end = text.find('pin("', start + 5)
+    block = text[start:end]
+    group = re.search(rf"timing_type : {kind};.*?{table}\([^)]*\)\s*\{{(?:\s*index_1\([^)]*\);)?\s*values\(\"([^\"]*)\"",
+                      block, re.S)
+    if group is None:
+        raise RuntimeError(f"no {kind} {table} on {pin}")
+    values = ",".join(f"{float(value) + delta:.5f}" for value in group.group(1).split(","))
+    block = block[:group.start(1)] + values + block[group.end(1):]
+    return text[:start] + block + text[end:]
+
+
+def break_views(arguments):
+    os.makedirs(arguments.work, exist_ok=True)
+    for case, change in CASES.items():
+        for view, source in (("early", arguments.early), ("late", arguments.late)):
+            text = open(source).read()
+            if view == change["view"]:
+                text = shift_arc(text, change["pin"], change["type"], change["table"], change["delta"])
+            open(os.path.join(arguments.work, f"{case}_{view}.lib"), "w").write(text)
+        print(f"{case}: {change['pin']} {change['type']} {change['table']} moved by {change['delta']:+.1f} ps "
+              f"in the {change['view']} view")
+    return 0
+
+
+def run_report(folder, out):
+    command = [sys.executable, VIEWS, "report", "--dir", folder, "--out", out]
+    result = subprocess.run(command, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def copy_folder(source, target, replace):
+    if os.path.isdir(target):
+        shutil.rmtree(target)
+    os.makedirs(target)
+    for name in os.listdir(source):
+        if name.endswith(".tsv"):
+            os.symlink(os.path.abspath(os.path.join(source, name)), os.path.join(target, name))
+    for name, path in replace.items():
+        os.remove(os.path.join(target, name))
+        shutil.copy(path, os.path.join(target, name))
+
+
+def check(arguments):
+    failed = 0
+    results = []
+    for case, change in CASES.items():
+        folder = os.path.join(arguments.work, f"report_{case}")
+        copy_folder(arguments.dir, folder, {"sd_tile_slow_view.tsv": os.path.join(arguments.dir, f"selftest_{case}.tsv")})
+        code, text = run_report(folder, os.path.join(folder, "readback.rpt"))
+        found = re.search(change["expect"], text)
+        good = code == 1 and found is not None
+        line = found.group(0) if found else "no matching FAIL line"
+        results.append(f"{'ok  ' if good else 'MISS'}  {case}: exit {code} (wanted 1), {line}")
+        failed += not good
+
+    folder = os.path.join(arguments.work, "report_cut")
+    cut = os.path.join(arguments.work, "cut_view.tsv")
+    lines = open(os.path.join(arguments.dir, "sd_top_fast_view.tsv")).read().splitlines()
+    open(cut, "w").write("\n".join(lines[:len(lines) // 2]) + "\n")
+    copy_folder(arguments.dir, folder, {"sd_top_fast_view.tsv": cut})
+    code, text = run_report(folder, os.path.join(folder, "readback.rpt"))
+    good = code == 2 and "ends before the session finished" in text
+    results.append(f"{'ok  ' if good else 'MISS'}  session cut in half: exit {code} (wanted 2)")
+    failed += not good
+
+    results.append(f"{len(results) - failed} passed, {failed} failed")
+    print("\n".join(results))
+    return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    broken = commands.add_parser("break")
+    broken.add_argument("--early", required=True)
+    broken.add_argument("--late", required=True)
+    broken.add_argument("--work", required=True)
+    checked = commands.add_parser("check")
+    checked.add_argument("--dir", required=True)
+    checked.add_argument("--work", required=True)
+    arguments = parser.parse_args()
+    try:
+        return break_views(arguments) if arguments.command == "break" else check(arguments)
+    except (OSError, RuntimeError) as error:
+        print(f"ERROR  {error}")
+        return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())
