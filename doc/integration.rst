@@ -6,8 +6,10 @@ Jackstay-SD Detector Integration Notes
 
 These notes describe release 1.0 of the detector as it is handed to chip
 integration. Their figures come from run signoff_04 (``make signoff`` from a
-clean clone of commit ``af7e5a0``) or from run handoff_02, which built the
-hand-off views from that run's build. Each table names its run.
+clean clone of commit ``af7e5a0``), from run handoff_02, which built the
+hand-off views from that run's build, or from run handoff_03 trial, which
+wrote the early and late views and the stand-alone SDC from the same build.
+Each table names its run.
 
 Placement in the Modem
 ======================
@@ -81,11 +83,14 @@ Clock
 shift, with no other clock. The tree inside the block is built and must not
 be rebalanced by the modem. Its trunk runs from the northeast pin down the
 turn column and west along the channel between the rows, and the strip's
-gated branches are balanced by added buffer stages. Its latency from the ``clk`` pin is given below: the top's
-registers at each corner in func mode with the 5% derates of sign-off (run
-handoff_02, read from the routed top), and the flat figures counting the
-registers inside the tiles (flat clock check of run signoff_04, late
-arrivals).
+gated branches are balanced by added buffer stages. Its latency from the
+``clk`` pin is given below, in func mode with the 5% derates of sign-off.
+The rows of the top's registers come from run
+handoff_02 and the earliest and latest register from run handoff_03 trial,
+both read from the routed top. The latest register counts the tiles'
+registers as the arrival at the tile's ``clk`` pin plus the tile's own
+insertion in its routed session. The flat rows come from the flat clock
+check of run signoff_04 (late arrivals).
 
 ==========================================  ========  ========
 Latency from the ``clk`` pin (ps)           SS        FF
@@ -93,8 +98,8 @@ Latency from the ``clk`` pin (ps)           SS        FF
 mean arrival at the top's registers         462.6     300.7
 reference register, late                    500.9     323.8
 reference register, early                   424.2     277.6
-earliest top register, early                396.9     257.9
-latest top register, late                   520.8     341.2
+earliest register, early                    396.8     257.9
+latest register, late, tiles counted        548.9     346.0
 mean arrival, flat, over all registers      508.6     324.8
 latest register, flat                       531.6     341.3
 skew over the nine partitions, flat         69.1      44.1
@@ -111,6 +116,13 @@ The read-back session of each corner chose its own reference register
 FF). At TT the mean arrival at the top's registers is 359.4 ps (sign-off's
 clock check of run signoff_04).
 
+The latest register is ``u_tile2/u_banks/g_bank[1].g_beat[5].beat_q[89]``
+at SS in both the sum and the flat check, and the sum is 17.3 ps later than
+the flat figure. The tile's insertion is taken from the tile's own session,
+where its ``clk`` port has the SDC's driving cell and not the top's tree, and
+the difference was not traced further. The sum is the figure that the
+top's views carry.
+
 Port budgets
 ------------
 
@@ -124,6 +136,14 @@ from a point of its own tree balanced to the mean arrival in the table
 above. A modem register clocked at the pin's phase would lose that latency
 on the setup check of every output and on the hold check of every input.
 
+Because sign-off picks its reference register at each corner on its own,
+no single register gives its budgets at both corners, and OpenSTA keeps one
+reference pin for both the ``-max`` and the ``-min`` delay of a port. The
+hand-off SDC of each mode names the register nearest to both picks and moves
+each port delay by the largest difference on its optimistic side (section
+Hand-off Views). In run handoff_03 trial this made every port's slack at
+most 0.69 ps smaller than with the project SDC, and none larger.
+
 The budgets take the modem's launching registers to change their outputs at
 the mean arrival with no clock-to-output delay. To hold the input registers
 against that, the top carries 390 hold buffers on the ``s_axis`` paths
@@ -133,25 +153,32 @@ that much more hold margin.
 Port figures
 ------------
 
-The port figures below are those of the routed top at each corner, with the
-5% derates, in func mode, against the edge at the ``clk`` pin (run
-handoff_02, the column "routed" of ``reports/readback.rpt``). Each is the
-worst over the port group. A negative setup time means that data may arrive
+The port figures below are those of the routed top at each corner as
+sign-off times it, in func mode, against the edge at the ``clk`` pin (run
+handoff_03 trial, the column "signed off" of ``reports/readback.rpt``). Each
+is the worst over the port group. Setup and hold include the clock
+uncertainty of the SDC, and a negative setup time means that data may arrive
 after the edge at the pin.
 
 =====================  =============================  ========  ========
 Port group             Figure (ps)                    SS        FF
 =====================  =============================  ========  ========
-``s_axis`` inputs      setup                          -49.6     -83.7
-``s_axis`` inputs      hold                           362.3     250.1
-``m_axis_tready``      setup                          140.4     51.9
-``m_axis_tready``      hold                           339.1     242.6
-``scan_in``            setup                          -136.5    -121.9
-``scan_in``            hold                           295.0     214.2
+``s_axis_tdata``       setup                          -180.6    -127.3
+``s_axis_tdata``       hold                           372.3     260.1
+``s_axis_tuser``       setup                          -64.7     -74.7
+``s_axis_tuser``       hold                           370.8     257.7
+``s_axis_tvalid``      setup                          -14.6     -48.7
+``s_axis_tvalid``      hold                           344.8     251.2
+``m_axis_tready``      setup                          175.4     86.9
+``m_axis_tready``      hold                           349.1     252.6
+``scan_in``            setup                          -101.5    -86.9
+``scan_in``            hold                           305.0     224.2
 ``s_axis_tready``      clock to output, longest       679.9     418.4
 ``s_axis_tready``      clock to output, shortest      578.0     360.9
-``m_axis`` outputs     clock to output, longest       668.9     415.1
-``m_axis`` outputs     clock to output, shortest      509.2     321.3
+``m_axis_tdata``       clock to output, longest       615.3     381.1
+``m_axis_tdata``       clock to output, shortest      509.2     321.3
+``m_axis_tvalid``      clock to output, longest       668.9     415.1
+``m_axis_tvalid``      clock to output, shortest      568.9     358.4
 ``scan_out``           clock to output, shortest      1187.2    963.8
 =====================  =============================  ========  ========
 
@@ -160,18 +187,39 @@ setup is timed only in shift mode. ``scan_en`` and ``test_mode`` are held
 low in func mode and have no figure there. ``rst_n`` is asynchronous
 (section Reset).
 
-The Liberty views give the same figures from delays without derate, with
-one clock-to-output value for each arc. Read back in a wrapper, they are
-optimistic by up to 49 ps (SS) and 31 ps (FF) on input setup and hold and
-on the longest clock-to-output, and by up to 58 ps (SS) and 33 ps (FF) on
-the shortest clock-to-output (run handoff_02). Without the derates the
-inputs and the longest clock-to-output agree within 7.4 ps (SS) and 4.4 ps
-(FF). A modem that times the detector from its views must hold margins of
-that size, or check the ports against the table above. The clock-tree-path
-values in the top's views leave out the tiles' own latency at SS, where
-their maximum understates the latest register arrival of the routed top by
-244 ps with the derates (224 ps without), and the modem must take the
-latency from the table in section Clock instead.
+The early and late views give these figures and the latencies of section
+Clock. Read back in a wrapper with the hand-off SDC, every figure of both
+levels at SS and FF is between 0.001 and 0.012 ps more pessimistic than the
+signed-off one (run handoff_03 trial), so a modem can time the detector from
+its views without added margin.
+
+Shift-mode port figures
+-----------------------
+
+In scan shift (100 MHz, ``scan_en`` and ``test_mode`` high) the routed top
+gives the figures below as sign-off times it, against the rising edge at the
+``clk`` pin (run handoff_03 trial, shift-mode sessions with the project SDC).
+``scan_out`` changes after the falling edge, which is 5,000 ps after the
+rising one.
+
+=================  =============================  ========  ========
+Port group         Figure (ps)                    SS        FF
+=================  =============================  ========  ========
+``scan_in``        setup                          -101.5    -86.9
+``scan_in``        hold                           293.2     221.1
+``scan_out``       clock to output, longest       5736.8    5473.4
+``scan_out``       clock to output, shortest      5599.2    5375.8
+=================  =============================  ========  ========
+
+Only ``scan_in[0]`` and ``scan_in[7]`` are timed in this mode at the top,
+and only ``scan_in[4]`` in the tile. The first flop of each other chain sits
+behind a clock gate whose test enable is held at 1, and OpenSTA passes no
+clock edge through such a gate, so those inputs have no figure in sign-off's
+shift sessions. The flat timing check frees ``test_mode`` for the hops into
+the gates and times them there (run signoff_04). The stream ports other
+than ``s_axis_tdata`` and ``m_axis_tdata`` are timed in shift as well. The
+session results in ``work/readback`` of the hand-off folder hold the figure
+and slack of every port in both modes.
 
 Reset
 =====
@@ -191,9 +239,9 @@ data register without reset.
 
 The signed-off SDC bounds the path from the pin to the first synchronizer
 stage to one period and gives it no hold check. The views carry this path
-as a setup arc that includes the internal clock latency, so their figure for
-``rst_n`` (a slack 454 ps larger than the routed top's at SS) is no budget
-for the modem.
+as a setup arc, moved so that the bound's slack equals the routed top's
+(1122.8 ps at SS and 1147.3 ps at FF, run handoff_03 trial). Read as an
+ordinary setup check, that arc is pessimistic by the internal clock latency.
 
 Test
 ====
@@ -288,7 +336,8 @@ Hand-off Views
 ==============
 
 The views are built from a routed build with the command below, which took
-4 min 36 s with its self-test in run handoff_02.
+6 min 59 s with its self-tests in run handoff_03 trial, with at most two
+one-thread sessions at a time.
 
 ::
 
@@ -305,27 +354,94 @@ File                                Content
 ==================================  =======================================================
 ``NAME.gds``                        final layout (SRAM cells empty)
 ``NAME.lef``                        abstract with pins, obstructions and ``VDD`` and ``VSS``
-``NAME_slow.lib``                   Liberty at SS (0.63 V, 100 C), func mode
-``NAME_fast.lib``                   Liberty at FF (0.77 V, 0 C), func mode
+``NAME_slow_early.lib``             Liberty at SS (0.63 V, 100 C), early, func mode
+``NAME_slow_late.lib``              Liberty at SS, late, func mode
+``NAME_fast_early.lib``             Liberty at FF (0.77 V, 0 C), early, func mode
+``NAME_fast_late.lib``              Liberty at FF, late, func mode
 ``NAME.v``                          final netlist
 ``NAME.spef``                       extracted parasitics, for SS and FF alike
-``NAME_func.sdc``                   signed-off SDC in func mode
-``NAME_shift.sdc``                  signed-off SDC in shift mode
+``NAME_func.sdc``                   stand-alone SDC in func mode
+``NAME_shift.sdc``                  stand-alone SDC in shift mode
 ``reports/ring_pins.rpt``           every facing ring pin pair of the top, with its offset
 ``reports/pin_map.rpt``             top pins by edge and layer
-``reports/readback.rpt``            the top's views against the routed top, at SS and FF
+``reports/readback.rpt``            both levels' views and SDC against the routed levels
 ``reports/ring_pins_selftest.log``  the ring pin report's self-test on three broken copies
+``reports/views_selftest.log``      the read-back's self-test on broken views
 ``manifest.txt``                    provenance and the list of files with their sums
 ``sha256sums``                      the same sums for ``sha256sum -c``
 ==================================  =======================================================
 
-Each Liberty view is written in an OpenROAD session that loads only its own
-corner, from an SDC without a driving cell, with ``scan_en`` and
-``test_mode`` held low. The ASAP7 platform has one extraction rule set, so
-there is no separate slow or fast SPEF. The SDC files source
-``/opt/signoff/sdc.tcl``, which places the port budgets at the mean clock
-arrival. The top's views time each tile by the tile's own views, as sign-off
-did.
+Early and late views
+--------------------
+
+One Liberty view cannot hold both the shortest and the longest
+clock-to-output of an arc, so each corner has an early and a late view. They
+are written in three steps, each in OpenROAD sessions that load one corner:
+
+1. ``write_timing_model`` writes a raw view of the routed level in func mode,
+   from an SDC without a driving cell. It leaves out the derates and gives
+   one clock-to-output delay per arc, from the late analysis.
+2. The routed level is timed with its project SDC as sign-off times it, and
+   the raw view is read back under a wrapper with the hand-off SDC. Both give
+   each port's setup and hold time and longest and shortest clock-to-output
+   for a rising and a falling transition, and the earliest and latest clock
+   latency. At the top the latency counts the tiles' registers.
+3. ``scripts/handoff/views.py`` moves every arc of the raw view by the
+   difference, rounded to 0.01 ps away from the optimistic side. The early
+   view takes the shortest clock-to-output and the late view the longest.
+   Setup, hold and the clock tree paths are the same in both.
+
+The views are then read back once more and compared with the signed-off
+figures (section Port figures). The read-back fails where a figure is
+optimistic, or more pessimistic than 25 ps without a cause listed in the
+report, and its self-test breaks two copies of the tile's SS views (a setup
+arc 5 ps too small and a clock-to-output 40 ps too large) and a session
+result, which it must fail. The ``rst_n`` arc of the top is moved by the
+slack of its ``set_max_delay`` bound instead (section Reset).
+
+A chip reads both views of a corner, and must not derate the detector
+instance again, because the views carry the derates of sign-off:
+
+::
+
+    read_liberty -corner ss -min sd_top_slow_early.lib
+    read_liberty -corner ss -max sd_top_slow_late.lib
+    set_timing_derate -early -cell_delay 1.0 [get_cells u_detector]
+    set_timing_derate -late  -cell_delay 1.0 [get_cells u_detector]
+
+The top's views time each tile by the tile views of the build, as sign-off
+did. The ASAP7 platform has one extraction rule set, so there is no separate
+slow or fast SPEF.
+
+Stand-alone SDC
+---------------
+
+``NAME_func.sdc`` and ``NAME_shift.sdc`` are generated from the project SDC
+by ``scripts/handoff/resolve_sdc.tcl``, which evaluates it in the mode with
+every SDC command writing itself out. Every value is resolved, nothing is
+sourced, no variable or environment is read, and each exception keeps its
+comment. The SDC names the routed netlist's cells and pins, so it serves the
+netlist and SPEF of the hand-off. A view session leaves out its lines on
+inner pins and library cells.
+
+The project SDC counts the port budgets from a reference register that the
+budget helper picks near the mean clock arrival at each corner. The hand-off
+SDC names the register below instead and moves each delay by the margin
+given, in ps (run handoff_03 trial). The read-back times each routed level
+with both SDCs at SS and FF in both modes, and fails if either SDC times a
+port that the other does not, if a figure moves, or if the hand-off SDC
+gives any port more slack. The last column is the largest slack change over
+both corners.
+
+========  =====  ============================================  ======  ======  ======  ======  ======
+Level     Mode   Reference register (clock pin)                In      In      Out     Out     Slack
+                                                               -max    -min    -max    -min
+========  =====  ============================================  ======  ======  ======  ======  ======
+sd_tile   func   ``u_rotation/y_re[4]$_DFF_P_``                +0.42   -0.10   +0.27   -0.32   -0.69
+sd_tile   shift  ``u_ret/ret_out[23]$_DFF_P_``                 +0.50   -0.07   +0.10   -0.22   -0.59
+sd_top    func   ``u_dispatcher/fwd_beat[88]$_DFF_P_``         +0.16   -0.01   +0.28   -0.28   -0.44
+sd_top    shift  ``u_collector/valid_map[233]$_SDFF_PP0_``     +0.01   -0.18   +0.17   -0.09   -0.27
+========  =====  ============================================  ======  ======  ======  ======  ======
 
 In run handoff_02 the report found 1,056 facing ring pin pairs, 176 on each
 of the six links between neighbouring tiles, all at an offset of 0.000 um
@@ -351,10 +467,14 @@ its ``--release`` runs, ``runs/release_1_0.rst``).
   data is read only in shift mode.
 * The worst hold of the block is +1.9 ps at FF, on an SRAM data input whose
   view has a typical corner only.
-* The Liberty views leave out the 5% derates and the early clock arrival
-  (section Port figures), and their clock-tree-path values do not give the
-  register latency.
+* The views hold the signed-off figures at the operating point of the
+  read-back (the SDC's driving cell and 5 fF load). Every table entry is moved
+  by the same amount, so at another slew or load they follow the raw view's
+  slope, which was not checked against the routed levels.
+* The top's latest clock latency adds the tile's insertion from the tile's
+  own session, 17.3 ps later at SS than the flat clock check.
 * The SRAM views are estimates and the GDS holds no SRAM layout.
-* Views are written in func mode only, at SS and FF, and no port figures
-  are given in shift mode. Scan timing at the modem must use the netlists
-  with the SDC of mode shift.
+* Views are written in func mode only, at SS and FF. Scan timing at the
+  modem must use the netlists with the SDC of mode shift, in which sign-off
+  times two of the top's eight ``scan_in`` ports (section Shift-mode port
+  figures).
