@@ -394,9 +394,11 @@ are written in three steps, each in OpenROAD sessions that load one corner:
 The views are then read back once more and compared with the signed-off
 figures (section Port figures). The read-back fails where a figure is
 optimistic, or more pessimistic than 25 ps without a cause listed in the
-report, and its self-test breaks two copies of the tile's SS views (a setup
-arc 5 ps too small and a clock-to-output 40 ps too large) and a session
-result, which it must fail. The ``rst_n`` arc of the top is moved by the
+report. Its self-test breaks two copies of the tile's SS views (a setup arc
+5 ps too small and a clock-to-output 40 ps too large), cuts a session result
+in half, gives one port of a hand-off SDC session more slack and takes
+another's path away, and feeds the SDC resolver an unknown command and a
+sourced file. Each must fail (``reports/views_selftest.log``). The ``rst_n`` arc of the top is moved by the
 slack of its ``set_max_delay`` bound instead (section Reset).
 
 A chip reads both views of a corner, and must not derate the detector

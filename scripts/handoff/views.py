@@ -460,6 +460,14 @@ def compare_sdc(level, mode, corner, signoff, handoff, misses):
     return count, largest
 
 
+def reference_register(path):
+    for line in open(path):
+        words = line.rstrip("\n").split("\t")
+        if words[0] == "reference":
+            return words[1]
+    raise InputError(f"no reference register in {path}")
+
+
 def report(arguments):
     causes = read_causes(arguments.causes)
     rows = []
@@ -489,8 +497,9 @@ def report(arguments):
                     continue
                 change, key = largest
                 chosen = signoff["chosen"][0] if signoff["chosen"] else "?"
+                named = reference_register(f"{arguments.dir}/{level}_{mode}_reference.txt")
                 sdc_rows.append((level, mode, corner, str(count), f"{change:+.3f}", f"{key[0]} {key[1]} {key[2]}",
-                                 chosen, "ok" if len(misses) == before else "FAIL"))
+                                 chosen, named, "ok" if len(misses) == before else "FAIL"))
 
     header = ("level", "corner", "port group", "figure", "view", "signed off", "least", "most", "verdict")
     text = ["Views read back against the routed levels, func mode, ps",
@@ -500,7 +509,7 @@ def report(arguments):
             "", table(header, rows), "",
             "Hand-off SDC against the project SDC, routed levels, slack of every timed port",
             "", table(("level", "mode", "corner", "checks", "largest slack change", "at", "sign-off reference",
-                       "verdict"), sdc_rows), ""]
+                       "hand-off reference", "verdict"), sdc_rows), ""]
     text += notes
     text += [f"FAIL  {miss}" for miss in misses]
     text.append(f"read-back: {'FAIL' if misses else 'PASS'}, {len(misses)} misses")

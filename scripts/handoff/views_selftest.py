@@ -10,7 +10,10 @@ import shutil
 import subprocess
 import sys
 
-VIEWS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "views.py")
+HERE = os.path.dirname(os.path.abspath(__file__))
+VIEWS = os.path.join(HERE, "views.py")
+RESOLVER = os.path.join(HERE, "resolve_sdc.tcl")
+PROJECT_SDC = os.path.join(HERE, "..", "..", "constraints", "sd_top.sdc")
 
 # The tile's slow views are broken, each copy in one arc.
 CASES = {
@@ -90,6 +93,44 @@ def check(arguments):
     good = code == 2 and "ends before the session finished" in text
     results.append(f"{'ok  ' if good else 'MISS'}  session cut in half: exit {code} (wanted 2)")
     failed += not good
+
+    # Hand-off SDC sessions that give more slack, or lose a port
+    for case, change in (("more slack", 1.0), ("port lost", None)):
+        folder = os.path.join(arguments.work, f"report_{case.replace(' ', '_')}")
+        source = os.path.join(arguments.dir, "sd_top_func_fast_handoff.tsv")
+        edited = os.path.join(arguments.work, f"{case.replace(' ', '_')}.tsv")
+        lines = open(source).read().splitlines()
+        for index, line in enumerate(lines):
+            words = line.split("\t")
+            if words[0] == "port" and words[1] == "m_axis_tready" and words[3] == "min" and words[4] == "rise":
+                if change is None:
+                    words[5:8] = ["none", "none", "none"]
+                else:
+                    words[5] = f"{float(words[5]) + change:.3f}"
+                lines[index] = "\t".join(words)
+                break
+        else:
+            raise RuntimeError(f"no m_axis_tready min rise row in {source}")
+        open(edited, "w").write("\n".join(lines) + "\n")
+        copy_folder(arguments.dir, folder, {"sd_top_func_fast_handoff.tsv": edited})
+        code, text = run_report(folder, os.path.join(folder, "readback.rpt"))
+        wanted = "more slack than the project SDC" if change else "timed by the project SDC only"
+        good = code == 1 and re.search(rf"FAIL  sd_top func fast m_axis_tready min rise: .*{wanted}", text)
+        results.append(f"{'ok  ' if good else 'MISS'}  hand-off SDC with {case}: exit {code} (wanted 1)")
+        failed += not good
+
+    # Project SDCs that the resolver must refuse
+    references = os.path.join(arguments.dir, "sd_top_func_reference.txt")
+    for case, extra in (("an unknown command", "set_unknown_constraint 1\n"),
+                        ("a sourced file", "source constraints/other.sdc\n")):
+        sdc = os.path.join(arguments.work, f"refused_{len(results)}.sdc")
+        open(sdc, "w").write(open(PROJECT_SDC).read() + extra)
+        result = subprocess.run(["tclsh", RESOLVER, sdc, "func", references, sdc + ".out"],
+                                capture_output=True, text=True)
+        good = result.returncode == 1 and "FAIL" in result.stderr
+        results.append(f"{'ok  ' if good else 'MISS'}  resolver on an SDC with {case}: exit {result.returncode} "
+                       f"(wanted 1)")
+        failed += not good
 
     results.append(f"{len(results) - failed} passed, {failed} failed")
     print("\n".join(results))
