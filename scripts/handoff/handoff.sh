@@ -46,6 +46,12 @@ for file in "$tile_results"/6_final.{gds,odb,v,spef} "$top_results"/6_final.{gds
     missing=1
   fi
 done
+for folder in "$build"/signoff/sd_tile/liberty "$build"/signoff/sd_top/liberty; do
+  if [[ ! -d $folder ]]; then
+    echo "FAIL  no $folder (the read-back times with sign-off's Liberty copies)"
+    missing=1
+  fi
+done
 [[ $missing -eq 0 ]] || exit 2
 
 # The folder is emptied, so it must not be the build itself.
@@ -139,7 +145,7 @@ measure_routed() {
     MEASURE_SOURCE=routed MEASURE_SDC="$sdc" \
     MEASURE_ODB="$build/$level/results/asap7/$level/base/6_final.odb" \
     MEASURE_SPEF="$build/$level/results/asap7/$level/base/6_final.spef" \
-    MEASURE_OUT="$readback/$name.tsv" "$@"
+    MEASURE_LIBERTY_COPIES="$build/signoff/$level/liberty" MEASURE_OUT="$readback/$name.tsv" "$@"
 }
 
 measure_view() {
@@ -150,7 +156,7 @@ measure_view() {
     MEASURE_LIB_EARLY="$early" MEASURE_LIB_LATE="$late" MEASURE_LEF="$out/$level/$level.lef" \
     MEASURE_WRAPPER="$readback/${level}_wrapper.v" MEASURE_WRAPPER_TOP="${level}_wrapper" \
     MEASURE_REFERENCE="$readback/${level}_func_${corner}_reference.tsv" \
-    MEASURE_OUT="$readback/$name.tsv"
+    MEASURE_LIBERTY_COPIES="$build/signoff/$level/liberty" MEASURE_OUT="$readback/$name.tsv"
 }
 
 # ----------------------------------------------------------------------

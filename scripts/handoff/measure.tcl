@@ -3,11 +3,37 @@
 # ----------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set corner $::env(CORNERS)
 set out    $::env(MEASURE_OUT)
 set table  [open $out w]
+
+# ----------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------
+# Sign-off times with its own copies of some cell libraries (the ASAP7
+# clock gates without the condition on their clock arc, which would stop
+# the clock in shift mode), so the copies in the build are read in place
+# of the platform's.
+set copies $::env(MEASURE_LIBERTY_COPIES)
+if {![file isdirectory $copies]} {
+  puts "ERROR  no sign-off Liberty folder $copies"
+  exit 2
+}
+define_corners $corner
+set replaced 0
+foreach file $::env([string toupper $corner]_LIB_FILES) {
+  set copy $copies[file normalize $file]
+  if {[file exists $copy]} {
+    set file $copy
+    incr replaced
+  }
+  read_liberty -corner $corner $file
+}
+if {!$replaced} {
+  puts "ERROR  no library of corner $corner has a sign-off copy in $copies"
+  exit 2
+}
 
 proc row {args} {
   puts $::table [join $args \t]

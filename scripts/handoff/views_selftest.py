@@ -64,8 +64,7 @@ def copy_folder(source, target, replace):
         shutil.rmtree(target)
     os.makedirs(target)
     for name in os.listdir(source):
-        if name.endswith(".tsv"):
-            os.symlink(os.path.abspath(os.path.join(source, name)), os.path.join(target, name))
+        os.symlink(os.path.abspath(os.path.join(source, name)), os.path.join(target, name))
     for name, path in replace.items():
         os.remove(os.path.join(target, name))
         shutil.copy(path, os.path.join(target, name))
