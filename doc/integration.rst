@@ -206,20 +206,21 @@ rising one.
 Port group         Figure (ps)                    SS        FF
 =================  =============================  ========  ========
 ``scan_in``        setup                          -101.5    -86.9
-``scan_in``        hold                           293.2     221.1
+``scan_in``        hold                           305.0     224.2
 ``scan_out``       clock to output, longest       5736.8    5473.4
 ``scan_out``       clock to output, shortest      5599.2    5375.8
 =================  =============================  ========  ========
 
-Only ``scan_in[0]`` and ``scan_in[7]`` are timed in this mode at the top,
-and only ``scan_in[4]`` in the tile. The first flop of each other chain sits
-behind a clock gate whose test enable is held at 1, and OpenSTA passes no
-clock edge through such a gate, so those inputs have no figure in sign-off's
-shift sessions. The flat timing check frees ``test_mode`` for the hops into
-the gates and times them there (run signoff_04). The stream ports other
-than ``s_axis_tdata`` and ``m_axis_tdata`` are timed in shift as well. The
-session results in ``work/readback`` of the hand-off folder hold the figure
-and slack of every port in both modes.
+Every other port of both levels keeps its func-mode figure in shift
+within 0.01 ps. The session results in ``work/readback`` of the hand-off
+folder hold the figure and slack of every port in both modes, for the tile
+as well.
+
+These sessions read sign-off's own copies of the ASAP7 sequential
+libraries, in which the clock gates' clock arc has no condition. With the
+platform's libraries the gates stop the clock while ``test_mode`` is held at
+1, and six of the top's eight ``scan_in`` ports and seven of the tile's lose
+their paths in shift.
 
 Reset
 =====
@@ -336,7 +337,7 @@ Hand-off Views
 ==============
 
 The views are built from a routed build with the command below, which took
-6 min 59 s with its self-tests in run handoff_03 trial, with at most two
+8 min 7 s with its self-tests in run handoff_03 trial, with at most two
 one-thread sessions at a time.
 
 ::
@@ -440,9 +441,9 @@ Level     Mode   Reference register (clock pin)                In      In      O
                                                                -max    -min    -max    -min
 ========  =====  ============================================  ======  ======  ======  ======  ======
 sd_tile   func   ``u_rotation/y_re[4]$_DFF_P_``                +0.42   -0.10   +0.27   -0.32   -0.69
-sd_tile   shift  ``u_ret/ret_out[23]$_DFF_P_``                 +0.50   -0.07   +0.10   -0.22   -0.59
+sd_tile   shift  ``u_rotation/y_re[4]$_DFF_P_``                +0.42   -0.10   +0.27   -0.32   -0.69
 sd_top    func   ``u_dispatcher/fwd_beat[88]$_DFF_P_``         +0.16   -0.01   +0.28   -0.28   -0.44
-sd_top    shift  ``u_collector/valid_map[233]$_SDFF_PP0_``     +0.01   -0.18   +0.17   -0.09   -0.27
+sd_top    shift  ``u_dispatcher/fwd_beat[88]$_DFF_P_``         +0.16   -0.01   +0.28   -0.28   -0.44
 ========  =====  ============================================  ======  ======  ======  ======  ======
 
 In run handoff_02 the report found 1,056 facing ring pin pairs, 176 on each
@@ -477,6 +478,6 @@ its ``--release`` runs, ``runs/release_1_0.rst``).
   own session, 17.3 ps later at SS than the flat clock check.
 * The SRAM views are estimates and the GDS holds no SRAM layout.
 * Views are written in func mode only, at SS and FF. Scan timing at the
-  modem must use the netlists with the SDC of mode shift, in which sign-off
-  times two of the top's eight ``scan_in`` ports (section Shift-mode port
-  figures).
+  modem must use the netlists with the SDC of mode shift, and read the
+  ASAP7 clock gates without the condition on their clock arc (section
+  Shift-mode port figures).
