@@ -386,7 +386,8 @@ are written in three steps, each in OpenROAD sessions that load one corner:
    the raw view is read back under a wrapper with the hand-off SDC. Both give
    each port's setup and hold time and longest and shortest clock-to-output
    for a rising and a falling transition, and the earliest and latest clock
-   latency. At the top the latency counts the tiles' registers.
+   latency. At the top the latency counts the tiles' registers. Both read
+   sign-off's copies of the ASAP7 sequential libraries from the build.
 3. ``scripts/handoff/views.py`` moves every arc of the raw view by the
    difference, rounded to 0.01 ps away from the optimistic side. The early
    view takes the shortest clock-to-output and the late view the longest.
@@ -394,12 +395,15 @@ are written in three steps, each in OpenROAD sessions that load one corner:
 
 The views are then read back once more and compared with the signed-off
 figures (section Port figures). The read-back fails where a figure is
-optimistic, or more pessimistic than 25 ps without a cause listed in the
-report. Its self-test breaks two copies of the tile's SS views (a setup arc
+optimistic, or more pessimistic than 25 ps without a cause listed in
+``scripts/handoff/readback_causes.txt`` (one line for each port group,
+``LEVEL CORNER GROUP: reason``). The views of release 1.0 need no cause, so
+the file is absent. Its self-test breaks two copies of the tile's SS views (a setup arc
 5 ps too small and a clock-to-output 40 ps too large), cuts a session result
 in half, gives one port of a hand-off SDC session more slack and takes
 another's path away, and feeds the SDC resolver an unknown command and a
-sourced file. Each must fail (``reports/views_selftest.log``). The ``rst_n`` arc of the top is moved by the
+sourced file. Each must fail, and the over-pessimistic copy must pass once
+its cause is listed (``reports/views_selftest.log``). The ``rst_n`` arc of the top is moved by the
 slack of its ``set_max_delay`` bound instead (section Reset).
 
 A chip reads both views of a corner, and must not derate the detector

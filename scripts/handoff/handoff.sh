@@ -276,7 +276,10 @@ for level in sd_tile sd_top; do
 done
 settle
 
-step readback "$python" scripts/handoff/views.py report --dir "$readback" --out "$out/reports/readback.rpt"
+# A view more pessimistic than 25 ps must have its cause in the list.
+causes=()
+[[ -f scripts/handoff/readback_causes.txt ]] && causes=(--causes scripts/handoff/readback_causes.txt)
+step readback "$python" scripts/handoff/views.py report --dir "$readback" "${causes[@]}" --out "$out/reports/readback.rpt"
 step views_selftest "$python" scripts/handoff/views_selftest.py check --dir "$readback" --work "$work/selftest_views"
 cp "$work/views_selftest.out" "$out/reports/views_selftest.log"
 

@@ -21,12 +21,14 @@ NOTES = [
     "scripts/handoff/views.py from write_timing_model's views, with every arc moved to the signed-off",
     "figure (5% derates, extracted parasitics, one corner a session), rounded toward pessimism.",
     "The views carry the derates, so a chip must not derate the instance again.",
-    "The top's clock tree paths count the tiles' registers. reports/readback.rpt holds the read-back.",
+    "The top's clock tree paths count the tiles' registers. reports/readback.rpt holds the read-back,",
+    "which times with sign-off's copies of the ASAP7 sequential libraries from the build.",
     "The ASAP7 platform has one OpenRCX rule set (rcx_patterns.rules, one model), so there is no",
     "separate slow or fast extraction. Each level has one SPEF, the flow's 6_final.spef, which serves",
     "both the SS and the FF corner.",
     "Each SDC (NAME_func.sdc, NAME_shift.sdc) is resolved from the project SDC by",
-    "scripts/handoff/resolve_sdc.tcl and stands alone. Its port budgets count from one named register.",
+    "scripts/handoff/resolve_sdc.tcl and stands alone. Its port delays count from one named register",
+    "and are moved, as its header states, to stay on sign-off's pessimistic side at SS and FF.",
 ]
 
 

@@ -16,6 +16,9 @@ PESSIMISM_LIMIT = 25.0
 
 LEVELS = ("sd_tile", "sd_top")
 
+# Pessimism over the limit that the cause list accepts
+CAUSED = []
+
 
 class InputError(Exception):
     pass
@@ -428,6 +431,7 @@ def judge(level, corner, group, label, low, high, causes, misses, low_entry, hig
             where = f" at {high_entry['name']} {high_entry['transition']}" if high_entry else ""
             misses.append(f"{level} {corner} {group} {label}: {high:.3f} ps pessimistic without a listed cause{where}")
             return "FAIL"
+        CAUSED.append(f"{level} {corner} {group} {label}: {high:.3f} ps pessimistic, listed cause: {cause}")
         return "cause listed"
     return "ok"
 
@@ -510,7 +514,7 @@ def report(arguments):
             "Hand-off SDC against the project SDC, routed levels, slack of every timed port",
             "", table(("level", "mode", "corner", "checks", "largest slack change", "at", "sign-off reference",
                        "hand-off reference", "verdict"), sdc_rows), ""]
-    text += notes
+    text += notes + CAUSED
     text += [f"FAIL  {miss}" for miss in misses]
     text.append(f"read-back: {'FAIL' if misses else 'PASS'}, {len(misses)} misses")
     open(arguments.out, "w").write("\n".join(text) + "\n")

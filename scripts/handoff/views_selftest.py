@@ -83,6 +83,19 @@ def check(arguments):
         results.append(f"{'ok  ' if good else 'MISS'}  {case}: exit {code} (wanted 1), {line}")
         failed += not good
 
+    # A listed cause lets the over-pessimistic copy pass.
+    folder = os.path.join(arguments.work, "report_cause")
+    causes = os.path.join(arguments.work, "causes.txt")
+    open(causes, "w").write("sd_tile slow fwd_out: clock-to-output moved by hand in the self-test\n")
+    copy_folder(arguments.dir, folder, {"sd_tile_slow_view.tsv": os.path.join(arguments.dir, "selftest_pessimistic.tsv")})
+    command = [sys.executable, VIEWS, "report", "--dir", folder, "--causes", causes,
+               "--out", os.path.join(folder, "readback.rpt")]
+    result = subprocess.run(command, capture_output=True, text=True)
+    good = result.returncode == 0 and re.search(r"sd_tile\s+slow\s+fwd_out\s+clock to output, longest.*cause listed",
+                                                result.stdout)
+    results.append(f"{'ok  ' if good else 'MISS'}  pessimistic with a listed cause: exit {result.returncode} (wanted 0)")
+    failed += not good
+
     folder = os.path.join(arguments.work, "report_cut")
     cut = os.path.join(arguments.work, "cut_view.tsv")
     lines = open(os.path.join(arguments.dir, "sd_top_fast_view.tsv")).read().splitlines()
