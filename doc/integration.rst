@@ -337,7 +337,7 @@ Hand-off Views
 ==============
 
 The views are built from a routed build with the command below, which took
-8 min 7 s with its self-tests in run handoff_03 trial, with at most two
+7 min 20 s with its self-tests in run handoff_03 trial, with at most two
 one-thread sessions at a time.
 
 ::
