@@ -33,6 +33,16 @@ set single_view_rams [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
 set_timing_derate -early 0.90 -cell_delay $single_view_rams
 set_timing_derate -late  1.10 -cell_delay $single_view_rams
 
+# The SRAM views are typical only, and the derate above lengthens their
+# delay arcs but not their setup and hold checks. The flow sets
+# SRAM_HOLD_MARGIN, so that hold repair holds every SRAM input that much
+# beyond the 10 ps of the clock's uncertainty. Sign-off leaves it unset.
+if {[info exists ::env(SRAM_HOLD_MARGIN)]} {
+  set single_view_ram_cells [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+  set single_view_ram_clocks [get_pins -of_objects $single_view_ram_cells -filter "direction == input && is_clock"]
+  set_clock_uncertainty -hold [expr {10 + $::env(SRAM_HOLD_MARGIN)}] $single_view_ram_clocks
+}
+
 # ----------------------------------------------------------------------
 # Test controls
 # ----------------------------------------------------------------------
@@ -88,6 +98,14 @@ set_input_delay  {*}$outside -max $input_budget  $test_inputs
 set_input_delay  {*}$outside -min 0              $test_inputs
 set_output_delay {*}$outside -max $output_budget $test_outputs
 set_output_delay {*}$outside -min 0              $test_outputs
+
+# Flat timing picks its reference register among the tiles' registers too,
+# and it read 18 ps less hold than sign-off on m_axis_tready at FF (-10.1
+# against +7.9 ps). The flow sets PORT_HOLD_MARGIN, so that hold repair
+# holds the stream inputs that much before the mean arrival.
+if {[info exists ::env(PORT_HOLD_MARGIN)]} {
+  set_input_delay {*}$outside -min [expr {-$::env(PORT_HOLD_MARGIN)}] $stream_inputs
+}
 
 # scan_in feeds the QR unit's first scan flops, which hang two levels deep
 # under clock gates. Routing moved their clock 32 ps later against the port

@@ -172,8 +172,8 @@ if {!$top_parasitics} {
 # Constraints
 # ----------------------------------------------------------------------
 # Scan controls must be held by case analysis in each mode, so the flow
-# setting that frees them is dropped.
-unset -nocomplain ::env(SCAN_CONTROLS_FREE)
+# settings that free them and add hold margins are dropped.
+unset -nocomplain ::env(SCAN_CONTROLS_FREE) ::env(SRAM_HOLD_MARGIN) ::env(PORT_HOLD_MARGIN)
 set ::SIGNOFF_MODE     $mode
 set ::clock_tree_built 1
 

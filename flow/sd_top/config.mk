@@ -151,10 +151,19 @@ export STRIP_PORT_EARLY       = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
+# Hold at the SRAM inputs, over the clock's 10 ps (constraints/sd_top.sdc).
+# Release 1.0 left 1.9 ps at FF on a reorder-buffer data pin, against the
+# 15 ps wanted for SRAMs modelled by a typical view alone. With 20 ps the
+# worst SRAM input held 20.8 ps in flat timing.
+export SRAM_HOLD_MARGIN       = 20
+# Hold at the stream inputs before the mean arrival (constraints/sd_top.sdc),
+# for flat timing, whose reference register read 18 ps less hold there.
+export PORT_HOLD_MARGIN       = 20
 export SETUP_SLACK_MARGIN     = 0
-# A scan lockup latch's net to u_tile0 reached 0.327 ns of slew after
-# routing against 0.32 ns, so repair aims 20% below the limit.
-export SLEW_MARGIN            = 20
+# Repair with a 20% margin leaves a slew of at most 0.256 ns, and a BUFx5
+# net of 69 loads in the factor store still routed at 0.323 ns against
+# the 0.32 ns limit, 26% over that. Repair aims 30% below the limit.
+export SLEW_MARGIN            = 30
 
 # ----------------------------------------------------------------------
 # Routing
