@@ -13,9 +13,11 @@ Each fault below was shown with a concrete failing case. Severity is high where
 decisions are lost or wrong without any sign, and medium where the design hangs,
 misses a target or holds only under one reading of a rule. Rows 1 to 10 were
 found in the plan before design started, rows 11 to 13 during the first
-implementation, row 14 in the tile's route trial (run tile_route_01) and rows
+implementation, row 14 in the tile's route trial (run tile_route_01), rows
 15 to 21 in the reports of the first two sign-off runs (signoff_01 and
-signoff_02). Rows 8, 9 and 13 were found from delay and drop estimates and
+signoff_02), and rows 22 to 27 in the hand-off and release runs of release
+1.0 (handoff_02 and release_1_0) and the trials of release 1.1
+(top_hold_01). Rows 8, 9 and 13 were found from delay and drop estimates and
 have since been shown at layout.
 
 2. Findings
@@ -157,7 +159,8 @@ specification and the test or run that must show it.
      - medium
      - Scan flops are stitched by clock gate within each chain's band, and
        the input stream's gate hangs on the strip root 25 ps below the
-       others. No hold buffer serves an SRAM input.
+       others. The table's count of hold buffers at SRAM inputs was wrong
+       until row 26.
      - The hold buffer table of make signoff (runs signoff_03 and
        signoff_04).
    * - 17
@@ -176,7 +179,7 @@ specification and the test or run that must show it.
        are listed in the specification's test section with the reason that
        no input within the interface exposes each.
      - The tile's ``signoff run --release`` (runs signoff_03 and
-       release_1_0; open, ``signoff/pending``).
+       release_1_0). Closed by row 22.
    * - 19
      - The top placed 30,969 cells against an estimate of 16,000, and the
        QR unit holds its working matrix and results in flops.
@@ -201,3 +204,65 @@ specification and the test or run that must show it.
      - ``flat_timing_selftest.sh`` slows one ring net in a copy of the top
        SPEF and expects a setup miss on that path alone.
      - make signoff (runs signoff_03 and signoff_04).
+   * - 22
+     - The tile's release bar on control mutants was judged by the top
+       testbench alone, which never fills the return bus, so the tile's hold
+       phase and result back-pressure were never reached (12 of 20 against
+       14, run release_1_0).
+     - medium
+     - The tile testbench is the tile's design bench, within the ring
+       protocol, with a workload run at the cap that gives the tile's power
+       activity. Its edge and refill runs keep only vectors that the model
+       shows to expose a carry of the refill base adder or a pointer bit of
+       a second refill. The ``+depth=4`` run stays an extra bench.
+     - The tile's ``signoff run --release`` (run release_1_1).
+   * - 23
+     - The top's hand-off views were 17 to 58 ps optimistic against the
+       signed-off timing, because ``write_timing_model`` leaves out the
+       derates and gives one clock-to-output an arc, and their latest clock
+       latency stopped at the tiles' clock pins, 224 ps short at SS (run
+       handoff_02).
+     - medium
+     - Each corner is handed off as an early and a late view. Every arc is
+       moved to the figure of the routed level as signed off, rounded toward
+       pessimism, and the top's latency counts the tiles' own insertion. The
+       read-back fails on any optimistic figure, or on one more than 25 ps
+       pessimistic without a listed cause.
+     - The read-back of both levels in make handoff and its self-test (run
+       handoff_03).
+   * - 24
+     - The hand-off SDC sourced a helper file that only the sign-off
+       machine has, so an integrator could not read it.
+     - medium
+     - Each mode's hand-off SDC is written with every value resolved, the
+       port budgets counted from one named register, and moved to the
+       pessimistic side of the arrivals that sign-off uses at SS and FF.
+       The resolver refuses an unknown command or a sourced file.
+     - The read-back times the routed levels with the hand-off SDC against
+       the project SDC (run handoff_03).
+   * - 25
+     - The block's worst hold was +1.9 ps at FF on ``wd_in[27]`` of the
+       reorder SRAM, and 99 of 253 SRAM inputs held less than 15 ps, though
+       the SRAMs have a typical view alone and their checks carry no
+       derate (run signoff_04).
+     - medium
+     - The flow repairs hold at the SRAMs' clock pins with 20 ps beyond the
+       clock's uncertainty (``SRAM_HOLD_MARGIN``), which sign-off leaves
+       unset.
+     - The SRAM group of flat timing, which fails under 15 ps at FF (runs
+       top_hold_01 and signoff_05).
+   * - 26
+     - The hold buffer table read only scalar pins, so buffers in front of
+       the SRAMs' address and data buses counted as serving no register.
+       Release 1.0 had 127 hold buffers at SRAM inputs where the table gave
+       none.
+     - medium
+     - Bus pins joined to a concatenation are read bit by bit.
+     - The hold buffer table of make signoff (run top_hold_01).
+   * - 27
+     - With the SRAM hold margin, a BUFx5 net of 69 loads in the factor
+       store routed at 0.323 ns of slew against 0.32 ns, from repair with a
+       20% margin (run top_hold_01, first trial).
+     - medium
+     - Repair at the top aims 30% below the slew limit.
+     - The top's electrical check (runs top_hold_01 and signoff_05).
