@@ -2,9 +2,10 @@
 Jackstay-SD Sphere Detector Specification
 ==========================================
 
-Revision 1.0. It describes release 1.0 (commit ``af7e5a0``): the RTL of
-commit ``834efac`` and the layout of run signoff_04, which equals that of
-run signoff_03.
+Revision 1.1. It describes release 1.1: the RTL of commit ``834efac``, the
+tile layout of release 1.0 (run signoff_04) and the top layout of run
+signoff_05, whose flow holds the SRAM and stream inputs with extra margin.
+Revision 1.0 described release 1.0 (commit ``af7e5a0``).
 
 .. sectnum::
 
@@ -671,6 +672,15 @@ registers, not from the ``clk`` pin, so the modem's interface registers must
 be clocked at that arrival (see the integration notes). Timing is signed off at SS (0.63 V, 100 C) and, for hold, also at
 FF, with 5% OCV, and flat timing across the hierarchy judges every
 neighbour path.
+
+The SRAM views are typical only. The SDC derates their delay arcs by 10%,
+but not their setup and hold checks, so every SRAM input must hold at least
+15 ps at FF, and flat timing fails where one does not. The top's flow
+repairs hold at the SRAM clock pins 20 ps beyond the clock's uncertainty.
+Flat timing takes the port budgets' reference register among every register
+of the detector, the tiles' included, while the top's sign-off takes it
+among the top's own, so the flow also repairs hold at the stream inputs
+20 ps before the mean arrival. Both margins are set in the flow alone.
 
 Power
 =====
