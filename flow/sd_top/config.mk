@@ -160,10 +160,10 @@ export SRAM_HOLD_MARGIN       = 20
 # for flat timing, whose reference register read 18 ps less hold there.
 export PORT_HOLD_MARGIN       = 20
 export SETUP_SLACK_MARGIN     = 0
-# Repair with a 20% margin leaves a slew of at most 0.256 ns, and a BUFx5
-# net of 69 loads in the factor store still routed at 0.323 ns against
-# the 0.32 ns limit, 26% over that. Repair aims 30% below the limit.
-export SLEW_MARGIN            = 30
+# A scan lockup latch's net to u_tile0 reached 0.327 ns of slew after
+# routing against 0.32 ns, so repair aims 20% below the limit. The repair
+# on global-route parasitics aims 30% below it (tile_pin_drivers.tcl).
+export SLEW_MARGIN            = 20
 
 # ----------------------------------------------------------------------
 # Routing

@@ -46,3 +46,12 @@ foreach entry $nets {
 }
 detailed_placement
 utl::info FLW 975 "$added weak nets longer than 30 um into tile pins got a repeater"
+
+# Repair margin after global routing
+# A BUFx5 net of 69 loads in the factor store, repaired to at most 0.256 ns
+# with a 20% margin, routed at 0.323 ns against the 0.32 ns limit (run
+# top_hold_01). The repair on global-route parasitics aims 30% below the
+# limit. Placement keeps 20%, because 30% there moved the strip's latest
+# clock sink from 597 to 618 ps before balancing, and the balanced strip
+# ended 124 ps apart from the turn (run signoff_05).
+set ::env(SLEW_MARGIN) 30
