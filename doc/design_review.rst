@@ -16,8 +16,8 @@ found in the plan before design started, rows 11 to 13 during the first
 implementation, row 14 in the tile's route trial (run tile_route_01), rows
 15 to 21 in the reports of the first two sign-off runs (signoff_01 and
 signoff_02), and rows 22 to 27 in the hand-off and release runs of release
-1.0 (handoff_02 and release_1_0) and the trials of release 1.1
-(top_hold_01). Rows 8, 9 and 13 were found from delay and drop estimates and
+1.0 (handoff_02 and release_1_0) and the trials and first sign-off of
+release 1.1 (top_hold_01 and signoff_05). Rows 8, 9 and 13 were found from delay and drop estimates and
 have since been shown at layout.
 
 2. Findings
@@ -250,7 +250,7 @@ specification and the test or run that must show it.
        clock's uncertainty (``SRAM_HOLD_MARGIN``), which sign-off leaves
        unset.
      - The SRAM group of flat timing, which fails under 15 ps at FF (runs
-       top_hold_01 and signoff_05).
+       top_hold_01, signoff_05 and signoff_06).
    * - 26
      - The hold buffer table read only scalar pins, so buffers in front of
        the SRAMs' address and data buses counted as serving no register.
@@ -264,5 +264,9 @@ specification and the test or run that must show it.
        store routed at 0.323 ns of slew against 0.32 ns, from repair with a
        20% margin (run top_hold_01, first trial).
      - medium
-     - Repair at the top aims 30% below the slew limit.
-     - The top's electrical check (runs top_hold_01 and signoff_05).
+     - The top's repair on global-route parasitics aims 30% below the slew
+       limit. A 30% margin from placement on moved the strip's clock sinks
+       before balancing and gave 123.7 ps of skew over the nine partitions
+       at SS (run signoff_05), so placement and the tree keep 20%.
+     - The top's electrical check and the nine-partition clock check (runs
+       top_hold_01, signoff_05 and signoff_06).

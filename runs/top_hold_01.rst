@@ -14,8 +14,7 @@ on 8 flow threads, with the routed tile of release 1.0 (its flow inputs are
 unchanged). Each was judged by ``signoff run signoff/sd_top.toml --only
 timing``, by flat timing at SS and FF in both modes, and by the hold buffer
 table. Builds repeat exactly at a fixed thread count, so the third change
-below went into the release build (run signoff_05) without a trial of its
-own.
+below went into run signoff_05 without a trial of its own.
 
 Before
 ======
@@ -107,4 +106,8 @@ Strip utilization                52.8%         .           53.8%
 
 Trial 1 ran from 04:40 to 05:32 UTC and trial 2 from 05:40 to 06:29. The
 trials' databases were not kept as releases, and the trials were not run
-through the rest of sign-off.
+through the rest of sign-off. In particular the clock check over the nine
+partitions was not run on trial 2. Run signoff_05 then built trial 2's
+tree and found 123.7 ps of skew at SS, because the 30% margin at placement
+had moved the strip's clock sinks before balancing. The 30% margin now
+applies only to the repair on global-route parasitics (run signoff_06).
