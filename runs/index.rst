@@ -32,6 +32,10 @@ tile closure     tile   1      routed      +27.1     0          +8.1       0    
 top closure      top    1      routed      +29.7     0          +1.9       0         0    29,009   signoff_03
 tile release     tile   1      routed      +27.1     0          +8.1       0         0    32,232   signoff_04
 top release      top    1      routed      +29.7     0          +1.9       0         0    29,009   signoff_04
+top hold 1       top    1      routed      +30.7     .          +5.5       0         .    .        top_hold_01
+top hold 2       top    1      routed      +31.3     .          +4.5       0         .    .        top_hold_01
+tile 1.1a        tile   1      routed      +27.1     0          +8.1       0         0    32,232   signoff_05
+top 1.1a         top    1      routed      +25.7     0          +4.4       0         0    30,810   signoff_05
 ===============  =====  =====  ==========  ========  =========  =========  ========  ===  =======  ==============
 
 Cell counts are at synthesis for the tile and placed for top 4. Tile D is
@@ -52,6 +56,12 @@ release are the builds of run signoff_04, ``make signoff`` from a clean clone
 of the release commit ``af7e5a0``, whose final databases equal those of run
 signoff_03; their ``signoff run --release`` runs are recorded in
 ``runs/release_1_0.rst``.
+
+Runs top hold 1 and top hold 2 were trials of the SRAM hold margin on the
+tile of release 1.0, judged by sign-off's timing group and flat timing;
+their WNS and hold columns are sign-off's. Tile 1.1a and top 1.1a are the
+builds of run signoff_05, whose nine-partition skew missed its limit, and
+the tile equals that of release 1.0.
 
 Runs size_02 (cells of the QR unit and the search by group), handoff_01
 (hand-off views, ring pin report and read-back, on the signoff_02 build) and
