@@ -106,7 +106,14 @@ def check(arguments):
     results.append(f"{'ok  ' if good else 'MISS'}  session cut in half: exit {code} (wanted 2)")
     failed += not good
 
-    # Hand-off SDC sessions that give more slack, or lose a port
+    # Hand-off SDC sessions that give more slack, or lose a port. The
+    # hand-off SDC is pessimistic by a few picoseconds on its own, so the
+    # broken slack is set 1 ps above the project SDC's.
+    signed_off = {}
+    for line in open(os.path.join(arguments.dir, "sd_top_func_fast_signoff.tsv")).read().splitlines():
+        words = line.split("\t")
+        if len(words) > 5 and words[0] == "port":
+            signed_off[tuple(words[1:5])] = words[5]
     for case, change in (("more slack", 1.0), ("port lost", None)):
         folder = os.path.join(arguments.work, f"report_{case.replace(' ', '_')}")
         source = os.path.join(arguments.dir, "sd_top_func_fast_handoff.tsv")
@@ -118,7 +125,7 @@ def check(arguments):
                 if change is None:
                     words[5:8] = ["none", "none", "none"]
                 else:
-                    words[5] = f"{float(words[5]) + change:.3f}"
+                    words[5] = f"{float(signed_off[tuple(words[1:5])]) + change:.3f}"
                 lines[index] = "\t".join(words)
                 break
         else:
