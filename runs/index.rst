@@ -36,6 +36,8 @@ top hold 1       top    1      routed      +30.7     .          +5.5       0    
 top hold 2       top    1      routed      +31.3     .          +4.5       0         .    .        top_hold_01
 tile 1.1a        tile   1      routed      +27.1     0          +8.1       0         0    32,232   signoff_05
 top 1.1a         top    1      routed      +25.7     0          +4.4       0         0    30,810   signoff_05
+tile 1.1         tile   1      routed      +27.1     0          +8.1       0         0    32,232   signoff_06
+top 1.1          top    1      routed      +27.5     0          +5.7       0         0    29,913   signoff_06
 ===============  =====  =====  ==========  ========  =========  =========  ========  ===  =======  ==============
 
 Cell counts are at synthesis for the tile and placed for top 4. Tile D is
@@ -61,9 +63,14 @@ Runs top hold 1 and top hold 2 were trials of the SRAM hold margin on the
 tile of release 1.0, judged by sign-off's timing group and flat timing;
 their WNS and hold columns are sign-off's. Tile 1.1a and top 1.1a are the
 builds of run signoff_05, whose nine-partition skew missed its limit, and
-the tile equals that of release 1.0.
+the tile equals that of release 1.0. Tile 1.1 and top 1.1 are the builds of
+run signoff_06, ``make signoff`` of the release commit ``d24c177``, which
+kept the tile of run signoff_05; their ``signoff run --release`` runs are
+recorded in ``runs/release_1_1.rst``.
 
 Runs size_02 (cells of the QR unit and the search by group), handoff_01
 (hand-off views, ring pin report and read-back, on the signoff_02 build) and
-handoff_02 (the same on the signoff_04 build, for release 1.0) have records
-but no row above.
+handoff_02 (the same on the signoff_04 build, for release 1.0) and
+handoff_03 (early and late views, stand-alone SDC and the read-back of both
+levels on the signoff_06 build, for release 1.1) have records but no row
+above.
