@@ -779,8 +779,9 @@ The workload run times its 48 results. It prints
 It also prints ``FIGURE latency_cycles``, counted from the cycle in which a vector
 that finds the tile empty is at ``fwd_in`` to the cycle in which its result
 is at ``ret_out``. The first vector of the run gives 89 cycles at the cap.
-On the routed tile of release 1.0 the run's activity gives 4.248 mW. The
-figures are from ``signoff run signoff/sd_tile.toml --release``.
+On the routed tile, which release 1.1 keeps from release 1.0, the run's
+activity gives 4.248 mW. The figures are from the tile's ``signoff run
+--release`` of run release_1_1.
 
 The tile testbench can also hold up to four vectors in a tile (``+depth=4``),
 more than the dispatcher's two credits ever send. Such a vector waits in the
@@ -819,7 +820,7 @@ Mutant Survivors
 
 By the tile testbench alone, which a release judges, the tile's mutants
 stand at 29 of 30 and 14 of 20 in control logic, against bars of 26 and 14
-(``signoff run signoff/sd_tile.toml --release``). The table below lists each
+(``signoff run signoff/sd_tile.toml --release``, run release_1_1). The table below lists each
 survivor with the reason that no input within the ring protocol exposes it.
 None of them is proved equivalent.
 
@@ -866,7 +867,8 @@ all, against 6.7 s with the top testbench. The tile's mutant check took 98 s
 in a function run and 450 s within the whole release run, against 647 s in
 the release run of release 1.0, so the proofs share the machine with much
 less work. In the function and release runs of this draw with 6 jobs the
-proof took 7.1 to 8.8 s, 2 to 4 s below the limit. The tile's draw still
+proof took 7.1 to 8.8 s, 2 to 4 s below the limit, and 7.2 s in run
+release_1_1. The tile's draw still
 runs only with the full sign-off, because that margin does not rule out a
 flip on a loaded machine.
 
