@@ -4,12 +4,16 @@ Jackstay-SD Detector Integration Notes
 
 .. sectnum::
 
-These notes describe release 1.0 of the detector as it is handed to chip
-integration. Their figures come from run signoff_04 (``make signoff`` from a
-clean clone of commit ``af7e5a0``), from run handoff_02, which built the
-hand-off views from that run's build, or from run handoff_03 trial, which
-wrote the early and late views and the stand-alone SDC from the same build.
-Each table names its run.
+These notes describe release 1.1 of the detector as it is handed to chip
+integration. Their figures come from run signoff_06 (``make signoff`` in a
+fresh clone of commit ``d24c177``) and from run handoff_03, which ran
+``make handoff`` on that build from commit ``750bfd3`` of the same clone. The
+commits between the two change only records, documents and the hand-off
+self-test. Run signoff_06 rebuilt the top from synthesis and kept the tile of
+the first release 1.1 build, because no tile input had changed. The tile of
+release 1.1 is therefore the tile of release 1.0 byte for byte, and a figure
+of the tile alone that did not change keeps the name of run signoff_04. Each
+table names its run.
 
 Placement in the Modem
 ======================
@@ -28,7 +32,7 @@ Inside the block the strip (SRAM column, QR unit, dispatcher and collector)
 fills the west end, ``u_tile0`` to ``u_tile3`` stand in the north row, and
 ``u_tile4`` to ``u_tile7`` in the south row, turned by 180 degrees. The tiles
 are hardened ``sd_tile`` blocks of 86.832 x 92.880 um. Their origins in the
-top's final DEF are below (run signoff_04).
+top's final DEF are below (run signoff_06, the same as in release 1.0).
 
 ===========  ==================  ======
 Instance     Origin (um)         Orient
@@ -46,10 +50,11 @@ Instance     Origin (um)         Orient
 Pin Map
 =======
 
-The signal pins are placed as below (run handoff_02, ``reports/pin_map.rpt``
-from the top's final DEF). Positions are pin centres along the edge, x on
-the north and south edges and y on the west edge, measured from the lower
-left corner of the block. The east edge has no pins.
+The signal pins are placed as below (run handoff_03, ``reports/pin_map.rpt``
+from the top's final DEF, the same as in release 1.0). Positions are pin
+centres along the edge, x on the north and south edges and y on the west
+edge, measured from the lower left corner of the block. The east edge has no
+pins.
 
 ===================  ======  ====  =====  =====  ================
 Port                 Dir     Bits  Edge   Layer  Position (um)
@@ -85,24 +90,24 @@ be rebalanced by the modem. Its trunk runs from the northeast pin down the
 turn column and west along the channel between the rows, and the strip's
 gated branches are balanced by added buffer stages. Its latency from the
 ``clk`` pin is given below, in func mode with the 5% derates of sign-off.
-The rows of the top's registers come from run
-handoff_02 and the earliest and latest register from run handoff_03 trial,
-both read from the routed top. The latest register counts the tiles'
-registers as the arrival at the tile's ``clk`` pin plus the tile's own
-insertion in its routed session. The flat rows come from the flat clock
-check of run signoff_04 (late arrivals).
+The mean arrival at the top's registers is that of sign-off's clock check in
+run signoff_06. The reference register and the earliest and latest register
+come from the sign-off sessions of run handoff_03 on the routed top. The
+latest register counts the tiles' registers as the arrival at the tile's
+``clk`` pin plus the tile's own insertion in its routed session. The flat
+rows come from the flat clock check of run signoff_06 (late arrivals).
 
 ==========================================  ========  ========
 Latency from the ``clk`` pin (ps)           SS        FF
 ==========================================  ========  ========
-mean arrival at the top's registers         462.6     300.7
-reference register, late                    500.9     323.8
-reference register, early                   424.2     277.6
-earliest register, early                    396.8     257.9
-latest register, late, tiles counted        548.9     346.0
-mean arrival, flat, over all registers      508.6     324.8
-latest register, flat                       531.6     341.3
-skew over the nine partitions, flat         69.1      44.1
+mean arrival at the top's registers         441.9     285.4
+reference register, late                    479.0     305.0
+reference register, early                   404.9     265.8
+earliest register, early                    381.7     246.0
+latest register, late, tiles counted        531.1     331.8
+mean arrival, flat, over all registers      490.5     310.5
+latest register, flat                       513.8     324.7
+skew over the nine partitions, flat         67.9      40.4
 ==========================================  ========  ========
 
 The mean arrival at the top's registers takes each register midway between
@@ -111,10 +116,10 @@ point that the port budgets count from (``/opt/signoff/sdc.tcl``). The flat
 mean is the mean of the nine partitions' late means, weighted by their
 registers. The earliest registers are those of the input stream, whose
 clock gate hangs on the strip root 25 ps below the other branches by design.
-The read-back session of each corner chose its own reference register
-(``u_dispatcher/fwd_beat[9]`` at SS, ``u_factor_store/qr_load_data[54]`` at
-FF). At TT the mean arrival at the top's registers is 359.4 ps (sign-off's
-clock check of run signoff_04).
+The sign-off session of each corner chose its own reference register
+(``u_qr/g_matrix_row[2].g_matrix_column[0].entry_im[10]`` at SS,
+``u_turn/ret_beat[19]`` at FF). At TT the mean arrival at the top's
+registers is 341.8 ps (sign-off's clock check of run signoff_06).
 
 The latest register is ``u_tile2/u_banks/g_bank[1].g_beat[5].beat_q[89]``
 at SS in both the sum and the flat check, and the sum is 17.3 ps later than
@@ -141,13 +146,24 @@ no single register gives its budgets at both corners, and OpenSTA keeps one
 reference pin for both the ``-max`` and the ``-min`` delay of a port. The
 hand-off SDC of each mode names the register nearest to both picks and moves
 each port delay by the largest difference on its optimistic side (section
-Hand-off Views). In run handoff_03 trial this made every port's slack at
-most 0.69 ps smaller than with the project SDC, and none larger.
+Hand-off Views). In run handoff_03 this made every port's slack at most
+4.25 ps smaller than with the project SDC (0.69 ps in release 1.0), and none
+larger.
 
 The budgets take the modem's launching registers to change their outputs at
-the mean arrival with no clock-to-output delay. To hold the input registers
-against that, the top carries 390 hold buffers on the ``s_axis`` paths
-(run signoff_04). A modem register with its own clock-to-output delay has
+the mean arrival with no clock-to-output delay. The top's flow repairs hold
+at the stream inputs (``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tvalid``
+and ``m_axis_tready``) 20 ps before that arrival, because flat timing counts
+the budgets from a reference register among the tiles, and without the
+margin it read 18 ps less hold than sign-off on ``m_axis_tready`` at FF. The
+margin is the flow setting
+``PORT_HOLD_MARGIN`` in ``flow/sd_top/config.mk``, read in
+``constraints/sd_top.sdc``. Sign-off and the hand-off leave it unset, so the
+port figures, the views and the stand-alone SDC count from the mean arrival
+itself, and the modem sees the margin only as hold time to spare at those
+pins. The input registers carry 604 hold buffers on the paths from the
+stream ports into ``u_stream_in`` (run signoff_06, hold buffer table), against
+390 in release 1.0. A modem register with its own clock-to-output delay has
 that much more hold margin.
 
 Port figures
@@ -155,7 +171,7 @@ Port figures
 
 The port figures below are those of the routed top at each corner as
 sign-off times it, in func mode, against the edge at the ``clk`` pin (run
-handoff_03 trial, the column "signed off" of ``reports/readback.rpt``). Each
+handoff_03, the column "signed off" of ``reports/readback.rpt``). Each
 is the worst over the port group. Setup and hold include the clock
 uncertainty of the SDC, and a negative setup time means that data may arrive
 after the edge at the pin.
@@ -163,23 +179,23 @@ after the edge at the pin.
 =====================  =============================  ========  ========
 Port group             Figure (ps)                    SS        FF
 =====================  =============================  ========  ========
-``s_axis_tdata``       setup                          -180.6    -127.3
-``s_axis_tdata``       hold                           372.3     260.1
-``s_axis_tuser``       setup                          -64.7     -74.7
-``s_axis_tuser``       hold                           370.8     257.7
-``s_axis_tvalid``      setup                          -14.6     -48.7
-``s_axis_tvalid``      hold                           344.8     251.2
-``m_axis_tready``      setup                          175.4     86.9
-``m_axis_tready``      hold                           349.1     252.6
-``scan_in``            setup                          -101.5    -86.9
-``scan_in``            hold                           305.0     224.2
-``s_axis_tready``      clock to output, longest       679.9     418.4
-``s_axis_tready``      clock to output, shortest      578.0     360.9
-``m_axis_tdata``       clock to output, longest       615.3     381.1
-``m_axis_tdata``       clock to output, shortest      509.2     321.3
-``m_axis_tvalid``      clock to output, longest       668.9     415.1
-``m_axis_tvalid``      clock to output, shortest      568.9     358.4
-``scan_out``           clock to output, shortest      1187.2    963.8
+``s_axis_tdata``       setup                          -102.8    -83.6
+``s_axis_tdata``       hold                           315.3     225.9
+``s_axis_tuser``       setup                          2.5       -33.3
+``s_axis_tuser``       hold                           306.2     219.3
+``s_axis_tvalid``      setup                          11.0      -29.6
+``s_axis_tvalid``      hold                           292.0     218.4
+``m_axis_tready``      setup                          196.7     88.6
+``m_axis_tready``      hold                           298.9     224.0
+``scan_in``            setup                          -76.8     -73.5
+``scan_in``            hold                           281.9     205.6
+``s_axis_tready``      clock to output, longest       680.9     411.5
+``s_axis_tready``      clock to output, shortest      580.5     354.7
+``m_axis_tdata``       clock to output, longest       591.9     364.3
+``m_axis_tdata``       clock to output, shortest      491.6     308.3
+``m_axis_tvalid``      clock to output, longest       644.7     399.0
+``m_axis_tvalid``      clock to output, shortest      546.8     343.3
+``scan_out``           clock to output, shortest      1188.4    964.3
 =====================  =============================  ========  ========
 
 ``scan_out`` follows a lockup latch that opens at the falling edge, so its
@@ -190,25 +206,25 @@ low in func mode and have no figure there. ``rst_n`` is asynchronous
 The early and late views give these figures and the latencies of section
 Clock. Read back in a wrapper with the hand-off SDC, every figure of both
 levels at SS and FF is between 0.001 and 0.012 ps more pessimistic than the
-signed-off one (run handoff_03 trial), so a modem can time the detector from
-its views without added margin.
+signed-off one (run handoff_03), so a modem can time the detector from its
+views without added margin.
 
 Shift-mode port figures
 -----------------------
 
 In scan shift (100 MHz, ``scan_en`` and ``test_mode`` high) the routed top
 gives the figures below as sign-off times it, against the rising edge at the
-``clk`` pin (run handoff_03 trial, shift-mode sessions with the project SDC).
+``clk`` pin (run handoff_03, shift-mode sessions with the project SDC).
 ``scan_out`` changes after the falling edge, which is 5,000 ps after the
 rising one.
 
 =================  =============================  ========  ========
 Port group         Figure (ps)                    SS        FF
 =================  =============================  ========  ========
-``scan_in``        setup                          -101.5    -86.9
-``scan_in``        hold                           305.0     224.2
-``scan_out``       clock to output, longest       5736.8    5473.4
-``scan_out``       clock to output, shortest      5599.2    5375.8
+``scan_in``        setup                          -76.8     -73.5
+``scan_in``        hold                           281.9     205.6
+``scan_out``       clock to output, longest       5729.2    5467.8
+``scan_out``       clock to output, shortest      5600.4    5376.3
 =================  =============================  ========  ========
 
 Every other port of both levels keeps its func-mode figure in shift
@@ -219,8 +235,9 @@ as well.
 These sessions read sign-off's own copies of the ASAP7 sequential
 libraries, in which the clock gates' clock arc has no condition. With the
 platform's libraries the gates stop the clock while ``test_mode`` is held at
-1, and six of the top's eight ``scan_in`` ports and seven of the tile's lose
-their paths in shift.
+1. On the release 1.0 build six of the top's eight ``scan_in`` ports and
+seven of the tile's lost their paths in shift that way. The count was not
+taken again on the release 1.1 top.
 
 Reset
 =====
@@ -233,7 +250,7 @@ edge after ``rst_n`` is first sampled high. Nothing accepted before a reset
 leaves after it. The equalizer must resend a configuration and a channel
 matrix after every reset, because vectors are dropped until the first
 complete matrix. The four-state reset simulation of the routed netlists
-(run signoff_04) passed at both levels with ``rst_n`` held low for 4 and for
+(run signoff_06) passed at both levels with ``rst_n`` held low for 4 and for
 16 cycles. ``s_axis_tready`` first rises 4 edges after the release, and
 ``m_axis_tdata`` stays unknown until the first decision, because it is a
 data register without reset.
@@ -241,7 +258,7 @@ data register without reset.
 The signed-off SDC bounds the path from the pin to the first synchronizer
 stage to one period and gives it no hold check. The views carry this path
 as a setup arc, moved so that the bound's slack equals the routed top's
-(1122.8 ps at SS and 1147.3 ps at FF, run handoff_03 trial). Read as an
+(1128.5 ps at SS and 1150.1 ps at FF, run handoff_03). Read as an
 ordinary setup check, that arc is pessimistic by the internal clock latency.
 
 Test
@@ -252,8 +269,8 @@ Scan shift runs at up to 100 MHz on ``clk`` with ``scan_en`` and
 chains run from ``scan_in`` through the strip, ``u_tile0`` to ``u_tile3``,
 the turn column and ``u_tile4`` to ``u_tile7`` to ``scan_out``. Within the
 strip each chain runs the flops of one clock gate together. The chains are
-given below (run signoff_04, gate-level shift simulation of the routed
-netlists, 64 bits through each chain).
+given below (run signoff_06, gate-level shift simulation of the routed
+netlists, 64 bits through each chain). They are the chains of release 1.0.
 
 ========================  ==========================================================
 Item                      Value
@@ -289,26 +306,32 @@ Each 16 um pad feeds its M9 strap at three points (108 points for VDD and 90
 for VSS), as listed in ``signoff/sd_top.power.toml``.
 
 The static drop limit of 3% is shared between the levels, because their
-drops add. The shares and the measured drops are given below (run
-signoff_04). The worst drop of the top is on VSS (13.6 mV), over the upper
-vector buffer SRAM, and on VDD it is 1.68% (11.7 mV), at the factor store
+drops add. The shares and the measured drops are given below. The top's
+figure is that of run signoff_06. The tile's comes from the tile's sign-off
+report on the same build, which takes the tile at the power of its own
+workload run. The worst drop of the top is on VSS (13.8 mV), over the upper
+vector buffer SRAM, and on VDD it is 1.68% (11.8 mV), at the factor store
 SRAM. Both sit where the SRAM power estimate below draws the most.
 
 =============  =====  ===================
 Level          Share  Measured
 =============  =====  ===================
-top            2.2%   1.94% (13.6 mV)
+top            2.2%   1.97% (13.8 mV)
 tile           0.8%   0.20% (1.4 mV)
-sum            3.0%   2.14%
+sum            3.0%   2.17%
 =============  =====  ===================
 
 At TT the capped workload (4,085 ns, one vector every 8 cycles with every
-search at the cap) draws 49.2 mW in the whole block (run signoff_04). The
-eight tiles and the four SRAMs give 45.6 mW of that. Each tile counts with
-the 3.49 mW of the tile's own run (27.9 mW together). Each SRAM counts about
+search at the cap) draws 55.3 mW in the whole block (run signoff_06). The
+eight tiles and the four SRAMs give 51.7 mW of that. The top counts each
+tile at the tile's own sign-off power, which now comes from the tile's own
+workload run at the cap, 4.248 mW a tile (34.0 mW together), against the
+3.49 mW that the top testbench gave in release 1.0. Each SRAM counts about
 4.4 mW (17.7 mW together), which is the 2.4 mW of the fakeram Liberty and the
 2 mW a macro that the specification's limits add, and is an estimate. The
-top's own cells leak 0.6 mW at TT.
+top's own cells draw the remaining 3.7 mW. Sign-off's leakage figure of
+0.6 mW at TT holds 0.5 mW of the SRAM models, and the top's own cells leak
+0.08 mW.
 
 Memories
 ========
@@ -318,11 +341,8 @@ not characterized silicon and their Liberty has a typical corner only, so
 every SRAM timing, power and drop figure is an estimate, and their timing
 carries twice the derate of the standard cells. They have no layout, and
 their cells stay empty in the hand-off GDS. The production memories must
-take their place at the positions below (run signoff_04). The worst hold of
-the whole block, +1.9 ps at FF in flat timing, is on a data input of the
-reorder SRAM (``u_collector/u_reorder/u_macro/wd_in[27]``), so a production
-memory with a longer hold time than the fakeram's 50 ps needs more delay on
-its inputs.
+take their place at the positions below (run signoff_06, the same as in
+release 1.0).
 
 ==================================  ===================  ================  ======
 Instance                            Macro                Origin (um)       Orient
@@ -333,11 +353,25 @@ Instance                            Macro                Origin (um)       Orien
 ``u_collector/u_reorder/u_macro``   ``fakeram_256x64``   (1.080, 1.104)    FN
 ==================================  ===================  ================  ======
 
+Because the SRAM views are typical only, the top's flow repairs hold at
+every SRAM input 20 ps beyond the clock's 10 ps hold uncertainty. The margin
+is the flow setting ``SRAM_HOLD_MARGIN`` in ``flow/sd_top/config.mk``, read in
+``constraints/sd_top.sdc``, and sign-off and the hand-off leave it unset. In
+run signoff_06 every one of the 253 SRAM inputs holds at least 15 ps at FF.
+The worst is 20.8 ps, on a data input of the reorder SRAM
+(``u_collector/u_reorder/u_macro/wd_in[23]``), both in flat timing and in a
+session on sign-off's own layout and FF parasitics of the top with the
+project SDC in each mode. In release 1.0 the worst SRAM input held only
+1.9 ps. A production memory whose hold time exceeds the fakeram's 50 ps by
+more than about 20 ps needs more delay on its inputs. The repair placed 206
+hold buffers on 187 SRAM inputs (run signoff_06, hold buffer table), against
+127 in release 1.0.
+
 Hand-off Views
 ==============
 
 The views are built from a routed build with the command below, which took
-7 min 20 s with its self-tests in run handoff_03 trial, with at most two
+7 min 51 s with its self-tests in run handoff_03, with at most two
 one-thread sessions at a time.
 
 ::
@@ -397,14 +431,16 @@ The views are then read back once more and compared with the signed-off
 figures (section Port figures). The read-back fails where a figure is
 optimistic, or more pessimistic than 25 ps without a cause listed in
 ``scripts/handoff/readback_causes.txt`` (one line for each port group,
-``LEVEL CORNER GROUP: reason``). The views of release 1.0 need no cause, so
-the file is absent. Its self-test breaks two copies of the tile's SS views (a setup arc
-5 ps too small and a clock-to-output 40 ps too large), cuts a session result
-in half, gives one port of a hand-off SDC session more slack and takes
-another's path away, and feeds the SDC resolver an unknown command and a
-sourced file. Each must fail, and the over-pessimistic copy must pass once
-its cause is listed (``reports/views_selftest.log``). The ``rst_n`` arc of the top is moved by the
-slack of its ``set_max_delay`` bound instead (section Reset).
+``LEVEL CORNER GROUP: reason``). The views of release 1.1 need no cause, so
+the file is absent. Its self-test breaks two copies of the tile's SS views
+(a setup arc 5 ps too small and a clock-to-output 40 ps too large), cuts a
+session result in half, gives one port of a hand-off SDC session 1 ps more
+slack than the project SDC gives it and takes another's path away, and feeds
+the SDC resolver an unknown command and a sourced file. Each must fail, and
+the over-pessimistic copy must pass once its cause is listed
+(``reports/views_selftest.log``). In run handoff_03 all 8 cases gave the
+wanted result. The ``rst_n`` arc of the top is moved by the slack of its ``set_max_delay``
+bound instead (section Reset).
 
 A chip reads both views of a corner, and must not derate the detector
 instance again, because the views carry the derates of sign-off:
@@ -434,54 +470,62 @@ inner pins and library cells.
 The project SDC counts the port budgets from a reference register that the
 budget helper picks near the mean clock arrival at each corner. The hand-off
 SDC names the register below instead and moves each delay by the margin
-given, in ps (run handoff_03 trial). The read-back times each routed level
+given, in ps (run handoff_03). The read-back times each routed level
 with both SDCs at SS and FF in both modes, and fails if either SDC times a
 port that the other does not, if a figure moves, or if the hand-off SDC
 gives any port more slack. The last column is the largest slack change over
 both corners.
 
-========  =====  ============================================  ======  ======  ======  ======  ======
-Level     Mode   Reference register (clock pin)                In      In      Out     Out     Slack
-                                                               -max    -min    -max    -min
-========  =====  ============================================  ======  ======  ======  ======  ======
-sd_tile   func   ``u_rotation/y_re[4]$_DFF_P_``                +0.42   -0.10   +0.27   -0.32   -0.69
-sd_tile   shift  ``u_rotation/y_re[4]$_DFF_P_``                +0.42   -0.10   +0.27   -0.32   -0.69
-sd_top    func   ``u_dispatcher/fwd_beat[88]$_DFF_P_``         +0.16   -0.01   +0.28   -0.28   -0.44
-sd_top    shift  ``u_dispatcher/fwd_beat[88]$_DFF_P_``         +0.16   -0.01   +0.28   -0.28   -0.44
-========  =====  ============================================  ======  ======  ======  ======  ======
+========  =====  ==================================================================  ======  ======  ======  ======  ======
+Level     Mode   Reference register (clock pin)                                      In      In      Out     Out     Slack
+                                                                                     -max    -min    -max    -min
+========  =====  ==================================================================  ======  ======  ======  ======  ======
+sd_tile   func   ``u_rotation/y_re[4]$_DFF_P_``                                      +0.42   -0.10   +0.27   -0.32   -0.69
+sd_tile   shift  ``u_rotation/y_re[4]$_DFF_P_``                                      +0.42   -0.10   +0.27   -0.32   -0.69
+sd_top    func   ``u_qr/g_matrix_row[1].g_matrix_column[0].entry_re[2]$_SDFF_PP0_``  +0.01   -1.82   +2.27   -2.43   -4.25
+sd_top    shift  ``u_qr/g_matrix_row[1].g_matrix_column[0].entry_re[2]$_SDFF_PP0_``  +0.01   -1.82   +2.27   -2.43   -4.25
+========  =====  ==================================================================  ======  ======  ======  ======  ======
 
-In run handoff_02 the report found 1,056 facing ring pin pairs, 176 on each
+In run handoff_03 the report found 1,056 facing ring pin pairs, 176 on each
 of the six links between neighbouring tiles, all at an offset of 0.000 um
 and each on M4.
 
 Open Items
 ==========
 
-The items below are known to be open at release 1.0 (run signoff_04 and
-its ``--release`` runs, ``runs/release_1_0.rst``).
+The items below are known to be open at release 1.1 (runs signoff_06 and
+handoff_03).
 
-* The tile's ``signoff run --release`` fails one bar, control mutants at
-  60% against 70%, and the top's passes every release bar. Eight of the
-  tile's control mutants survive the top testbench alone, which a release
-  judges (12 of 20 caught against 14). The tile testbench has since become
-  the tile's design bench, and the tile's ``signoff run --release`` on the
-  same build then passes both mutant bars (29 of 30 and 14 of 20), so
-  ``signoff/pending`` no longer lists the miss. The specification's test
-  section gives each survivor's reason.
-* The tile has 33,731 cells placed (32,232 at synthesis) and the top
-  29,009, against plan estimates of about 28,000 and 16,000. The
-  specification states the measured sizes, and all levels hold 267,334
-  cells.
+* The tile's control mutants meet the release bar of 70% exactly, with 14
+  of 20 caught by the tile's own design bench in run signoff_06 (29 of 30
+  over all). Mutant 108 is proved equivalent only when sign-off's proof ends
+  within its fixed 11 s processor limit, and a slower machine leaves it a
+  survivor and the bar missed. The specification's test section gives each
+  survivor's reason and the proof's run times.
+* The tile has 33,731 cells placed (32,232 at synthesis, run signoff_04) and
+  the top 29,913 (26,843 at synthesis, run signoff_06), against plan
+  estimates of about 28,000 and 16,000. The specification states the
+  measured sizes, and all levels hold 267,334 cells.
 * The functional-mode false path to ``scan_out`` rests on the rule that scan
   data is read only in shift mode.
-* The worst hold of the block is +1.9 ps at FF, on an SRAM data input whose
-  view has a typical corner only.
+* The worst hold of the block is +5.7 ps at FF, on a scan hop of the QR unit
+  (``u_qr/g_off_diagonal[5].entry[22]``), in both sign-off and flat timing.
+  The SRAM inputs, whose views have a typical corner only, hold at least
+  20.8 ps (section Memories).
+* The input stream's registers carry 604 hold buffers, because the port
+  budgets take the modem to launch at the mean arrival with no
+  clock-to-output delay, and because the flow holds these inputs 20 ps more
+  for flat timing (section Port budgets).
+* The hand-off SDC of the top gives each port up to 4.25 ps less slack than
+  the project SDC, because no single reference register matches the
+  sign-off picks at both corners (section Port budgets).
 * The views hold the signed-off figures at the operating point of the
   read-back (the SDC's driving cell and 5 fF load). Every table entry is moved
   by the same amount, so at another slew or load they follow the raw view's
   slope, which was not checked against the routed levels.
 * The top's latest clock latency adds the tile's insertion from the tile's
-  own session, 17.3 ps later at SS than the flat clock check.
+  own session, 17.3 ps later at SS than the flat clock check. The cause
+  was not traced.
 * The SRAM views are estimates and the GDS holds no SRAM layout.
 * Views are written in func mode only, at SS and FF. Scan timing at the
   modem must use the netlists with the SDC of mode shift, and read the
