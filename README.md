@@ -12,14 +12,65 @@ in `doc/interface.rst` and the review of its plan in `doc/design_review.rst`.
 
 ![Routed top level](doc/images/sd_top_routed.png)
 
-The top level routed (run signoff_04 in `runs/index.rst`): the SRAM column
+The top level routed (run signoff_06 in `runs/index.rst`): the SRAM column
 and the strip at the west end, u_tile0 to u_tile3 in the north row (R0),
 u_tile4 to u_tile7 in the south row (R180) and the turn column at the east
 end. The clock trunk runs from the northeast pin down the turn column and
 west along the channel between the rows (`doc/images/sd_top_clock.png`). The
 routed tile alone is shown in `doc/images/sd_tile_routed.png`.
 
+## Release 1.1
+
+Release 1.1 is commit `d24c177`. Run signoff_06 (`runs/signoff_06.rst`) ran
+`make signoff` in a clean clone of that commit with an empty HOME, on 8 flow
+threads, in 67 minutes. It kept the tile of run signoff_05, because no tile
+input had changed, and that tile is byte for byte the tile of release 1.0.
+It rebuilt the top to GDS and ended with the tile's and the top's whole
+`signoff run --record` at **SIGNOFF PASS** (27 and 29 checks), with every
+own check of the script passed. The commits after `d24c177` add records,
+documents and pictures, and a fix to a case of the hand-off self-test
+(run handoff_03), and change no build input.
+
+`signoff run --release` on that build (`runs/release_1_1.rst`):
+
+- tile: **SIGNOFF PASS**, 28 checks passed, with its report in
+  `build/signoff/sd_tile`, where the top's `levels` check reads it. Its
+  mutant draw caught 29 of 30 and 14 of 20 in control logic by the tile's
+  own design bench, and 3 more were proved equivalent.
+- top: **SIGNOFF PASS**, 30 checks passed. Its mutant draw caught 26 of
+  30 and 16 of 20 in control logic by the top testbench, and its `levels`
+  check read the tile's passing `--release` report.
+
+What changed from release 1.0:
+
+- The tile testbench is the tile's design bench, driven within the ring
+  protocol, with a workload run at the cap that gives the tile's throughput
+  (64 cycles a vector a tile) and its power activity. By that bench alone
+  the tile's mutants stand at 29 of 30 and 14 of 20 in control logic, so
+  the tile meets its release bars, and the pending row
+  `tile_release_mutants` is retired. Mutant 23 is caught by a generated edge
+  run that does not depend on the seed.
+- The hand-off has an early and a late Liberty view of each level at SS and
+  FF, moved to the signed-off figures, and a stand-alone SDC for each level
+  and mode. The read-back of both levels (run handoff_03) found no figure
+  optimistic and none more than 0.012 ps pessimistic.
+- The top's flow repairs hold at the SRAMs 20 ps beyond the clock's
+  uncertainty and at the stream inputs 20 ps before the mean arrival. Every
+  SRAM input now holds at least 20.8 ps at FF, in the top's sign-off and in
+  flat timing, against 1.9 ps in release 1.0. The repair on global-route
+  parasitics aims 30% below the slew limit.
+- The hold buffer table reads bus pins, and flat timing checks the hold of
+  every SRAM input.
+
+The RTL is that of commit `834efac`, as in release 1.0. Run signoff_05, the
+first `make signoff` of this release, missed the clock check over the nine
+partitions (123.7 ps at SS) with a 30% slew margin from placement on, and
+led to the last change (`runs/signoff_05.rst`). Design review rows 22 to 27
+give each fault, its fix and its run.
+
 ## Release 1.0
+
+Release 1.0 is kept buildable at its own commit. Its record follows.
 
 Release 1.0 is commit `af7e5a0`. Run signoff_04
 (`runs/signoff_04.rst`) ran `make signoff` in a clean clone of that commit,
@@ -55,69 +106,74 @@ states revision 1.0.
 
 ## Status
 
-Both levels are signed off by run signoff_04 (above). Flat timing across the
+Both levels are signed off by run signoff_06 (above). Flat timing across the
 hierarchy meets every path at SS and FF in both modes, and clock skew over
-the nine partitions is 69.1 ps at SS against 100. The RTL is frozen at
+the nine partitions is 67.9 ps at SS against 100. The RTL is frozen at
 commit `834efac`.
 
 The table below gives each target against its measured figure. All figures
-come from run signoff_04 on the build of commit `af7e5a0`, which equals that
-of run signoff_03 (commit `34bc0c2`), unless the row names another run.
+come from run signoff_06 on the build of commit `d24c177`, whose tile equals
+that of release 1.0, unless the row names another run.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Clock, 5% OCV, 35 ps uncertainty | 1.176 ns | tile setup +27.1 ps (SS), hold +8.1 ps (FF); top setup +29.7 ps, hold +1.9 ps | met |
-| Flat timing, every path | 0 | worst setup +24.5 ps (SS), worst hold +1.9 ps (FF), both modes | met |
-| Clock insertion, flat | 600 ps | 531.6 ps SS, 341.3 ps FF | met |
-| Clock skew over nine partitions | 100 ps | 69.1 ps SS, 44.1 ps FF | met |
-| Throughput at the cap | 8 cycles a vector | 8.00 (`FIGURE vector_interval_cycles`) | met |
-| Latency, uncontended | 150 cycles | 111 (`FIGURE latency_cycles`) | met |
+| Clock, 5% OCV, 35 ps uncertainty | 1.176 ns | tile setup +27.1 ps (SS), hold +8.1 ps (FF); top setup +27.5 ps, hold +5.7 ps | met |
+| Flat timing, every path | 0 | worst setup +18.3 ps (SS), worst hold +5.7 ps (FF), both modes | met |
+| Hold at every SRAM input, FF | 15 ps | 20.8 ps in the top's sign-off and in flat timing (1.9 ps in release 1.0) | met |
+| Clock insertion, flat | 600 ps | 513.8 ps SS, 324.7 ps FF | met |
+| Clock skew over nine partitions | 100 ps | 67.9 ps SS, 40.4 ps FF | met |
+| Throughput at the cap | 8 cycles a vector | 8.00 at the top, 64.00 a tile (`FIGURE vector_interval_cycles`) | met |
+| Latency, uncontended | 150 cycles | 111 at the top (`FIGURE latency_cycles`), 89 across a tile | met |
 | Decisions against the model | bit-exact | every bench run at both levels, RTL and gate level | met |
 | Cells over all levels | about 240,000 (estimate) | 267,334 | over the estimate by 11% |
-| Tile size | about 28,000 cells (estimate) | 32,232 at synthesis, 33,731 placed, `CHILDREN_PER_CYCLE` = 1 | over the estimate by 20%; the specification now states the measured size |
-| Top size | about 16,000 cells (estimate) | 26,843 at synthesis, 29,009 placed (QR unit 19,100 at synthesis) | over the estimate by 81%; the specification now states the measured size |
+| Tile size | about 28,000 cells (estimate) | 32,232 at synthesis, 33,731 placed, `CHILDREN_PER_CYCLE` = 1 | over the estimate by 20%; the specification states the measured size |
+| Top size | about 16,000 cells (estimate) | 26,843 at synthesis, 29,913 placed (QR unit 19,100 at synthesis) | over the estimate by 87%; the specification states the measured size |
 | Tile utilization | 58% | 60.1% routed, cell area over core area (sign-off's `utilisation_pct` 60.6%) | met within 54 to 62% |
-| Top utilization (strip) | 52% | 52.8% routed (run signoff_03, same build) | met within 48 to 56% |
+| Top utilization (strip) | 52% | 53.3% routed | met within 48 to 56% |
 | Die | about 2.2:1, at most 85,968 um2 (top) and 8,065 um2 (tile) | 434.376 x 197.910 um (85,967 um2, 2.19:1); tile 86.832 x 92.880 um (8,065 um2) | met |
 | Channels between tiles | at most 10 um | 4.944 to 4.992 um, 9.960 um between rows | met |
 | Facing ring pin offsets | 0 | 0.000 um over 1,056 pairs | met |
-| SLVT share | at most 35% | tile 15.6%, top 11.0% (run signoff_03, same build) | met |
-| Static IR drop | 3% (2.2% top, 0.8% tile) | top 1.94% with bumps over the SRAM column, tile 0.20% | met |
-| Power at TT, capped workload | . | tile 3.49 mW, top 49.2 mW with its tiles and SRAMs | . |
+| SLVT share | at most 35% | tile 15.6%, top 10.6% | met |
+| Static IR drop | 3% (2.2% top, 0.8% tile) | top 1.97% with bumps over the SRAM column, tile 0.20% | met |
+| Power at TT, capped workload | . | tile 4.25 mW from its own workload run, top 55.3 mW with its tiles and SRAMs | . |
 | DRC, LVS, routing | clean | both levels clean, no router violations | met |
 | Scan shift, every chain | pass | tile 8 chains of 543 and 544, top 8 chains of 4,785 to 4,794 | met |
 | Four-state reset | no X on control outputs | tile and top, 4 and 16 cycles | met |
-| Mutants | 85% and 70% | tile 29 of 30 and 16 of 20 with the tile bench; 26 of 30 and 12 of 20 by the design bench alone; top 26 of 30 and 16 of 20 | met, release bar missed at the tile |
-| Coverage | 90% lines and branches | tile 99.6% and 99.1%, top 99.8% and 99.2% | met |
-| Top hold buffers | . | 1,074 in the final netlist (3,311 in run signoff_02) | . |
+| Mutants | 85% and 70% | tile 29 of 30 and 14 of 20 by its own design bench, 16 of 20 with the extra bench; top 26 of 30 and 16 of 20 | met, also at a release |
+| Coverage | 90% lines and branches | tile 99.6% and 99.1% by its design bench, top 99.8% and 99.2% | met |
+| Hand-off views against sign-off | not optimistic, at most 25 ps pessimistic | no figure optimistic, every one within +0.001 to +0.012 ps at SS and FF, both levels; the hand-off SDC gives at most 4.2 ps less slack than the project SDC and never more (run handoff_03) | met |
+| Top hold buffers | . | 1,465 in the final netlist, 206 at SRAM inputs and 604 at the input stream (1,074, 127 and 390 in release 1.0) | . |
+
+The top's power counts each tile at the power of the tile's own sign-off
+run, which now comes from the tile's workload run (4.25 mW against 3.49 mW
+from the top testbench before), so eight tiles add 6.1 mW to the 49.2 mW of
+release 1.0.
 
 What stays open:
 
-- The tile's control mutants reach 12 of 20 by the top testbench alone
-  against 14, which binds at a release, so the tile's `signoff run
-  --release` fails on that bar (runs signoff_03 and release_1_0). Three
-  attempts did not close it: the tile bench's four-vector run (outside the
-  interface, so it counts only as an extra bench), new caps vectors past the
-  constellation edge, and a probe over every run and 40 more seeds. The
-  specification's test section gives each of the eight survivors and why no
-  input within the interface exposes it. `signoff/pending` lists it as
-  `tile_release_mutants`.
+- The tile's control mutants meet the release bar at exactly 14 of 20. One
+  of the three that are proved equivalent, mutant 108, needs 7 to 9 s of the
+  fixed 11 s processor limit of its proof, and a machine that runs it slower
+  leaves it a survivor and the bar missed. The tile's own draw therefore
+  runs only in `make signoff`, not in CI.
 - The func-mode setup false path to `scan_out` rests on the integration rule
   that the tester reads scan_out only in shift mode. The one into
   `u_tile*/scan_in` is proved on the routed tile by `scripts/scan_in_proof.sh`
   in `make signoff`.
-- The worst hold of the block, +1.9 ps at FF in the top's sign-off and in
-  flat timing, is on a data input of the reorder SRAM, whose view has a
-  typical corner only and carries the doubled derate.
-- The input stream's registers still take 390 hold buffers, because the port
+- The input stream's registers take 604 hold buffers, because the port
   budgets assume that the modem launches at the mean arrival with no
-  clock-to-output delay.
+  clock-to-output delay, and because the flow holds them 20 ps more for
+  flat timing, whose reference register lies among the tiles.
+- The block's worst hold is +5.7 ps at FF, on a scan hop of the QR unit, in
+  the top's sign-off and in flat timing.
 - 48 tile cells still drive nothing at synthesis, in constant padding of
   the factor banks and narrow users of two set-up sums (run signoff_03).
-- The hand-off views are written without derates and are 17 to 58 ps
-  optimistic against the routed top, and at SS their clock-tree-path values
-  leave out the tiles' own latency (run handoff_02). Flat timing binds, and
-  the integration notes publish the routed top's figures.
+- The hand-off views match sign-off at the read-back's driving cell and
+  5 fF load. Their tables are moved by one figure an arc, so at other slews
+  and loads they follow the written model's slope, and output transitions
+  are not corrected. The top's latest latency in the views is 17.3 ps later
+  than flat timing's, which is pessimistic, and the cause was not traced.
+  Only OpenSTA has read the views.
 - The ECO stage (`make tile-eco`, `make top-eco`) was not needed and did not
   run.
 
@@ -134,8 +190,11 @@ levels with mutants at the top (the tile's own draw runs with the full
 sign-off), takes the tile through global placement with the floorplan and
 scan check, breaks that placement in each way that the own layout checks
 look for and expects each check to fail, and runs `signoff run --early` on
-the placed tile and on the top's synthesized netlist. It took 16 minutes
-on 15 cores in clean clones of the release commits, with an empty HOME.
+the placed tile and on the top's synthesized netlist. The tile's design
+bench is its own testbench, and the top's is the top testbench. It took 15 minutes
+in a clean clone of commit `c78a4c8` with an empty HOME and 8 mutant jobs
+(`MUTANT_CORES`, 12 by default), beside the first hand-off run and the
+tile's release run of release 1.1.
 
 The full sign-off is
 
@@ -150,21 +209,23 @@ check over the nine partitions (`scripts/flat_timing.sh`), the layout checks
 self-tests of those checks and the table of the top's hold buffers by
 endpoint (`scripts/hold_buffers.py`), and fails where any of them fails. A level is rebuilt from an empty folder when the content of
 its inputs changed. The tile's sign-off runs beside the top's build, and the
-top's beside the flat timing and gate-level runs. From a clean clone it took
-114 minutes on 8 flow threads (run signoff_04).
+top's beside the flat timing and gate-level runs. From a clean clone with an
+empty build it took 114 minutes on 8 flow threads (run signoff_04), and 67
+with the tile kept (run signoff_06).
 
-The release bars are checked after `make signoff` on its build, with
+The release bars are checked after `make signoff` on its build, the tile
+first, with
 
+    signoff run signoff/sd_tile.toml --release --out build/signoff/sd_tile
     signoff run signoff/sd_top.toml --release --out build/release/sd_top
-    signoff run signoff/sd_tile.toml --release --out build/release/sd_tile
 
-Their output must stay outside `build/signoff`, because the top's `levels`
-check reads the newest tile report there, and a failing tile `--release`
-report would fail it (run signoff_03).
+The top's `levels` check reads the newest tile report in `build/signoff`, so
+the tile's release report goes there only once it passes. A failing one
+would fail the top (run signoff_03).
 
 Other targets are `make tile-final`, `make tile-views`, `make top-final`,
 `make tile-eco` and `make top-eco` (the ECO stage on a copy of the routed
-database, not needed by runs signoff_03 and signoff_04), `make handoff` (views of both levels with a manifest, the ring pin report and a read-back of the top's views), `make flat-timing`, `make
+database, not needed by runs signoff_03 to signoff_06), `make handoff` (early and late views of both levels at SS and FF, stand-alone SDC of each mode, a manifest, the ring pin report and a read-back of both levels' views and SDC, with its self-test), `make flat-timing`, `make
 clock-skew`, `make gate-scan`, `make gate-reset`, `make pictures` and `make
 power-sources` (see `Makefile`, `flow/flow.mk` and `flow/top.mk`). Builds go
 to `build/`. The sign-off configurations are `signoff/sd_tile.toml` and
@@ -183,7 +244,7 @@ picture) and ImageMagick (`make pictures`).
 | Path | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `sd_pkg.sv` holds the sizes |
-| `tb/` | top-level testbench and the own SRAM macro models |
+| `tb/` | top and tile testbenches and the own SRAM macro models |
 | `model/` | bit-exact reference model, its self-test and the case generator |
 | `tests/` | generated cases, the unit benches and the gate-level scan and reset runs |
 | `constraints/` | SDC of both levels, both modes |
