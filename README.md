@@ -23,8 +23,10 @@ routed tile alone is shown in `doc/images/sd_tile_routed.png`.
 
 Release 1.1 is commit `d24c177`. Run signoff_06 (`runs/signoff_06.rst`) ran
 `make signoff` in a clean clone of that commit with an empty HOME, on 8 flow
-threads, in 67 minutes. It kept the tile of run signoff_05, because no tile
-input had changed, and that tile is byte for byte the tile of release 1.0.
+threads, in 67 minutes. Its build folder held only the tile of run
+signoff_05 (built from an empty folder), which the script kept because no
+tile input had changed, and that tile is byte for byte the tile of release
+1.0.
 It rebuilt the top to GDS and ended with the tile's and the top's whole
 `signoff run --record` at **SIGNOFF PASS** (27 and 29 checks), with every
 own check of the script passed. The commits after `d24c177` add records,
@@ -66,7 +68,9 @@ The RTL is that of commit `834efac`, as in release 1.0. Run signoff_05, the
 first `make signoff` of this release, missed the clock check over the nine
 partitions (123.7 ps at SS) with a 30% slew margin from placement on, and
 led to the last change (`runs/signoff_05.rst`). Design review rows 22 to 27
-give each fault, its fix and its run.
+give each fault, its fix and its run. The hand-off of this build is run
+handoff_03 (`runs/handoff_03.rst`), and `doc/integration.rst` gives its
+figures. The specification states revision 1.1.
 
 ## Release 1.0
 
