@@ -195,10 +195,10 @@ sign-off), takes the tile through global placement with the floorplan and
 scan check, breaks that placement in each way that the own layout checks
 look for and expects each check to fail, and runs `signoff run --early` on
 the placed tile and on the top's synthesized netlist. The tile's design
-bench is its own testbench, and the top's is the top testbench. It took 15 minutes
-in a clean clone of commit `c78a4c8` with an empty HOME and 8 mutant jobs
-(`MUTANT_CORES`, 12 by default), beside the first hand-off run and the
-tile's release run of release 1.1.
+bench is its own testbench, and the top's is the top testbench. It took 17 minutes
+in a clean clone of commit `67ad58f` with an empty HOME and 6 mutant jobs
+(`MUTANT_CORES`, 12 by default), beside the top's release run of release
+1.1. The later commits change only documents and records.
 
 The full sign-off is
 
