@@ -177,7 +177,7 @@ unset -nocomplain ::env(SCAN_CONTROLS_FREE) ::env(SRAM_HOLD_MARGIN) ::env(PORT_H
 set ::SIGNOFF_MODE     $mode
 set ::clock_tree_built 1
 
-read_sdc $repository/constraints/sd_top.sdc
+read_sdc [setting FLAT_SDC $repository/constraints/sd_top.sdc]
 set_propagated_clock [all_clocks]
 
 # OpenSTA passes no clock edge through an ASAP7 clock gate whose test

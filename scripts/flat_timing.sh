@@ -13,6 +13,8 @@ top_netlist=$top_results/6_final.v
 top_spef=$top_results/6_final.spef
 tile_netlist=$tile_results/6_final.v
 tile_spef=$tile_results/6_final.spef
+sdc=$repository/constraints/sd_top.sdc
+scan_out=timed
 out=$repository/build/flat
 checks="timing skew"
 corners="slow fast"
@@ -26,6 +28,8 @@ usage: $0 [options]
   --top-spef FILE      default $top_spef (none: top without parasitics)
   --tile-netlist FILE  default $tile_netlist
   --tile-spef FILE     default $tile_spef
+  --sdc FILE           default $sdc
+  --scan-out MODE      timed, or held where a gate holds the ports in func mode; default $scan_out
   --out DIR            default $out
   --checks LIST        default "$checks"
   --corners LIST       default "$corners"
@@ -41,6 +45,8 @@ while [ $# -gt 0 ]; do
     --top-spef)     top_spef=$2 ;;
     --tile-netlist) tile_netlist=$2 ;;
     --tile-spef)    tile_spef=$2 ;;
+    --sdc)          sdc=$2 ;;
+    --scan-out)     scan_out=$2 ;;
     --out)          out=$2 ;;
     --checks)       checks=$2 ;;
     --corners)      corners=$2 ;;
@@ -54,6 +60,8 @@ export FLAT_TOP_NETLIST=$top_netlist
 export FLAT_TOP_SPEF=$top_spef
 export FLAT_TILE_NETLIST=$tile_netlist
 export FLAT_TILE_SPEF=$tile_spef
+export FLAT_SDC=$(realpath "$sdc")
+export FLAT_SCAN_OUT=$scan_out
 mkdir -p "$out"
 
 # ----------------------------------------------------------------------

@@ -40,12 +40,32 @@ if {$mode eq "func"} {
   set_false_path -setup -through [get_pins {u_tile*/scan_in[*]}]
 }
 
+# With FLAT_SCAN_OUT set to held, each scan_out port has a gate that
+# scan_en closes, so in func mode every port must be a constant 0 and the
+# hop to the ports has no path.
+set scan_out_held [expr {[setting FLAT_SCAN_OUT timed] eq "held"}]
+set held_ports 0
+set scan_ports 0
+if {$scan_out_held && $mode eq "func"} {
+  set pins [[sta::top_instance] pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {![string match {scan_out\[*\]} [get_full_name $pin]]} continue
+    incr scan_ports
+    if {[sta::pin_sim_logic_value $pin] eq "0"} {
+      incr held_ports
+    }
+  }
+  $pins finish
+}
+
 set expected {}
 foreach check {setup hold} {
   set groups {}
   dict for {bus order} $orders {
     foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
       if {$bus eq "scan" && $check eq "setup" && $mode eq "func" && $to in {tile0 tile1 tile2 tile3 tile4 tile5 tile6 tile7 port}} continue
+      if {$bus eq "scan" && $scan_out_held && $mode eq "func" && $to eq "port"} continue
       lappend groups "$bus $from>$to"
     }
   }
@@ -177,6 +197,14 @@ foreach check {setup hold} {
     puts [format $row ODD $corner $mode $check $bus $pair [format %.1f $slack] $endpoint]
     incr misses
   }
+}
+
+if {$scan_out_held && $mode eq "func"} {
+  set status [expr {$scan_ports == 8 && $held_ports == 8 ? "ok" : "MISS"}]
+  if {$status ne "ok"} {
+    incr misses
+  }
+  puts [format $row $status $corner $mode held scan port - "$held_ports of $scan_ports scan_out ports at constant 0"]
 }
 
 puts [format "flat timing %s %s: %d groups failed, %d s" $corner $mode $misses [expr {[clock seconds] - $started}]]

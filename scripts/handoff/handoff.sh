@@ -9,21 +9,29 @@ repository=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$repository"
 
 usage() {
-  echo "usage: $0 [--build DIR] [--out DIR]" >&2
+  echo "usage: $0 [--build DIR] [--out DIR] [--top-variant NAME] [--top-sdc FILE] [--top-signoff NAME]" >&2
   exit 2
 }
 
 build=build
 out=
+top_variant=base
+top_sdc=constraints/sd_top.sdc
+top_signoff=sd_top
 while [[ $# -gt 0 ]]; do
   [[ $# -ge 2 ]] || usage
   case $1 in
-    --build) build=$2 ;;
-    --out)   out=$2 ;;
-    *)       usage ;;
+    --build)       build=$2 ;;
+    --out)         out=$2 ;;
+    --top-variant) top_variant=$2 ;;
+    --top-sdc)     top_sdc=$2 ;;
+    --top-signoff) top_signoff=$2 ;;
+    *)             usage ;;
   esac
   shift 2
 done
+[[ -f $top_sdc ]] || { echo "FAIL  no $top_sdc"; exit 2; }
+top_sdc=$(realpath "$top_sdc")
 
 build=$(cd "$build" 2>/dev/null && pwd) || { echo "FAIL  no build folder"; exit 2; }
 out=${out:-$build/handoff}
@@ -32,8 +40,13 @@ flow_home=${FLOW_HOME:-/opt/orfs/flow}
 status=0
 
 tile_results=$build/sd_tile/results/asap7/sd_tile/base
-top_results=$build/sd_top/results/asap7/sd_top/base
+top_results=$build/sd_top/results/asap7/sd_top/$top_variant
 tile_views=$build/sd_tile/views
+
+# The top may be an ECO of the routed top, with its own SDC and sign-off.
+declare -A results_of=([sd_tile]=$tile_results [sd_top]=$top_results)
+declare -A sdc_of=([sd_tile]=$repository/constraints/sd_tile.sdc [sd_top]=$top_sdc)
+declare -A signoff_of=([sd_tile]=sd_tile [sd_top]=$top_signoff)
 
 # ----------------------------------------------------------------------
 # Inputs
@@ -46,7 +59,7 @@ for file in "$tile_results"/6_final.{gds,odb,v,spef} "$top_results"/6_final.{gds
     missing=1
   fi
 done
-for folder in "$build"/signoff/sd_tile/liberty "$build"/signoff/sd_top/liberty; do
+for folder in "$build"/signoff/sd_tile/liberty "$build/signoff/$top_signoff/liberty"; do
   if [[ ! -d $folder ]]; then
     echo "FAIL  no $folder (the read-back times with sign-off's Liberty copies)"
     missing=1
@@ -83,7 +96,7 @@ step() {
 # ASAP7 ships one OpenRCX rule set, so the flow's SPEF serves both
 # corners.
 for level in sd_tile sd_top; do
-  results=$build/$level/results/asap7/$level/base
+  results=${results_of[$level]}
   cp "$results/6_final.gds"  "$out/$level/$level.gds"
   cp "$results/6_final.v"    "$out/$level/$level.v"
   cp "$results/6_final.spef" "$out/$level/$level.spef"
@@ -99,7 +112,7 @@ flow() {
   make --no-print-directory -C "$flow_home" \
     DESIGN_CONFIG="$repository/flow/$level/config.mk" \
     WORK_HOME="$work/$level" \
-    RESULTS_DIR="$build/$level/results/asap7/$level/base" \
+    RESULTS_DIR="${results_of[$level]}" \
     TILE_VIEWS="$tile_views" \
     NUM_CORES=1 \
     "$@"
@@ -143,9 +156,9 @@ measure_routed() {
   flow "$level" run RUN_SCRIPT="$repository/scripts/handoff/measure.tcl" \
     RUN_LOG_NAME_STEM="measure_$name" CORNERS=$corner SIGNOFF_MODE=$mode SCAN_CONTROLS_FREE=0 \
     MEASURE_SOURCE=routed MEASURE_SDC="$sdc" \
-    MEASURE_ODB="$build/$level/results/asap7/$level/base/6_final.odb" \
-    MEASURE_SPEF="$build/$level/results/asap7/$level/base/6_final.spef" \
-    MEASURE_LIBERTY_COPIES="$build/signoff/$level/liberty" MEASURE_OUT="$readback/$name.tsv" "$@"
+    MEASURE_ODB="${results_of[$level]}/6_final.odb" \
+    MEASURE_SPEF="${results_of[$level]}/6_final.spef" \
+    MEASURE_LIBERTY_COPIES="$build/signoff/${signoff_of[$level]}/liberty" MEASURE_OUT="$readback/$name.tsv" "$@"
 }
 
 measure_view() {
@@ -156,7 +169,7 @@ measure_view() {
     MEASURE_LIB_EARLY="$early" MEASURE_LIB_LATE="$late" MEASURE_LEF="$out/$level/$level.lef" \
     MEASURE_WRAPPER="$readback/${level}_wrapper.v" MEASURE_WRAPPER_TOP="${level}_wrapper" \
     MEASURE_REFERENCE="$readback/${level}_func_${corner}_reference.tsv" \
-    MEASURE_LIBERTY_COPIES="$build/signoff/$level/liberty" MEASURE_OUT="$readback/$name.tsv"
+    MEASURE_LIBERTY_COPIES="$build/signoff/${signoff_of[$level]}/liberty" MEASURE_OUT="$readback/$name.tsv"
 }
 
 # ----------------------------------------------------------------------
@@ -167,10 +180,10 @@ measure_view() {
 # the derates and gives one clock-to-output delay per arc. The top's raw
 # view is written from an SDC without its driving cell, because the view
 # writer would count that cell into every arc.
-sed '/^[[:space:]]*set_driving_cell /d' constraints/sd_top.sdc > "$work/sd_top_views.sdc"
-if [[ $(grep -c '^[[:space:]]*set_driving_cell ' constraints/sd_top.sdc) -ne 1 ]] || \
+sed '/^[[:space:]]*set_driving_cell /d' "$top_sdc" > "$work/sd_top_views.sdc"
+if [[ $(grep -c '^[[:space:]]*set_driving_cell ' "$top_sdc") -ne 1 ]] || \
    grep -q 'set_driving_cell' "$work/sd_top_views.sdc"; then
-  echo "FAIL  constraints/sd_top.sdc does not hold exactly one set_driving_cell line"
+  echo "FAIL  $top_sdc does not hold exactly one set_driving_cell line"
   exit 1
 fi
 
@@ -179,7 +192,7 @@ for level in sd_tile sd_top; do
   for mode in func shift; do
     for corner in slow fast; do
       launch "${level}_${mode}_${corner}_signoff" measure_routed $level $mode $corner \
-        "$repository/constraints/$level.sdc" "${level}_${mode}_${corner}_signoff"
+        "${sdc_of[$level]}" "${level}_${mode}_${corner}_signoff"
     done
   done
 done
@@ -203,7 +216,7 @@ settle
 for level in sd_tile sd_top; do
   cp "$work/raw/$level/$level.lef" "$out/$level/$level.lef"
   step "wrapper_$level" "$python" scripts/handoff/views.py wrapper \
-    --netlist "$build/$level/results/asap7/$level/base/6_final.v" --module $level \
+    --netlist "${results_of[$level]}/6_final.v" --module $level \
     --out "$readback/${level}_wrapper.v"
   for mode in func shift; do
     step "reference_${level}_$mode" "$python" scripts/handoff/views.py reference \
@@ -215,7 +228,7 @@ for level in sd_tile sd_top; do
         --session "$readback/${level}_${mode}_${corner}_signoff.tsv" \
         --out "$readback/${level}_${mode}_${corner}_reference.tsv"
     done
-    step "sdc_${level}_$mode" tclsh scripts/handoff/resolve_sdc.tcl "constraints/$level.sdc" $mode \
+    step "sdc_${level}_$mode" tclsh scripts/handoff/resolve_sdc.tcl "${sdc_of[$level]}" $mode \
       "$readback/${level}_${mode}_reference.txt" "$out/$level/${level}_$mode.sdc"
   done
 done
@@ -299,7 +312,8 @@ step pin_map "$python" scripts/handoff/pin_map.py --def "$top_results/6_final.de
 # ----------------------------------------------------------------------
 # Manifest
 # ----------------------------------------------------------------------
-step manifest "$python" scripts/handoff/manifest.py --build "$build" --out "$out"
+step manifest "$python" scripts/handoff/manifest.py --build "$build" --out "$out" \
+  --top-variant "$top_variant" --top-signoff "$top_signoff"
 cat "$work/ring_pins.out"
 sed -n '/^Files/q;p' "$out/manifest.txt"
 
