@@ -81,13 +81,14 @@ for patch in eco/*.patch; do
     || problem "inputs: $patch is not applied in $src, run make eco-sources"
 done
 
-# Copies of the ECO netlist with the gate of one port removed, which
-# leaves the port undriven, or with its B pin tied low
-python3 - "$eco_netlist" "$out/gate_missing.v" "$out/gate_tied.v" $victim > "$out/copies.log" 2>&1 <<'EOF'
+# Copies of the ECO netlist in which the gate of one port is removed,
+# which leaves the port undriven, has its B pin tied low, or is replaced
+# by a constant high
+python3 - "$eco_netlist" "$out" $victim > "$out/copies.log" 2>&1 <<'EOF'
 import re
 import sys
 
-source, missing, tied, victim = sys.argv[1:]
+source, out, victim = sys.argv[1:]
 with open(source) as netlist:
     text = netlist.read()
 found = re.search(r"\n\s*\S+\s+\\?eco_scan_out_gate_%s\s*\((.*?)\);" % victim, text, re.S)
@@ -96,13 +97,17 @@ if not found:
 statement, count = re.subn(r"\.B\([^()]*\)", ".B(1'b0)", found.group(0))
 if count != 1:
     sys.exit("no B pin on eco_scan_out_gate_%s" % victim)
-with open(missing, "w") as copy:
-    copy.write(text[:found.start()] + text[found.end():])
-with open(tied, "w") as copy:
-    copy.write(text[:found.start()] + statement + text[found.end():])
-print("eco_scan_out_gate_%s removed in %s, its B pin tied low in %s" % (victim, missing, tied))
+copies = {
+    "gate_missing": "",
+    "gate_tied": statement,
+    "gate_high": "\n assign scan_out[%s] = 1'b1;" % victim,
+}
+for name, replacement in copies.items():
+    with open("%s/%s.v" % (out, name), "w") as copy:
+        copy.write(text[:found.start()] + replacement + text[found.end():])
+print("copies of eco_scan_out_gate_%s: removed, B pin tied low, port tied high" % victim)
 EOF
-[[ -s $out/gate_missing.v && -s $out/gate_tied.v ]] \
+[[ -s $out/gate_missing.v && -s $out/gate_tied.v && -s $out/gate_high.v ]] \
   || problem "inputs: no broken copies of $eco_netlist, $(tail -1 "$out/copies.log")"
 
 # RTL copy whose scan_out follows scan_in
@@ -149,6 +154,8 @@ expect reset_base fail "^  unknown sd_top scan_out after edge" \
   bash "$gate/run.sh" --out "$out/reset_base" --reset-cycles 4 reset top "$base_netlist" "$tile_netlist"
 expect reset_gate_missing fail "^  unknown sd_top scan_out after edge" \
   bash "$gate/run.sh" --out "$out/reset_gate_missing" --reset-cycles 4 reset top "$out/gate_missing.v" "$tile_netlist"
+expect reset_gate_high fail "^  unexpected sd_top scan_out after edge" \
+  bash "$gate/run.sh" --out "$out/reset_gate_high" --reset-cycles 4 reset top "$out/gate_high.v" "$tile_netlist"
 
 # A removed gate is seen by the trace alone, to save a third full shift.
 expect scan_gate_missing fail "^trace sd_top chain $victim: chain ends" \
