@@ -80,7 +80,7 @@
   "flow": {
     "config": "flow/sd_top/config.mk",
     "sdc": [
-      "constraints/sd_top.sdc"
+      "build/eco/src/constraints/sd_top.sdc"
     ]
   },
   "goal": {
