@@ -286,14 +286,17 @@ polarity at ``scan_out``  inverted on chains 0 to 6, true on chain 7
 shift clock               ``clk`` at 100 MHz, timed in shift mode
 ========================  ==========================================================
 
-The tester must sample ``scan_out`` only in shift mode. The functional-mode
-timing leaves setup to ``scan_out`` and to the tiles' ``scan_in`` pins
-unchecked. The gate-level shift simulation runs at a 10 ns period without
-delays, so it checks the chain order and polarity and not the shift timing.
-For the tiles' ``scan_in`` pins, a proof on the routed tile
+Each ``scan_out`` port is driven through an AND gate whose other input is
+``scan_en``, so ``scan_out`` is low whenever ``scan_en`` is low and may be
+sampled or timed in any mode. The gates were added as an ECO on the routed
+top of release 1.1 (run eco_01). Sign-off compares ``scan_out`` with the
+RTL in functional mode, and the four-state reset simulation requires it to
+be low after reset. The functional-mode timing leaves setup to the tiles'
+``scan_in`` pins unchecked. A proof on the routed tile
 (``scripts/scan_in_proof.sh``, run by ``make signoff``) shows that with
 ``scan_en`` low no register, clock or output depends on ``scan_in``. The
-exception on ``scan_out`` holds only while scan data is read in shift mode.
+gate-level shift simulation runs at a 10 ns period without delays, so it
+checks the chain order and polarity and not the shift timing.
 
 Power
 =====
@@ -506,8 +509,6 @@ handoff_03).
   the top 29,913 (26,843 at synthesis, run signoff_06), against plan
   estimates of about 28,000 and 16,000. The specification states the
   measured sizes, and all levels hold 267,334 cells.
-* The functional-mode false path to ``scan_out`` rests on the rule that scan
-  data is read only in shift mode.
 * The worst hold of the block is +5.7 ps at FF, on a scan hop of the QR unit
   (``u_qr/g_off_diagonal[5].entry[22]``), in both sign-off and flat timing.
   The SRAM inputs, whose views have a typical corner only, hold at least

@@ -275,7 +275,8 @@ append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1 {*}$route_args
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 \
+  -verbose 1 {*}$route_args
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
 # ----------------------------------------------------------------------

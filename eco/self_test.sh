@@ -157,6 +157,13 @@ expect reset_gate_missing fail "^  unknown sd_top scan_out after edge" \
 expect reset_gate_high fail "^  unexpected sd_top scan_out after edge" \
   bash "$gate/run.sh" --out "$out/reset_gate_high" --reset-cycles 4 reset top "$out/gate_high.v" "$tile_netlist"
 
+# Flat timing's held check on the base, whose ports carry chain data
+base_results=build/sd_top/results/asap7/sd_top/base
+expect flat_held_base fail "^MISS +slow +func +held +scan +port " \
+  bash scripts/flat_timing.sh --checks timing --corners slow --jobs 1 \
+  --top-netlist "$base_netlist" --top-spef "$base_results/6_final.spef" \
+  --sdc "$src/constraints/sd_top.sdc" --scan-out held --out "$out/flat_held_base"
+
 # A removed gate is seen by the trace alone, to save a third full shift.
 expect scan_gate_missing fail "^trace sd_top chain $victim: chain ends" \
   python3 "$gate/scan_chains.py" --cells "$cells" $macros --tile "$tile_netlist" --top "$out/gate_missing.v" \
