@@ -270,3 +270,16 @@ specification and the test or run that must show it.
        at SS (run signoff_05), so placement and the tree keep 20%.
      - The top's electrical check and the nine-partition clock check (runs
        top_hold_01, signoff_05 and signoff_06).
+   * - 28
+     - In functional mode the eight ``scan_out`` ports carried the last
+       lockup latches' data every cycle, and the top SDC set a setup false
+       path to them that rested on the rule that a tester reads
+       ``scan_out`` only in shift mode. An integrator who sampled or timed
+       ``scan_out`` in functional mode was given an unproved exception, and
+       the netlist disagreed with the RTL, which drives the ports low.
+     - medium
+     - An ECO on the routed top puts an AND gate with ``scan_en`` in front
+       of each port, and the ECO's SDC drops the false path. Sign-off
+       compares ``scan_out`` with the RTL in functional mode.
+     - Sign-off of the ECO's top with its frozen base, the ECO's gate-level
+       runs and its self-test (runs eco_01 and signoff_07).

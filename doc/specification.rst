@@ -2,10 +2,11 @@
 Jackstay-SD Sphere Detector Specification
 ==========================================
 
-Revision 1.1. It describes release 1.1: the RTL of commit ``834efac``, the
-tile layout of release 1.0 (run signoff_04) and the top layout of run
-signoff_05, whose flow holds the SRAM and stream inputs with extra margin.
-Revision 1.0 described release 1.0 (commit ``af7e5a0``).
+Revision 1.2. It describes release 1.2: the RTL of commit ``834efac``, the
+tile layout of release 1.0 (run signoff_04), and the top layout of release
+1.1 with one gate in front of each ``scan_out`` port, added as an ECO on the
+routed top (run eco_01). Revision 1.1 described release 1.1 (commit
+``d24c177``) and revision 1.0 release 1.0 (commit ``af7e5a0``).
 
 .. sectnum::
 
@@ -708,8 +709,7 @@ factor banks, the slot queue, the rotation unit, the search state and the
 QR working matrix.
 
 In ``func`` the top's constraints drop the setup checks into the tiles'
-``scan_in`` pins and to the ``scan_out`` ports, and keep both hold checks.
-The first exception is proved on the routed tile netlist by
+``scan_in`` pins and keep their hold checks. The exception is proved on the routed tile netlist by
 ``scripts/scan_in_proof.sh``, which ``make signoff`` runs. Every flip-flop,
 latch and clock gate latch is cut into a free current state and a compare
 point for its next state and its clock. Two copies of the tile that share
@@ -719,10 +719,12 @@ or output may differ. A copy of the netlist in which the first flop of
 chain 0 has its scan enable tied high must fail this proof. The sign-off
 equivalence check of the tile also holds ``scan_en`` at 0, but its report
 does not show whether ``scan_in`` is left free, so it is not relied on here.
-The second exception rests on the integration rule that ``scan_out`` is
-sampled only in ``shift``, where it is timed for setup and hold. In
-``func`` it follows a lockup latch from a functional register and carries
-no function.
+Each chain leaves ``u_tile7`` through a lockup latch and reaches its
+``scan_out`` port through an AND gate with ``scan_en``. In ``func`` the
+case analysis on ``scan_en`` holds every port at 0, so the ports need no
+exception. In ``shift`` they are timed for setup and hold. Sign-off compares ``scan_out``
+with the RTL in ``func``, where the RTL drives it low, and the four-state
+reset simulation of the routed netlists requires it to be 0 after reset.
 
 Tile testbench
 --------------

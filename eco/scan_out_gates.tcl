@@ -115,8 +115,8 @@ utl::info FLW 986 "eco: [dict size $fill] fill cells taken out"
 # ----------------------------------------------------------------------
 # Gates
 # ----------------------------------------------------------------------
-# The gate goes into the port's net, between the output buffer and the
-# pin, at the free place nearest the middle of the two.
+# Each port keeps its output buffer, and the gate goes in front of it, at
+# the free place nearest the buffer.
 set ports {}
 foreach bterm [$block getBTerms] {
   if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> bit]} {
@@ -129,8 +129,8 @@ if {[llength $ports] != 8} {
 
 set taken [dict create]
 set touched {}
-puts $record [format "%-22s %-14s %-18s %-12s %-20s %-10s %s" \
-  gate port driver location fill scan_en distance_um]
+puts $record [format "%-22s %-14s %-12s %-16s %-36s %-10s %s" \
+  gate port buffer location fill scan_en distance_um]
 foreach entry [lsort -integer -index 0 $ports] {
   lassign $entry bit bterm
   set port_net [$bterm getNet]
@@ -140,13 +140,14 @@ foreach entry [lsort -integer -index 0 $ports] {
       set driver $iterm
     }
   }
-  if {$driver eq "" || [llength [$port_net getITerms]] != 1} {
-    utl::error FLW 983 "eco: scan_out\[$bit\] is not driven by one cell alone"
+  if {$driver eq "" || [llength [$port_net getITerms]] != 1 ||
+      ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    utl::error FLW 983 "eco: scan_out\[$bit\] is not driven by one output buffer"
   }
-  set port_point   [centre [[lindex [$bterm getBPins] 0] getBBox]]
-  set driver_point [centre [[$driver getInst] getBBox]]
-  set target [list [expr {([lindex $port_point 0] + [lindex $driver_point 0]) / 2}] \
-                   [expr {([lindex $port_point 1] + [lindex $driver_point 1]) / 2}]]
+  set buffer      [$driver getInst]
+  set buffer_pin  [$buffer findITerm A]
+  set chain_net   [$buffer_pin getNet]
+  set target      [centre [$buffer getBBox]]
 
   set best ""
   set best_distance 0
@@ -183,12 +184,12 @@ foreach entry [lsort -integer -index 0 $ports] {
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
 
-  set chain_net [odb::dbNet_create $block eco_scan_out_chain_$bit]
-  $chain_net setSigType SIGNAL
-  $driver disconnect
-  $driver connect $chain_net
+  set gated_net [odb::dbNet_create $block eco_scan_out_gated_$bit]
+  $gated_net setSigType SIGNAL
+  $buffer_pin disconnect
+  $buffer_pin connect $gated_net
   [$gate findITerm A] connect $chain_net
-  [$gate findITerm Y] connect $port_net
+  [$gate findITerm Y] connect $gated_net
 
   set gate_point [centre [$gate getBBox]]
   set enable ""
@@ -212,9 +213,9 @@ foreach entry [lsort -integer -index 0 $ports] {
   }
   [$gate findITerm B] connect $enable
 
-  lappend touched [$port_net getName] [$chain_net getName] [$enable getName]
-  puts $record [format "%-22s %-14s %-18s %-12s %-20s %-10s %s" \
-    [$gate getName] [$bterm getName] [[$driver getInst] getName] \
+  lappend touched [$chain_net getName] [$gated_net getName] [$enable getName]
+  puts $record [format "%-22s %-14s %-12s %-16s %-36s %-10s %s" \
+    [$gate getName] [$bterm getName] [$buffer getName] \
     "[um $x],[um $y]" [join $fill_names " "] [$enable getName] [um $enable_distance]]
 }
 set touched [lsort -unique $touched]

@@ -97,15 +97,18 @@ if not found:
 statement, count = re.subn(r"\.B\([^()]*\)", ".B(1'b0)", found.group(0))
 if count != 1:
     sys.exit("no B pin on eco_scan_out_gate_%s" % victim)
+output = re.search(r"\.Y\(([^()]*)\)", found.group(0))
+if not output:
+    sys.exit("no Y pin on eco_scan_out_gate_%s" % victim)
 copies = {
     "gate_missing": "",
     "gate_tied": statement,
-    "gate_high": "\n assign scan_out[%s] = 1'b1;" % victim,
+    "gate_high": "\n assign %s = 1'b1;" % output.group(1).strip(),
 }
 for name, replacement in copies.items():
     with open("%s/%s.v" % (out, name), "w") as copy:
         copy.write(text[:found.start()] + replacement + text[found.end():])
-print("copies of eco_scan_out_gate_%s: removed, B pin tied low, port tied high" % victim)
+print("copies of eco_scan_out_gate_%s: removed, B pin tied low, output tied high" % victim)
 EOF
 [[ -s $out/gate_missing.v && -s $out/gate_tied.v && -s $out/gate_high.v ]] \
   || problem "inputs: no broken copies of $eco_netlist, $(tail -1 "$out/copies.log")"
@@ -156,6 +159,14 @@ expect reset_gate_missing fail "^  unknown sd_top scan_out after edge" \
   bash "$gate/run.sh" --out "$out/reset_gate_missing" --reset-cycles 4 reset top "$out/gate_missing.v" "$tile_netlist"
 expect reset_gate_high fail "^  unexpected sd_top scan_out after edge" \
   bash "$gate/run.sh" --out "$out/reset_gate_high" --reset-cycles 4 reset top "$out/gate_high.v" "$tile_netlist"
+
+# The scan_out proof on the ECO and on the base
+expect proof_eco pass "^PASS  scan_out proof" \
+  bash eco/scan_out_proof.sh --out "$out/proof_eco" "$eco_netlist"
+expect proof_base fail "^FAIL  scan_out proof: a state or input with scan_en low drives scan_out high" \
+  bash eco/scan_out_proof.sh --out "$out/proof_base" "$base_netlist"
+expect proof_gate_missing fail "^FAIL  scan_out proof: a state or input with scan_en low drives scan_out high" \
+  bash eco/scan_out_proof.sh --out "$out/proof_gate_missing" "$out/gate_missing.v"
 
 # Flat timing's held check on the base, whose ports carry chain data
 base_results=build/sd_top/results/asap7/sd_top/base

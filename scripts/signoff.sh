@@ -111,6 +111,7 @@ step eco_selftest   bash eco/self_test.sh || status=1
 step check_selftest python3 scripts/test_own_checks.py --jobs 2 --out build/checks/selftest \
   --tile build/sd_tile/results/asap7/sd_tile/base/3_place.def || status=1
 step scan_in_proof  bash scripts/scan_in_proof.sh "$tile_final/6_final.v" || status=1
+step scan_out_proof bash eco/scan_out_proof.sh "$eco_final/6_final.v" || status=1
 step proof_selftest python3 scripts/scan_in_selftest.py "$tile_final/6_final.v" || status=1
 step flat_selftest  bash scripts/flat_timing_selftest.sh --jobs 2 || status=1
 step hold_buffers   python3 scripts/hold_buffers.py "$eco_final/6_final.v" || status=1

@@ -44,13 +44,15 @@ lib  = { slow = "build/sd_tile/views/sd_tile_slow.lib", typical = "build/sd_tile
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
-# scan_out is compared with the RTL, which drives it low, so the gates
-# that scan_en closes are proved in functional mode.
+# The RTL top passes u_tile7's scan_out to the ports, and the comparison
+# takes the tile as a macro whose outputs are free, so with the gates the
+# ports differ from the RTL and scan_out stays listed. eco/scan_out_proof.sh
+# proves on the routed netlist that every port is 0 while scan_en is 0.
 [[inserted]]
 hold   = { scan_en = 0, "u_tile0/scan_in*" = 0, "u_tile4/scan_in*" = 0 }
-ports  = ["scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched by the flow after synthesis; the stitch feeds u_tile0 and u_tile4 from the strip and the turn column, and in functional mode a tile's scan_in reaches only scan inputs that scan_en low deselects"
+reason = "scan flops are swapped in and stitched by the flow after synthesis; the stitch feeds u_tile0 and u_tile4 from the strip and the turn column, and in functional mode a tile's scan_in reaches only scan inputs that scan_en low deselects; scan_out follows u_tile7's scan_out in the RTL, which the comparison leaves free, and is gated by scan_en in the layout"
 
 # ----------------------------------------------------------------------
 # Crossings
