@@ -279,7 +279,10 @@ specification and the test or run that must show it.
        the netlist disagreed with the RTL, which drives the ports low.
      - medium
      - An ECO on the routed top puts an AND gate with ``scan_en`` in front
-       of each port, and the ECO's SDC drops the false path. Sign-off
-       compares ``scan_out`` with the RTL in functional mode.
+       of each port's output buffer, and the ECO's SDC drops the false
+       path. A SAT proof on the routed netlist shows every port at 0 while
+       ``scan_en`` is 0, for any register state and tile output. Sign-off
+       cannot compare ``scan_out`` with the RTL, whose top passes
+       ``u_tile7``'s output, which its comparison leaves free.
      - Sign-off of the ECO's top with its frozen base, the ECO's gate-level
        runs and its self-test (runs eco_01 and signoff_07).

@@ -289,10 +289,12 @@ shift clock               ``clk`` at 100 MHz, timed in shift mode
 Each ``scan_out`` port is driven through an AND gate whose other input is
 ``scan_en``, so ``scan_out`` is low whenever ``scan_en`` is low and may be
 sampled or timed in any mode. The gates were added as an ECO on the routed
-top of release 1.1 (run eco_01). Sign-off compares ``scan_out`` with the
-RTL in functional mode, and the four-state reset simulation requires it to
-be low after reset. The functional-mode timing leaves setup to the tiles'
-``scan_in`` pins unchecked. A proof on the routed tile
+top of release 1.1 (run eco_01). A SAT proof on the routed netlist
+(``eco/scan_out_proof.sh``, run by ``make signoff``) shows every port at 0
+while ``scan_en`` is 0, for any register state and tile output, and the
+four-state reset simulation requires ``scan_out`` to be 0 after reset.
+The functional-mode timing leaves setup to the tiles' ``scan_in`` pins
+unchecked. A proof on the routed tile
 (``scripts/scan_in_proof.sh``, run by ``make signoff``) shows that with
 ``scan_en`` low no register, clock or output depends on ``scan_in``. The
 gate-level shift simulation runs at a 10 ns period without delays, so it

@@ -720,11 +720,14 @@ chain 0 has its scan enable tied high must fail this proof. The sign-off
 equivalence check of the tile also holds ``scan_en`` at 0, but its report
 does not show whether ``scan_in`` is left free, so it is not relied on here.
 Each chain leaves ``u_tile7`` through a lockup latch and reaches its
-``scan_out`` port through an AND gate with ``scan_en``. In ``func`` the
-case analysis on ``scan_en`` holds every port at 0, so the ports need no
-exception. In ``shift`` they are timed for setup and hold. Sign-off compares ``scan_out``
-with the RTL in ``func``, where the RTL drives it low, and the four-state
-reset simulation of the routed netlists requires it to be 0 after reset.
+``scan_out`` port through an AND gate with ``scan_en`` and the port's output
+buffer. In ``func`` the case analysis on ``scan_en`` holds every port at 0,
+so the ports need no exception. In ``shift`` they are timed for setup and
+hold. A SAT proof on the routed netlist (``eco/scan_out_proof.sh``) shows
+every port at 0 while ``scan_en`` is 0, with every register, latch, clock
+gate and macro output free, and the four-state reset simulation of the
+routed netlists requires ``scan_out`` to be 0 after reset. Sign-off's comparison cannot show it, because the RTL top
+passes ``u_tile7``'s ``scan_out``, which the comparison leaves free.
 
 Tile testbench
 --------------
