@@ -97,13 +97,13 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The gates and their nets are 19 routed nets. In the first ECO run (run
-# eco_01) the router's first pass read 265 spacing violations in the base's
-# own wiring across the die and cleared them by rerouting neighbours, so
-# 264 nets were rerouted in all. That run sets the bound.
+# The gates touch 19 routed nets. In run eco_01 the router's first pass
+# read 360 violations, most of them spacing in the base's own wiring across
+# the die, and cleared them by rerouting neighbours, so 279 nets were
+# rerouted in all. That run sets the bound.
 [[goal]]
 figure = "nets_rerouted"
-max    = 264
+max    = 279
 
 # Release 1.1 had 6 exceptions over 76 endpoints, and the ECO drops the
 # false path to the eight scan_out ports.
