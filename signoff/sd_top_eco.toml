@@ -83,11 +83,15 @@ reason = "the scan output gates are an ECO on the routed top of release 1.1, whi
 # ----------------------------------------------------------------------
 # ECO targets
 # ----------------------------------------------------------------------
-# One gate for each scan_out port, and no cell of the base moved or
-# resized.
+# One gate for each scan_out port, and no cell of the base moved, resized
+# or removed. The fill taken out under the gates is not counted as removed.
 [[goal]]
 figure = "cells_added"
 max    = 16
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
 
 [[goal]]
 figure = "cells_moved"
