@@ -19,6 +19,58 @@ end. The clock trunk runs from the northeast pin down the turn column and
 west along the channel between the rows (`doc/images/sd_top_clock.png`). The
 routed tile alone is shown in `doc/images/sd_tile_routed.png`.
 
+## Release 1.2
+
+Release 1.2 is commit `f4da4ef`. It adds one AND gate with `scan_en` in
+front of each `scan_out` port's output buffer, as an ECO on the routed top
+of release 1.1, so that `scan_out` is low whenever `scan_en` is low, and it
+drops the functional-mode false path to `scan_out`. The RTL, constraints
+and flow of release 1.1 are unchanged, and `make` rebuilds the same routed
+top before the ECO (`eco/`, `make top-eco-scan`). Run signoff_07
+(`runs/signoff_07.rst`) ran `make signoff` in a clean clone of that commit,
+with an empty build folder and an empty HOME, on 8 flow threads, in
+@@MINUTES@@ minutes. It built the tile and the top of release 1.1 from
+nothing, applied the ECO, and ended with the tile's and the ECO's top's
+whole `signoff run --record` at **SIGNOFF PASS** (@@TILECHECKS@@ and
+@@TOPCHECKS@@ checks), with every own check of the script passed. The
+commits after `f4da4ef` add records, documents and pictures, and change no
+build input or configuration.
+
+`signoff run --release` on that build (`runs/release_1_2.rst`):
+
+- tile: **SIGNOFF PASS**, 28 checks passed, with its report in
+  `build/signoff/sd_tile`, where the top's `levels` check reads it.
+- top (`signoff/sd_top_eco.toml`): @@TOPRELEASE@@
+
+What changed from release 1.1 (run eco_01, `runs/eco_01.rst`):
+
+- Eight `AND2x2_ASAP7_75t_L` cells were placed in fill next to the output
+  buffers at the strip's north edge, each taking `scan_en` from the nearest
+  pin of its buffer tree. No cell of the base was moved, resized or
+  removed. The `frozen` check, started from the routed top of release 1.1,
+  passed with 8 cells added and 279 nets rerouted: 19 by intent, and the
+  others where the router cleared 247 spacing violations of clock nets,
+  which carry the tree's double-spacing rule, in the base's own wiring.
+- The ECO's SDC has 5 exceptions over 68 endpoints, against 6 over 76. In
+  functional mode the ports are constant under `scan_en`'s case analysis,
+  and shift mode times them for setup and hold (+185.8 ps setup at SS,
+  against +214.7 ps).
+- `eco/scan_out_proof.sh` proves by SAT on the routed netlist that every
+  `scan_out` port is 0 while `scan_en` is 0, for any register state and
+  tile output. The top testbench (by a patch) asserts `scan_out` low in
+  every cycle of every run, the four-state reset simulation of the routed
+  netlists requires it to be 0 after reset, and the scan shift runs
+  through the gates. `eco/self_test.sh` sees each new check fail on a bad
+  input (16 of 16 expectations met).
+- Sign-off's comparison cannot show the ports low, because the RTL top
+  passes `u_tile7`'s `scan_out`, which it takes as a free macro output, so
+  `scan_out*` stays under `[[inserted]]`. `signoff/pending` lists this as
+  `eco_scan_out_compare`.
+
+The hand-off of this build is run handoff_04 (`runs/handoff_04.rst`), and
+`doc/integration.rst` gives its figures. Design review row 28 gives the
+fault, its fix and its runs. The specification states revision 1.2.
+
 ## Release 1.1
 
 Release 1.1 is commit `d24c177`. Run signoff_06 (`runs/signoff_06.rst`) ran
@@ -191,7 +243,9 @@ which `.ci/run` calls. It runs the model's self-test, checks that the committed
 cases equal the generator's output, runs the unit benches of the search, tile
 and QR units, runs `signoff run --only lock,design,bench,coverage` on both
 levels with mutants at the top (the tile's own draw runs with the full
-sign-off), takes the tile through global placement with the floorplan and
+sign-off), runs `signoff run --only lock,design,bench` on the ECO's top with
+its patched testbench (`make eco-sources` writes the patched copies), takes
+the tile through global placement with the floorplan and
 scan check, breaks that placement in each way that the own layout checks
 look for and expects each check to fail, and runs `signoff run --early` on
 the placed tile and on the top's synthesized netlist. The tile's design
@@ -206,13 +260,18 @@ The full sign-off is
 
 which runs `scripts/signoff.sh`. It builds the tile to GDS and writes its
 views one corner a session, builds the top with eight tile instances to GDS,
-runs `signoff run --record` on both levels, the flat timing and the clock
-check over the nine partitions (`scripts/flat_timing.sh`), the layout checks
-(`make own-checks`), the scan shift and four-state reset simulations
-(`tests/gate/run.sh`), the proof of the func-mode scan_in exception, the
-self-tests of those checks and the table of the top's hold buffers by
-endpoint (`scripts/hold_buffers.py`), and fails where any of them fails. A level is rebuilt from an empty folder when the content of
-its inputs changed. The tile's sign-off runs beside the top's build, and the
+applies the scan output ECO to a copy of the routed top (`make
+top-eco-scan`, flow variant `eco`), and runs `signoff run --record` on the
+tile and on the ECO's top (`signoff/sd_top_eco.toml`). On the ECO's top it
+runs the flat timing and the clock check over the nine partitions
+(`scripts/flat_timing.sh`), the layout checks (`make own-checks`), the scan
+shift and four-state reset simulations (`tests/gate/run.sh` and its patched
+copy), the proofs of the func-mode scan_in exception and of scan_out low
+(`eco/scan_out_proof.sh`), the self-tests of those checks
+(`eco/self_test.sh` among them) and the table of the top's hold buffers by
+endpoint (`scripts/hold_buffers.py`), and fails where any of them fails. A
+level, and the ECO, is rebuilt from an empty folder when the content of its
+inputs changed. The tile's sign-off runs beside the top's build, and the
 top's beside the flat timing and gate-level runs. From a clean clone with an
 empty build it took 114 minutes on 8 flow threads (run signoff_04), and 67
 with the tile kept (run signoff_06).
@@ -221,19 +280,23 @@ The release bars are checked after `make signoff` on its build, the tile
 first, with
 
     signoff run signoff/sd_tile.toml --release --out build/signoff/sd_tile
-    signoff run signoff/sd_top.toml --release --out build/release/sd_top
+    signoff run signoff/sd_top_eco.toml --release --out build/release/sd_top_eco
 
 The top's `levels` check reads the newest tile report in `build/signoff`, so
 the tile's release report goes there only once it passes. A failing one
 would fail the top (run signoff_03).
 
 Other targets are `make tile-final`, `make tile-views`, `make top-final`,
-`make tile-eco` and `make top-eco` (the ECO stage on a copy of the routed
-database, not needed by runs signoff_03 to signoff_06), `make handoff` (early and late views of both levels at SS and FF, stand-alone SDC of each mode, a manifest, the ring pin report and a read-back of both levels' views and SDC, with its self-test), `make flat-timing`, `make
+`make top-eco-scan` and `make eco-sources` (the scan output ECO and the
+patched copies of the SDC and tests), `make tile-eco` and `make top-eco`
+(a repair stage on a copy of the routed database, never needed), `make
+handoff` (early and late views of both levels at SS and FF, stand-alone SDC of each mode, a manifest, the ring pin report and a read-back of both levels' views and SDC, with its self-test), `make flat-timing`, `make
 clock-skew`, `make gate-scan`, `make gate-reset`, `make pictures` and `make
 power-sources` (see `Makefile`, `flow/flow.mk` and `flow/top.mk`). Builds go
-to `build/`. The sign-off configurations are `signoff/sd_tile.toml` and
-`signoff/sd_top.toml`, which include the locked limits.
+to `build/`. The sign-off configurations are `signoff/sd_tile.toml`,
+`signoff/sd_top.toml` (the top of release 1.1, whose RTL bench and mutants
+run in CI) and `signoff/sd_top_eco.toml` (the ECO's top, the top of record),
+which include the locked limits. `make handoff` takes the ECO's top.
 
 ## Tools
 
@@ -241,7 +304,8 @@ The project needs the machine's `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts with OpenROAD and its ASAP7 platform, Yosys with
 `read_slang`, OpenSTA (`sta`), Icarus Verilog 13 and Verilator 5 (gate-level
 runs), Python 3.11, the KLayout Python module (for the top's placement
-picture) and ImageMagick (`make pictures`).
+picture), ImageMagick (`make pictures`) and GNU patch (`make eco-sources`,
+which `.ci/run` installs where it is missing).
 
 ## Layout
 
@@ -252,6 +316,7 @@ picture) and ImageMagick (`make pictures`).
 | `model/` | bit-exact reference model, its self-test and the case generator |
 | `tests/` | generated cases, the unit benches and the gate-level scan and reset runs |
 | `constraints/` | SDC of both levels, both modes |
+| `eco/` | scan output ECO: its script, make targets, patches of the SDC and tests, proof, self-test and comparison |
 | `flow/` | ORFS configurations and Tcl hooks of both levels |
 | `scripts/` | sign-off script, layout checks and their self-test, flat timing and clock check, bump points, CI flow script |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
