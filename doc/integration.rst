@@ -4,16 +4,19 @@ Jackstay-SD Detector Integration Notes
 
 .. sectnum::
 
-These notes describe release 1.1 of the detector as it is handed to chip
-integration. Their figures come from run signoff_06 (``make signoff`` in a
-fresh clone of commit ``d24c177``) and from run handoff_03, which ran
-``make handoff`` on that build from commit ``750bfd3`` of the same clone. The
-commits between the two change only records, documents and the hand-off
-self-test. Run signoff_06 rebuilt the top from synthesis and kept the tile of
-the first release 1.1 build, because no tile input had changed. The tile of
-release 1.1 is therefore the tile of release 1.0 byte for byte, and a figure
-of the tile alone that did not change keeps the name of run signoff_04. Each
-table names its run.
+These notes describe release 1.2 of the detector as it is handed to chip
+integration. Release 1.2 is the routed top of release 1.1 with one AND gate
+placed in front of the output buffer of each ``scan_out`` port, added as an
+ECO (run eco_01). The top of record is the ECO's top, built as the flow
+variant ``eco`` and signed off by ``signoff/sd_top_eco.toml``. The figures
+come from run signoff_07, which ran ``make signoff`` from an empty build
+folder in a fresh clone of commit ``f4da4ef`` and applied the ECO, and from
+run handoff_04, which ran ``make handoff`` on that build from the ECO's top.
+
+The tile is the tile of releases 1.0 and 1.1 byte for byte, and a figure of
+the tile alone that did not change keeps the name of run signoff_04. A
+figure that names run signoff_06 was measured on the release 1.1 top, before
+the ECO, and was not taken again. Each table names its run.
 
 Placement in the Modem
 ======================
@@ -32,7 +35,8 @@ Inside the block the strip (SRAM column, QR unit, dispatcher and collector)
 fills the west end, ``u_tile0`` to ``u_tile3`` stand in the north row, and
 ``u_tile4`` to ``u_tile7`` in the south row, turned by 180 degrees. The tiles
 are hardened ``sd_tile`` blocks of 86.832 x 92.880 um. Their origins in the
-top's final DEF are below (run signoff_06, the same as in release 1.0).
+top's final DEF are below (run signoff_07, the same as in releases 1.0 and
+1.1).
 
 ===========  ==================  ======
 Instance     Origin (um)         Orient
@@ -50,8 +54,8 @@ Instance     Origin (um)         Orient
 Pin Map
 =======
 
-The signal pins are placed as below (run handoff_03, ``reports/pin_map.rpt``
-from the top's final DEF, the same as in release 1.0). Positions are pin
+The signal pins are placed as below (run handoff_04, ``reports/pin_map.rpt``
+from the ECO top's final DEF, the same as in release 1.0). Positions are pin
 centres along the edge, x on the north and south edges and y on the west
 edge, measured from the lower left corner of the block. The east edge has no
 pins.
@@ -92,7 +96,7 @@ gated branches are balanced by added buffer stages. Its latency from the
 ``clk`` pin is given below, in func mode with the 5% derates of sign-off.
 The mean arrival at the top's registers is that of sign-off's clock check in
 run signoff_06. The reference register and the earliest and latest register
-come from the sign-off sessions of run handoff_03 on the routed top. The
+come from the sign-off sessions of run handoff_04 on the routed ECO top. The
 latest register counts the tiles' registers as the arrival at the tile's
 ``clk`` pin plus the tile's own insertion in its routed session. The flat
 rows come from the flat clock check of run signoff_06 (late arrivals).
@@ -101,8 +105,8 @@ rows come from the flat clock check of run signoff_06 (late arrivals).
 Latency from the ``clk`` pin (ps)           SS        FF
 ==========================================  ========  ========
 mean arrival at the top's registers         441.9     285.4
-reference register, late                    479.0     305.0
-reference register, early                   404.9     265.8
+reference register, late                    475.3     307.9
+reference register, early                   409.2     263.6
 earliest register, early                    381.7     246.0
 latest register, late, tiles counted        531.1     331.8
 mean arrival, flat, over all registers      490.5     310.5
@@ -117,9 +121,10 @@ mean is the mean of the nine partitions' late means, weighted by their
 registers. The earliest registers are those of the input stream, whose
 clock gate hangs on the strip root 25 ps below the other branches by design.
 The sign-off session of each corner chose its own reference register
-(``u_qr/g_matrix_row[2].g_matrix_column[0].entry_im[10]`` at SS,
-``u_turn/ret_beat[19]`` at FF). At TT the mean arrival at the top's
-registers is 341.8 ps (sign-off's clock check of run signoff_06).
+(``u_dispatcher/end_count[4][6]`` at SS,
+``u_qr/g_matrix_row[3].g_matrix_column[3].entry_im[5]`` at FF). At TT the
+mean arrival at the top's registers is 341.8 ps (sign-off's clock check of
+run signoff_06).
 
 The latest register is ``u_tile2/u_banks/g_bank[1].g_beat[5].beat_q[89]``
 at SS in both the sum and the flat check, and the sum is 17.3 ps later than
@@ -146,8 +151,8 @@ no single register gives its budgets at both corners, and OpenSTA keeps one
 reference pin for both the ``-max`` and the ``-min`` delay of a port. The
 hand-off SDC of each mode names the register nearest to both picks and moves
 each port delay by the largest difference on its optimistic side (section
-Hand-off Views). In run handoff_03 this made every port's slack at most
-4.25 ps smaller than with the project SDC (0.69 ps in release 1.0), and none
+Hand-off Views). In run handoff_04 this made every port's slack at most
+3.65 ps smaller than with the project SDC (4.25 ps in release 1.1), and none
 larger.
 
 The budgets take the modem's launching registers to change their outputs at
@@ -171,7 +176,7 @@ Port figures
 
 The port figures below are those of the routed top at each corner as
 sign-off times it, in func mode, against the edge at the ``clk`` pin (run
-handoff_03, the column "signed off" of ``reports/readback.rpt``). Each
+handoff_04, the column "signed off" of ``reports/readback.rpt``). Each
 is the worst over the port group. Setup and hold include the clock
 uncertainty of the SDC, and a negative setup time means that data may arrive
 after the edge at the pin.
@@ -181,32 +186,33 @@ Port group             Figure (ps)                    SS        FF
 =====================  =============================  ========  ========
 ``s_axis_tdata``       setup                          -102.8    -83.6
 ``s_axis_tdata``       hold                           315.3     225.9
-``s_axis_tuser``       setup                          2.5       -33.3
-``s_axis_tuser``       hold                           306.2     219.3
-``s_axis_tvalid``      setup                          11.0      -29.6
-``s_axis_tvalid``      hold                           292.0     218.4
-``m_axis_tready``      setup                          196.7     88.6
-``m_axis_tready``      hold                           298.9     224.0
-``scan_in``            setup                          -76.8     -73.5
-``scan_in``            hold                           281.9     205.6
-``s_axis_tready``      clock to output, longest       680.9     411.5
-``s_axis_tready``      clock to output, shortest      580.5     354.7
+``s_axis_tuser``       setup                          2.0       -33.8
+``s_axis_tuser``       hold                           306.3     219.4
+``s_axis_tvalid``      setup                          10.5      -30.0
+``s_axis_tvalid``      hold                           292.6     219.0
+``m_axis_tready``      setup                          196.3     88.1
+``m_axis_tready``      hold                           299.4     224.5
+``scan_in``            setup                          -76.5     -73.4
+``scan_in``            hold                           282.1     205.5
+``s_axis_tready``      clock to output, longest       681.5     412.1
+``s_axis_tready``      clock to output, shortest      580.9     355.1
 ``m_axis_tdata``       clock to output, longest       591.9     364.3
-``m_axis_tdata``       clock to output, shortest      491.6     308.3
-``m_axis_tvalid``      clock to output, longest       644.7     399.0
-``m_axis_tvalid``      clock to output, shortest      546.8     343.3
-``scan_out``           clock to output, shortest      1188.4    964.3
+``m_axis_tdata``       clock to output, shortest      491.7     308.4
+``m_axis_tvalid``      clock to output, longest       645.3     399.5
+``m_axis_tvalid``      clock to output, shortest      547.2     343.7
 =====================  =============================  ========  ========
 
-``scan_out`` follows a lockup latch that opens at the falling edge, so its
-setup is timed only in shift mode. ``scan_en`` and ``test_mode`` are held
-low in func mode and have no figure there. ``rst_n`` is asynchronous
-(section Reset).
+``scan_out`` has no figure in func mode. The SDC holds ``scan_en`` at 0 by
+case analysis, and the ECO's gate then holds every ``scan_out`` port at a
+constant 0, so no path reaches it and the top's func-mode views carry no
+arc on it. The top SDC sets no timing exception on ``scan_out`` in either
+mode. ``scan_en`` and ``test_mode`` are held low in func mode and have no
+figure there. ``rst_n`` is asynchronous (section Reset).
 
 The early and late views give these figures and the latencies of section
 Clock. Read back in a wrapper with the hand-off SDC, every figure of both
 levels at SS and FF is between 0.001 and 0.012 ps more pessimistic than the
-signed-off one (run handoff_03), so a modem can time the detector from its
+signed-off one (run handoff_04), so a modem can time the detector from its
 views without added margin.
 
 Shift-mode port figures
@@ -214,17 +220,18 @@ Shift-mode port figures
 
 In scan shift (100 MHz, ``scan_en`` and ``test_mode`` high) the routed top
 gives the figures below as sign-off times it, against the rising edge at the
-``clk`` pin (run handoff_03, shift-mode sessions with the project SDC).
+``clk`` pin (run handoff_04, shift-mode sessions with the project SDC).
 ``scan_out`` changes after the falling edge, which is 5,000 ps after the
-rising one.
+rising one. Its figures include the ECO's AND gate, and its longest clock
+to output at SS is 25.3 ps longer than in release 1.1 (5,729.2 ps).
 
 =================  =============================  ========  ========
 Port group         Figure (ps)                    SS        FF
 =================  =============================  ========  ========
-``scan_in``        setup                          -76.8     -73.5
-``scan_in``        hold                           281.9     205.6
-``scan_out``       clock to output, longest       5729.2    5467.8
-``scan_out``       clock to output, shortest      5600.4    5376.3
+``scan_in``        setup                          -76.5     -73.4
+``scan_in``        hold                           282.1     205.5
+``scan_out``       clock to output, longest       5754.5    5480.7
+``scan_out``       clock to output, shortest      5596.0    5368.1
 =================  =============================  ========  ========
 
 Every other port of both levels keeps its func-mode figure in shift
@@ -237,7 +244,7 @@ libraries, in which the clock gates' clock arc has no condition. With the
 platform's libraries the gates stop the clock while ``test_mode`` is held at
 1. On the release 1.0 build six of the top's eight ``scan_in`` ports and
 seven of the tile's lost their paths in shift that way. The count was not
-taken again on the release 1.1 top.
+taken again on the tops of releases 1.1 and 1.2.
 
 Reset
 =====
@@ -258,7 +265,7 @@ data register without reset.
 The signed-off SDC bounds the path from the pin to the first synchronizer
 stage to one period and gives it no hold check. The views carry this path
 as a setup arc, moved so that the bound's slack equals the routed top's
-(1128.5 ps at SS and 1150.1 ps at FF, run handoff_03). Read as an
+(1128.8 ps at SS and 1150.2 ps at FF, run handoff_04). Read as an
 ordinary setup check, that arc is pessimistic by the internal clock latency.
 
 Test
@@ -270,7 +277,8 @@ chains run from ``scan_in`` through the strip, ``u_tile0`` to ``u_tile3``,
 the turn column and ``u_tile4`` to ``u_tile7`` to ``scan_out``. Within the
 strip each chain runs the flops of one clock gate together. The chains are
 given below (run signoff_06, gate-level shift simulation of the routed
-netlists, 64 bits through each chain). They are the chains of release 1.0.
+netlists, 64 bits through each chain). They are the chains of release 1.0,
+and the ECO changed neither their order nor their polarity.
 
 ========================  ==========================================================
 Item                      Value
@@ -346,8 +354,8 @@ not characterized silicon and their Liberty has a typical corner only, so
 every SRAM timing, power and drop figure is an estimate, and their timing
 carries twice the derate of the standard cells. They have no layout, and
 their cells stay empty in the hand-off GDS. The production memories must
-take their place at the positions below (run signoff_06, the same as in
-release 1.0).
+take their place at the positions below (run signoff_07, the same as in
+releases 1.0 and 1.1).
 
 ==================================  ===================  ================  ======
 Instance                            Macro                Origin (um)       Orient
@@ -362,9 +370,10 @@ Because the SRAM views are typical only, the top's flow repairs hold at
 every SRAM input 20 ps beyond the clock's 10 ps hold uncertainty. The margin
 is the flow setting ``SRAM_HOLD_MARGIN`` in ``flow/sd_top/config.mk``, read in
 ``constraints/sd_top.sdc``, and sign-off and the hand-off leave it unset. In
-run signoff_06 every one of the 253 SRAM inputs holds at least 15 ps at FF.
-The worst is 20.8 ps, on a data input of the reorder SRAM
-(``u_collector/u_reorder/u_macro/wd_in[23]``), both in flat timing and in a
+the flat timing of run signoff_07 every one of the 253 SRAM inputs holds at
+least 15 ps at FF in both modes. The worst is 20.8 ps, on a data input of
+the reorder SRAM (``u_collector/u_reorder/u_macro/wd_in[23]``). Run
+signoff_06 gave the same figure on the same pin, in flat timing and in a
 session on sign-off's own layout and FF parasitics of the top with the
 project SDC in each mode. In release 1.0 the worst SRAM input held only
 1.9 ps. A production memory whose hold time exceeds the fakeram's 50 ps by
@@ -375,9 +384,9 @@ hold buffers on 187 SRAM inputs (run signoff_06, hold buffer table), against
 Hand-off Views
 ==============
 
-The views are built from a routed build with the command below, which took
-7 min 51 s with its self-tests in run handoff_03, with at most two
-one-thread sessions at a time.
+The views are built from a routed build with the command below, with at
+most two one-thread sessions at a time. It took 7 min 51 s with its
+self-tests in run handoff_03, on the release 1.1 top.
 
 ::
 
@@ -436,14 +445,14 @@ The views are then read back once more and compared with the signed-off
 figures (section Port figures). The read-back fails where a figure is
 optimistic, or more pessimistic than 25 ps without a cause listed in
 ``scripts/handoff/readback_causes.txt`` (one line for each port group,
-``LEVEL CORNER GROUP: reason``). The views of release 1.1 need no cause, so
+``LEVEL CORNER GROUP: reason``). The views of release 1.2 need no cause, so
 the file is absent. Its self-test breaks two copies of the tile's SS views
 (a setup arc 5 ps too small and a clock-to-output 40 ps too large), cuts a
 session result in half, gives one port of a hand-off SDC session 1 ps more
 slack than the project SDC gives it and takes another's path away, and feeds
 the SDC resolver an unknown command and a sourced file. Each must fail, and
 the over-pessimistic copy must pass once its cause is listed
-(``reports/views_selftest.log``). In run handoff_03 all 8 cases gave the
+(``reports/views_selftest.log``). In run handoff_04 all 8 cases gave the
 wanted result. The ``rst_n`` arc of the top is moved by the slack of its ``set_max_delay``
 bound instead (section Reset).
 
@@ -475,7 +484,7 @@ inner pins and library cells.
 The project SDC counts the port budgets from a reference register that the
 budget helper picks near the mean clock arrival at each corner. The hand-off
 SDC names the register below instead and moves each delay by the margin
-given, in ps (run handoff_03). The read-back times each routed level
+given, in ps (run handoff_04). The read-back times each routed level
 with both SDCs at SS and FF in both modes, and fails if either SDC times a
 port that the other does not, if a figure moves, or if the hand-off SDC
 gives any port more slack. The last column is the largest slack change over
@@ -487,19 +496,20 @@ Level     Mode   Reference register (clock pin)                                 
 ========  =====  ==================================================================  ======  ======  ======  ======  ======
 sd_tile   func   ``u_rotation/y_re[4]$_DFF_P_``                                      +0.42   -0.10   +0.27   -0.32   -0.69
 sd_tile   shift  ``u_rotation/y_re[4]$_DFF_P_``                                      +0.42   -0.10   +0.27   -0.32   -0.69
-sd_top    func   ``u_qr/g_matrix_row[1].g_matrix_column[0].entry_re[2]$_SDFF_PP0_``  +0.01   -1.82   +2.27   -2.43   -4.25
-sd_top    shift  ``u_qr/g_matrix_row[1].g_matrix_column[0].entry_re[2]$_SDFF_PP0_``  +0.01   -1.82   +2.27   -2.43   -4.25
+sd_top    func   ``u_collector/bank_tag[1][2]$_DFFE_PP_``                            +2.21   -2.17   +0.01   -1.49   -3.65
+sd_top    shift  ``u_collector/bank_tag[1][2]$_DFFE_PP_``                            +2.21   -2.17   +0.01   -1.49   -3.65
 ========  =====  ==================================================================  ======  ======  ======  ======  ======
 
-In run handoff_03 the report found 1,056 facing ring pin pairs, 176 on each
+In run handoff_04 the report found 1,056 facing ring pin pairs, 176 on each
 of the six links between neighbouring tiles, all at an offset of 0.000 um
 and each on M4.
 
 Open Items
 ==========
 
-The items below are known to be open at release 1.1 (runs signoff_06 and
-handoff_03).
+The items below are known to be open at release 1.2 (runs signoff_07 and
+handoff_04). Where an item names an older run, its figure was not taken
+again.
 
 * The tile's control mutants meet the release bar of 70% exactly, with 14
   of 20 caught by the tile's own design bench in run signoff_06 (29 of 30
@@ -508,18 +518,43 @@ handoff_03).
   survivor and the bar missed. The specification's test section gives each
   survivor's reason and the proof's run times.
 * The tile has 33,731 cells placed (32,232 at synthesis, run signoff_04) and
-  the top 29,913 (26,843 at synthesis, run signoff_06), against plan
-  estimates of about 28,000 and 16,000. The specification states the
-  measured sizes, and all levels hold 267,334 cells.
-* The worst hold of the block is +5.7 ps at FF, on a scan hop of the QR unit
-  (``u_qr/g_off_diagonal[5].entry[22]``), in both sign-off and flat timing.
-  The SRAM inputs, whose views have a typical corner only, hold at least
-  20.8 ps (section Memories).
+  the top 29,921, which are the 29,913 of release 1.1 (26,843 at synthesis,
+  run signoff_06) and the 8 gates of the ECO. The plan estimated about
+  28,000 and 16,000. The specification states the measured sizes. All
+  levels held 267,334 cells in run signoff_04, with the release 1.0 top.
+* The worst hold of the block is +4.8 ps at FF, on a scan hop of the QR unit
+  (``u_qr/g_q_row[3].g_q_column[1].entry[8]``, pin SI), in sign-off, and
+  +4.7 ps on the same pin in flat timing. In release 1.1 it was +5.7 ps, on
+  ``u_qr/g_off_diagonal[5].entry[22]``. The gated clock net of the new worst
+  hop is one of the nets that the ECO rerouted, and the cause of the change
+  was not traced further. The SRAM inputs, whose views have a typical corner
+  only, hold at least 20.8 ps (section Memories).
+* The ECO rerouted 279 nets, against the 19 whose pins it changed. The
+  router also cleared 247 spacing violations next to clock nets, which carry
+  the clock tree's double-spacing rule, in the wiring of the release 1.1
+  top. A comparison of the two DEF files found 200 of the rerouted nets by
+  name, and 78 of those are clock nets, among them ``clk``, the trunk and
+  gated clocks of the QR unit and the strip. Sign-off's check of the frozen
+  design found no change in the clock tree. In the sign-off sessions of run
+  handoff_04 the clock arrival at the top's registers differs from release
+  1.1 by at most 2.2 ps at SS and 2.0 ps at FF, the most in the QR unit.
+* ``scan_out`` is kept out of sign-off's comparison with the RTL and with the
+  synthesized netlist (``scan_out*`` under ``[[inserted]]`` in
+  ``signoff/sd_top_eco.toml``, pending row ``eco_scan_out_compare``). The RTL
+  top passes ``u_tile7``'s ``scan_out``, which the comparison takes as a free
+  macro output, so a gated port cannot equal it. ``eco/scan_out_proof.sh``
+  proves instead, by SAT on the routed netlist, that every port is 0 while
+  ``scan_en`` is 0 (section Test).
+* The testbench asserts ``scan_out`` low while ``scan_en`` is low, but in
+  sign-off's gate-level simulation the tiles are simulated from their RTL,
+  whose ``scan_out`` is 0, so that assertion passes with or without the
+  gates. The gates are shown by the SAT proof, the four-state reset
+  simulation and the scan shift simulation of the routed netlists.
 * The input stream's registers carry 604 hold buffers, because the port
   budgets take the modem to launch at the mean arrival with no
   clock-to-output delay, and because the flow holds these inputs 20 ps more
   for flat timing (section Port budgets).
-* The hand-off SDC of the top gives each port up to 4.25 ps less slack than
+* The hand-off SDC of the top gives each port up to 3.65 ps less slack than
   the project SDC, because no single reference register matches the
   sign-off picks at both corners (section Port budgets).
 * The views hold the signed-off figures at the operating point of the
@@ -527,8 +562,8 @@ handoff_03).
   by the same amount, so at another slew or load they follow the raw view's
   slope, which was not checked against the routed levels.
 * The top's latest clock latency adds the tile's insertion from the tile's
-  own session, 17.3 ps later at SS than the flat clock check. The cause
-  was not traced.
+  own session, 17.3 ps later at SS than the flat clock check of run
+  signoff_06. The cause was not traced.
 * The SRAM views are estimates and the GDS holds no SRAM layout.
 * Views are written in func mode only, at SS and FF. Scan timing at the
   modem must use the netlists with the SDC of mode shift, and read the
