@@ -385,8 +385,9 @@ Hand-off Views
 ==============
 
 The views are built from a routed build with the command below, with at
-most two one-thread sessions at a time. It took 7 min 51 s with its
-self-tests in run handoff_03, on the release 1.1 top.
+most two one-thread sessions at a time. It took 8 min 31 s with its
+self-tests in run handoff_04, on the ECO's top, beside the top's release
+run.
 
 ::
 

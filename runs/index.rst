@@ -38,6 +38,9 @@ tile 1.1a        tile   1      routed      +27.1     0          +8.1       0    
 top 1.1a         top    1      routed      +25.7     0          +4.4       0         0    30,810   signoff_05
 tile 1.1         tile   1      routed      +27.1     0          +8.1       0         0    32,232   signoff_06
 top 1.1          top    1      routed      +27.5     0          +5.7       0         0    29,913   signoff_06
+top ECO          top    1      routed      +27.5     .          +4.8       0         .    29,921   eco_01
+tile 1.2         tile   1      routed      +27.1     0          +8.1       0         0    32,232   signoff_07
+top 1.2          top    1      routed      +27.5     0          +4.8       0         0    29,921   signoff_07
 ===============  =====  =====  ==========  ========  =========  =========  ========  ===  =======  ==============
 
 Cell counts are at synthesis for the tile and placed for top 4. Tile D is
@@ -68,9 +71,19 @@ run signoff_06, ``make signoff`` of the release commit ``d24c177``, which
 kept the tile of run signoff_05; their ``signoff run --release`` runs are
 recorded in ``runs/release_1_1.rst``.
 
+Run top ECO is the scan output ECO on the release 1.1 build of run
+signoff_06, judged by sign-off's frozen, timing and comparison checks, whose
+WNS and hold columns it gives. Tile 1.2 and top 1.2 are the builds of run
+signoff_07, ``make signoff`` from an empty build folder of the release
+commit ``f4da4ef``, which rebuilt the tile and the top of release 1.1 (the
+same databases) and applied the ECO; its top is the ECO's, byte for byte
+that of run top ECO. Their ``signoff run --release`` runs are recorded in
+``runs/release_1_2.rst``.
+
 Runs size_02 (cells of the QR unit and the search by group), handoff_01
 (hand-off views, ring pin report and read-back, on the signoff_02 build) and
 handoff_02 (the same on the signoff_04 build, for release 1.0) and
 handoff_03 (early and late views, stand-alone SDC and the read-back of both
-levels on the signoff_06 build, for release 1.1) have records but no row
-above.
+levels on the signoff_06 build, for release 1.1) and handoff_04 (the same
+on the signoff_07 build, from the ECO's top, for release 1.2) have records
+but no row above.

@@ -12,10 +12,11 @@ in `doc/interface.rst` and the review of its plan in `doc/design_review.rst`.
 
 ![Routed top level](doc/images/sd_top_routed.png)
 
-The top level routed (run signoff_06 in `runs/index.rst`): the SRAM column
-and the strip at the west end, u_tile0 to u_tile3 in the north row (R0),
-u_tile4 to u_tile7 in the south row (R180) and the turn column at the east
-end. The clock trunk runs from the northeast pin down the turn column and
+The top level routed with its scan output gates (run signoff_07 in
+`runs/index.rst`): the SRAM column and the strip at the west end, u_tile0
+to u_tile3 in the north row (R0), u_tile4 to u_tile7 in the south row
+(R180) and the turn column at the east end. The eight gates sit at the
+strip's north edge, beside the scan ports. The clock trunk runs from the northeast pin down the turn column and
 west along the channel between the rows (`doc/images/sd_top_clock.png`). The
 routed tile alone is shown in `doc/images/sd_tile_routed.png`.
 
@@ -29,10 +30,10 @@ and flow of release 1.1 are unchanged, and `make` rebuilds the same routed
 top before the ECO (`eco/`, `make top-eco-scan`). Run signoff_07
 (`runs/signoff_07.rst`) ran `make signoff` in a clean clone of that commit,
 with an empty build folder and an empty HOME, on 8 flow threads, in
-@@MINUTES@@ minutes. It built the tile and the top of release 1.1 from
+155 minutes. It built the tile and the top of release 1.1 from
 nothing, applied the ECO, and ended with the tile's and the ECO's top's
-whole `signoff run --record` at **SIGNOFF PASS** (@@TILECHECKS@@ and
-@@TOPCHECKS@@ checks), with every own check of the script passed. The
+whole `signoff run --record` at **SIGNOFF PASS** (27 and
+30 checks), with every own check of the script passed. The
 commits after `f4da4ef` add records, documents and pictures, and change no
 build input or configuration.
 
@@ -58,9 +59,9 @@ What changed from release 1.1 (run eco_01, `runs/eco_01.rst`):
 - `eco/scan_out_proof.sh` proves by SAT on the routed netlist that every
   `scan_out` port is 0 while `scan_en` is 0, for any register state and
   tile output. The top testbench (by a patch) asserts `scan_out` low in
-  every cycle of every run, the four-state reset simulation of the routed
-  netlists requires it to be 0 after reset, and the scan shift runs
-  through the gates. `eco/self_test.sh` sees each new check fail on a bad
+  every cycle with `scan_en` low, in every run. The four-state reset
+  simulation of the routed netlists requires it to be 0 after reset, and
+  the scan shift runs through the gates. `eco/self_test.sh` sees each new check fail on a bad
   input (16 of 16 expectations met).
 - Sign-off's comparison cannot show the ports low, because the RTL top
   passes `u_tile7`'s `scan_out`, which it takes as a free macro output, so
@@ -162,28 +163,32 @@ states revision 1.0.
 
 ## Status
 
-Both levels are signed off by run signoff_06 (above). Flat timing across the
-hierarchy meets every path at SS and FF in both modes, and clock skew over
-the nine partitions is 67.9 ps at SS against 100. The RTL is frozen at
-commit `834efac`.
+The tile and the ECO's top are signed off by run signoff_07 (above). Flat
+timing across the hierarchy meets every path at SS and FF in both modes,
+and clock skew over the nine partitions is 67.8 ps at SS against 100. The
+RTL is frozen at commit `834efac`.
 
 The table below gives each target against its measured figure. All figures
-come from run signoff_06 on the build of commit `d24c177`, whose tile equals
-that of release 1.0, unless the row names another run.
+come from run signoff_07 on the build of commit `f4da4ef`, whose tile and
+routed top before the ECO equal those of release 1.1, unless the row names
+another run.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Clock, 5% OCV, 35 ps uncertainty | 1.176 ns | tile setup +27.1 ps (SS), hold +8.1 ps (FF); top setup +27.5 ps, hold +5.7 ps | met |
-| Flat timing, every path | 0 | worst setup +18.3 ps (SS), worst hold +5.7 ps (FF), both modes | met |
-| Hold at every SRAM input, FF | 15 ps | 20.8 ps in the top's sign-off and in flat timing (1.9 ps in release 1.0) | met |
-| Clock insertion, flat | 600 ps | 513.8 ps SS, 324.7 ps FF | met |
-| Clock skew over nine partitions | 100 ps | 67.9 ps SS, 40.4 ps FF | met |
+| Clock, 5% OCV, 35 ps uncertainty | 1.176 ns | tile setup +27.1 ps (SS), hold +8.1 ps (FF); top setup +27.5 ps, hold +4.8 ps | met |
+| Flat timing, every path | 0 | worst setup +18.7 ps (SS), worst hold +4.7 ps (FF), both modes | met |
+| Hold at every SRAM input, FF | 15 ps | 20.8 ps in flat timing (1.9 ps in release 1.0) | met |
+| Clock insertion, flat | 600 ps | 513.8 ps SS, 325.5 ps FF | met |
+| Clock skew over nine partitions | 100 ps | 67.8 ps SS, 41.2 ps FF | met |
+| `scan_out` with `scan_en` low | 0 | proved 0 on the routed netlist, constant in func timing, 0 after reset | met (run eco_01 and signoff_07) |
+| ECO on the routed top | at most 16 cells added, none moved, resized or removed | 8 added, 0 moved, resized or removed, 279 nets rerouted | met |
+| Timing exceptions | . | 5 over 68 endpoints (6 over 76 in release 1.1) | . |
 | Throughput at the cap | 8 cycles a vector | 8.00 at the top, 64.00 a tile (`FIGURE vector_interval_cycles`) | met |
 | Latency, uncontended | 150 cycles | 111 at the top (`FIGURE latency_cycles`), 89 across a tile | met |
 | Decisions against the model | bit-exact | every bench run at both levels, RTL and gate level | met |
 | Cells over all levels | about 240,000 (estimate) | 267,334 | over the estimate by 11% |
 | Tile size | about 28,000 cells (estimate) | 32,232 at synthesis, 33,731 placed, `CHILDREN_PER_CYCLE` = 1 | over the estimate by 20%; the specification states the measured size |
-| Top size | about 16,000 cells (estimate) | 26,843 at synthesis, 29,913 placed (QR unit 19,100 at synthesis) | over the estimate by 87%; the specification states the measured size |
+| Top size | about 16,000 cells (estimate) | 26,843 at synthesis, 29,921 placed with the 8 ECO gates (QR unit 19,100 at synthesis) | over the estimate by 87%; the specification states the measured size |
 | Tile utilization | 58% | 60.1% routed, cell area over core area (sign-off's `utilisation_pct` 60.6%) | met within 54 to 62% |
 | Top utilization (strip) | 52% | 53.3% routed | met within 48 to 56% |
 | Die | about 2.2:1, at most 85,968 um2 (top) and 8,065 um2 (tile) | 434.376 x 197.910 um (85,967 um2, 2.19:1); tile 86.832 x 92.880 um (8,065 um2) | met |
@@ -193,11 +198,11 @@ that of release 1.0, unless the row names another run.
 | Static IR drop | 3% (2.2% top, 0.8% tile) | top 1.97% with bumps over the SRAM column, tile 0.20% | met |
 | Power at TT, capped workload | . | tile 4.25 mW from its own workload run, top 55.3 mW with its tiles and SRAMs | . |
 | DRC, LVS, routing | clean | both levels clean, no router violations | met |
-| Scan shift, every chain | pass | tile 8 chains of 543 and 544, top 8 chains of 4,785 to 4,794 | met |
-| Four-state reset | no X on control outputs | tile and top, 4 and 16 cycles | met |
+| Scan shift, every chain | pass | tile 8 chains of 543 and 544, top 8 chains of 4,785 to 4,794 through the gates | met |
+| Four-state reset | no X on control outputs | tile and top, 4 and 16 cycles, and the ECO's routed top with `scan_out` at 0 | met |
 | Mutants | 85% and 70% | tile 29 of 30 and 14 of 20 by its own design bench, 16 of 20 with the extra bench; top 26 of 30 and 16 of 20 | met, also at a release |
 | Coverage | 90% lines and branches | tile 99.6% and 99.1% by its design bench, top 99.8% and 99.2% | met |
-| Hand-off views against sign-off | not optimistic, at most 25 ps pessimistic | no figure optimistic, every one within +0.001 to +0.012 ps at SS and FF, both levels; the hand-off SDC gives at most 4.2 ps less slack than the project SDC and never more (run handoff_03) | met |
+| Hand-off views against sign-off | not optimistic, at most 25 ps pessimistic | no figure optimistic, every one within +0.001 to +0.012 ps at SS and FF, both levels; the hand-off SDC gives at most 3.7 ps less slack than the project SDC and never more (run handoff_04) | met |
 | Top hold buffers | . | 1,465 in the final netlist, 206 at SRAM inputs and 604 at the input stream (1,074, 127 and 390 in release 1.0) | . |
 
 The top's power counts each tile at the power of the tile's own sign-off
@@ -212,16 +217,26 @@ What stays open:
   fixed 11 s processor limit of its proof, and a machine that runs it slower
   leaves it a survivor and the bar missed. The tile's own draw therefore
   runs only in `make signoff`, not in CI.
-- The func-mode setup false path to `scan_out` rests on the integration rule
-  that the tester reads scan_out only in shift mode. The one into
-  `u_tile*/scan_in` is proved on the routed tile by `scripts/scan_in_proof.sh`
-  in `make signoff`.
+- `scan_out` stays out of sign-off's comparison with the RTL, because the
+  RTL top passes `u_tile7`'s `scan_out`, which the comparison takes as a free
+  macro output (`eco_scan_out_compare` in `signoff/pending`). The ports are
+  proved low while `scan_en` is low by `eco/scan_out_proof.sh` instead. The
+  top testbench's `scan_out` assertion also runs in sign-off's gate-level
+  simulation, but there the tiles are simulated from their RTL, whose
+  `scan_out` is 0, so it cannot see the gates. The func-mode false path into
+  `u_tile*/scan_in` is proved on the routed tile by
+  `scripts/scan_in_proof.sh` in `make signoff`.
+- The ECO rerouted 279 nets where 19 were touched, because the router
+  cleared spacing violations of clock nets under the tree's double-spacing
+  rule in the base's wiring. 78 of the rerouted nets that a comparison of
+  the two DEF files found by name are clock nets, and the block's worst
+  hold moved from +5.7 to +4.8 ps at FF.
 - The input stream's registers take 604 hold buffers, because the port
   budgets assume that the modem launches at the mean arrival with no
   clock-to-output delay, and because the flow holds them 20 ps more for
   flat timing, whose reference register lies among the tiles.
-- The block's worst hold is +5.7 ps at FF, on a scan hop of the QR unit, in
-  the top's sign-off and in flat timing.
+- The block's worst hold is +4.8 ps at FF, on a scan hop of the QR unit
+  (`u_qr/g_q_row[3].g_q_column[1].entry[8]`), in the top's sign-off.
 - 48 tile cells still drive nothing at synthesis, in constant padding of
   the factor banks and narrow users of two set-up sums (run signoff_03).
 - The hand-off views match sign-off at the read-back's driving cell and
@@ -230,8 +245,10 @@ What stays open:
   are not corrected. The top's latest latency in the views is 17.3 ps later
   than flat timing's, which is pessimistic, and the cause was not traced.
   Only OpenSTA has read the views.
-- The ECO stage (`make tile-eco`, `make top-eco`) was not needed and did not
-  run.
+- The repair stage on a routed database (`make tile-eco`, `make top-eco`)
+  was never needed and has not run. The scan output ECO has its own script.
+- The base holds no spare cells, so any later ECO also places new cells in
+  fill.
 
 ## Using it
 
@@ -249,10 +266,10 @@ the tile through global placement with the floorplan and
 scan check, breaks that placement in each way that the own layout checks
 look for and expects each check to fail, and runs `signoff run --early` on
 the placed tile and on the top's synthesized netlist. The tile's design
-bench is its own testbench, and the top's is the top testbench. It took 17 minutes
-in a clean clone of commit `67ad58f` with an empty HOME and 6 mutant jobs
-(`MUTANT_CORES`, 12 by default), beside the top's release run of release
-1.1. The later commits change only documents and records.
+bench is its own testbench, and the top's is the top testbench. It took
+21 minutes in a clean clone of commit `f4da4ef` with an empty HOME and 4
+mutant jobs (`MUTANT_CORES`, 12 by default), beside run signoff_07's tile
+build.
 
 The full sign-off is
 
@@ -273,8 +290,8 @@ endpoint (`scripts/hold_buffers.py`), and fails where any of them fails. A
 level, and the ECO, is rebuilt from an empty folder when the content of its
 inputs changed. The tile's sign-off runs beside the top's build, and the
 top's beside the flat timing and gate-level runs. From a clean clone with an
-empty build it took 114 minutes on 8 flow threads (run signoff_04), and 67
-with the tile kept (run signoff_06).
+empty build it took 155 minutes on 8 flow threads with the ECO (run
+signoff_07), of which the ECO took about 30.
 
 The release bars are checked after `make signoff` on its build, the tile
 first, with
