@@ -29,19 +29,27 @@ drops the functional-mode false path to `scan_out`. The RTL, constraints
 and flow of release 1.1 are unchanged, and `make` rebuilds the same routed
 top before the ECO (`eco/`, `make top-eco-scan`). Run signoff_07
 (`runs/signoff_07.rst`) ran `make signoff` in a clean clone of that commit,
-with an empty build folder and an empty HOME, on 8 flow threads, in
-155 minutes. It built the tile and the top of release 1.1 from
-nothing, applied the ECO, and ended with the tile's and the ECO's top's
-whole `signoff run --record` at **SIGNOFF PASS** (27 and
-30 checks), with every own check of the script passed. The
-commits after `f4da4ef` add records, documents and pictures, and change no
-build input or configuration.
+with an empty build folder and an empty HOME, on 8 flow threads, in 155
+minutes. It built the tile and the top of release 1.1 from nothing, byte
+for byte as before, applied the ECO, and ended with the tile's and the ECO's
+top's whole `signoff run --record` at **SIGNOFF PASS** (27 and 30 checks),
+with every own check of the script passed. The commits after `f4da4ef` add
+records, documents and pictures, and change no build input or
+configuration.
 
 `signoff run --release` on that build (`runs/release_1_2.rst`):
 
 - tile: **SIGNOFF PASS**, 28 checks passed, with its report in
-  `build/signoff/sd_tile`, where the top's `levels` check reads it.
-- top (`signoff/sd_top_eco.toml`): @@TOPRELEASE@@
+  `build/signoff/sd_tile`, where the top's `levels` check reads it. Its
+  draw caught 29 of 30 and 14 of 20 in control logic by its own design
+  bench, as in release 1.1.
+- top (`signoff/sd_top_eco.toml`): **SIGNOFF PASS**, 31 checks passed,
+  among them `frozen` (no change to ports, pins, outline, clock tree or
+  placement) and all twelve goals, with the ECO's at 8 cells added, none
+  removed, moved or resized, 279 nets rerouted and 5 exceptions over 68
+  endpoints. Its mutant draw caught 26 of 30 and 16 of 20 in control logic
+  by the patched top testbench, and its `levels` check read the tile's
+  passing `--release` report.
 
 What changed from release 1.1 (run eco_01, `runs/eco_01.rst`):
 
