@@ -245,6 +245,9 @@ What stays open:
   flat timing, whose reference register lies among the tiles.
 - The block's worst hold is +4.8 ps at FF, on a scan hop of the QR unit
   (`u_qr/g_q_row[3].g_q_column[1].entry[8]`), in the top's sign-off.
+- Six buffers of the top (`place2355` to `place2360`) hang on the chain
+  nets from `u_tile7`'s `scan_out` pins with their outputs unconnected,
+  left by placement repair. The ECO left them as they were.
 - 48 tile cells still drive nothing at synthesis, in constant padding of
   the factor banks and narrow users of two set-up sums (run signoff_03).
 - The hand-off views match sign-off at the read-back's driving cell and
