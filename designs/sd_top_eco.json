@@ -27,7 +27,7 @@
     "rtl/sd_stream_in.sv",
     "rtl/sd_symbol_setup.sv",
     "rtl/sd_tile.sv",
-    "rtl/sd_top.sv",
+    "build/eco/src/rtl/sd_top.sv",
     "rtl/sd_turn.sv",
     "rtl/sd_vector_buffer.sv"
   ],

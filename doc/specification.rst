@@ -2,11 +2,14 @@
 Jackstay-SD Sphere Detector Specification
 ==========================================
 
-Revision 1.2. It describes release 1.2: the RTL of commit ``834efac``, the
-tile layout of release 1.0 (run signoff_04), and the top layout of release
-1.1 with one gate in front of each ``scan_out`` port, added as an ECO on the
-routed top (run eco_01). Revision 1.1 described release 1.1 (commit
-``d24c177``) and revision 1.0 release 1.0 (commit ``af7e5a0``).
+Revision 1.2.1. It describes release 1.2.1: the RTL of commit ``834efac``
+with the top's ``scan_out`` gated by ``scan_en`` (``eco/sd_top_rtl.patch``),
+the tile layout of release 1.0 (run signoff_04), and the top layout of
+release 1.1 with one gate in front of each ``scan_out`` port, added as an
+ECO on the routed top (run eco_02). Revision 1.2 described release 1.2
+(commit ``f4da4ef``), whose layout had the same gates without the RTL
+change, revision 1.1 release 1.1 (commit ``d24c177``) and revision 1.0
+release 1.0 (commit ``af7e5a0``).
 
 .. sectnum::
 
@@ -723,11 +726,12 @@ Each chain leaves ``u_tile7`` through a lockup latch and reaches its
 ``scan_out`` port through an AND gate with ``scan_en`` and the port's output
 buffer. In ``func`` the case analysis on ``scan_en`` holds every port at 0,
 so the ports need no exception. In ``shift`` they are timed for setup and
-hold. A SAT proof on the routed netlist (``eco/scan_out_proof.sh``) shows
-every port at 0 while ``scan_en`` is 0, with every register, latch, clock
-gate and macro output free, and the four-state reset simulation of the
-routed netlists requires ``scan_out`` to be 0 after reset. Sign-off's comparison cannot show it, because the RTL top
-passes ``u_tile7``'s ``scan_out``, which the comparison leaves free.
+hold. The ECO's RTL, the top with ``eco/sd_top_rtl.patch`` applied, drives
+``scan_out`` as ``u_tile7``'s ``scan_out`` AND ``scan_en``, so sign-off's
+comparison of the routed top with that RTL and with its synthesized
+netlist covers the ports in functional mode. The four-state reset
+simulation of the routed netlists requires ``scan_out`` to be 0 after
+reset.
 
 Tile testbench
 --------------

@@ -7,22 +7,34 @@ ECO_SDC          = $(CURDIR)/$(ECO_SOURCES)/constraints/sd_top.sdc
 ECO_GATE_CELL    = AND2x2_ASAP7_75t_L
 TOP_ECO_RESULTS  = $(TOP_WORK)/results/asap7/sd_top/eco
 
-.PHONY: eco-sources top-eco-scan
+.PHONY: eco-sources top-eco-synth top-eco-scan
 
 # ----------------------------------------------------------------------
 # Patched copies
 # ----------------------------------------------------------------------
-# The constraints and tests of the base stay as they are. The ECO's own
-# versions are these copies with the patches in eco/ applied.
+# The RTL, constraints and tests of the base stay as they are. The ECO's
+# own versions are these copies with the patches in eco/ applied.
 eco-sources:
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)/constraints $(ECO_SOURCES)/tests
-	cp -r tb $(ECO_SOURCES)/
-	cp -r tests/gate $(ECO_SOURCES)/tests/
-	cp constraints/sd_top.sdc $(ECO_SOURCES)/constraints/
-	for patch in $(sort $(wildcard eco/*.patch)); do \
-	  patch -p1 -s -d $(ECO_SOURCES) < $$patch || exit 1; \
-	done
+	bash eco/sources.sh $(ECO_SOURCES)
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+# The patched top is synthesized with the base's script and settings, in
+# a variant of its own. Only its netlist is used, as the reference of the
+# comparison with the ECO's layout.
+TOP_ECO_RTL          = $(CURDIR)/$(ECO_SOURCES)/rtl/sd_top.sv
+TOP_ECO_SYNTH_RESULTS = $(TOP_WORK)/results/asap7/sd_top/eco_synth
+
+top-eco-synth: eco-sources top-views
+	rm -rf $(TOP_ECO_SYNTH_RESULTS) $(TOP_WORK)/logs/asap7/sd_top/eco_synth \
+	  $(TOP_WORK)/reports/asap7/sd_top/eco_synth $(TOP_WORK)/objects/asap7/sd_top/eco_synth
+	base=$$($(TOP_FLOW) -s --no-print-directory print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p'); \
+	files=$$(for file in $$base; do \
+	  [[ $$file == */rtl/sd_top.sv ]] && echo $(TOP_ECO_RTL) || echo $$file; done); \
+	grep -qx '$(TOP_ECO_RTL)' <<< "$$files" || { echo "eco: rtl/sd_top.sv is not among the top's sources"; exit 1; }; \
+	$(TOP_FLOW) FLOW_VARIANT=eco_synth SDC_FILE=$(ECO_SDC) TIMING_SDC=$(ECO_SDC) \
+	  VERILOG_FILES="$$(echo $$files)" $(TOP_ECO_SYNTH_RESULTS)/1_2_yosys.v
 
 # ----------------------------------------------------------------------
 # Layout

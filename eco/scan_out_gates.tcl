@@ -45,6 +45,48 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # ----------------------------------------------------------------------
+# Buffers that drive nothing
+# ----------------------------------------------------------------------
+# Placement repair of the base left buffers whose output reaches no pin.
+# Each is removed, and the net that fed it is routed again.
+set dead {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} continue
+  set lib_cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+  if {$lib_cell eq "" || ![get_property $lib_cell is_buffer]} continue
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+  }
+  if {$loads == 0} {
+    lappend dead $inst
+  }
+}
+
+set touched {}
+foreach inst $dead {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} {
+      lappend inputs [$net getName]
+      lappend touched [$net getName]
+    }
+    $iterm disconnect
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  puts $record "removed [$inst getName] [[$inst getMaster] getName] input [join $inputs { }]"
+  odb::dbInst_destroy $inst
+}
+utl::info FLW 988 "eco: [llength $dead] buffers without a load removed"
+
+# ----------------------------------------------------------------------
 # Scan enable nets
 # ----------------------------------------------------------------------
 # Every net of the scan_en buffer tree carries scan_en itself, so a gate
@@ -128,7 +170,6 @@ if {[llength $ports] != 8} {
 }
 
 set taken [dict create]
-set touched {}
 puts $record [format "%-22s %-14s %-12s %-16s %-36s %-10s %s" \
   gate port buffer location fill scan_en distance_um]
 foreach entry [lsort -integer -index 0 $ports] {

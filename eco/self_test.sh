@@ -113,11 +113,13 @@ EOF
 [[ -s $out/gate_missing.v && -s $out/gate_tied.v && -s $out/gate_high.v ]] \
   || problem "inputs: no broken copies of $eco_netlist, $(tail -1 "$out/copies.log")"
 
-# RTL copy whose scan_out follows scan_in
+# Copy of the patched RTL whose scan_out follows scan_in
+eco_rtl=$src/rtl/sd_top.sv
 mkdir -p "$out/rtl"
-sed 's/^  assign scan_out = scan_chain\[TILES-1\];$/  assign scan_out = scan_in;/' rtl/sd_top.sv > "$out/rtl/sd_top.sv"
-cmp -s rtl/sd_top.sv "$out/rtl/sd_top.sv" && problem "inputs: scan_out assignment not found in rtl/sd_top.sv"
-sed "s#\"rtl/sd_top.sv\"#\"$out/rtl/sd_top.sv\"#" designs/sd_top_eco.json > "$out/bad_rtl.json"
+sed 's/^  assign scan_out = scan_chain\[TILES-1\] & {8{scan_en}};$/  assign scan_out = scan_in;/' "$eco_rtl" > "$out/rtl/sd_top.sv"
+cmp -s "$eco_rtl" "$out/rtl/sd_top.sv" && problem "inputs: scan_out assignment not found in $eco_rtl"
+sed "s#\"$eco_rtl\"#\"$out/rtl/sd_top.sv\"#" designs/sd_top_eco.json > "$out/bad_rtl.json"
+cmp -s designs/sd_top_eco.json "$out/bad_rtl.json" && problem "inputs: $eco_rtl not listed in designs/sd_top_eco.json"
 for name in good_rtl bad_rtl; do
   design=designs/sd_top_eco.json
   [[ $name == bad_rtl ]] && design=$out/bad_rtl.json
@@ -159,14 +161,6 @@ expect reset_gate_missing fail "^  unknown sd_top scan_out after edge" \
   bash "$gate/run.sh" --out "$out/reset_gate_missing" --reset-cycles 4 reset top "$out/gate_missing.v" "$tile_netlist"
 expect reset_gate_high fail "^  unexpected sd_top scan_out after edge" \
   bash "$gate/run.sh" --out "$out/reset_gate_high" --reset-cycles 4 reset top "$out/gate_high.v" "$tile_netlist"
-
-# The scan_out proof on the ECO and on the base
-expect proof_eco pass "^PASS  scan_out proof" \
-  bash eco/scan_out_proof.sh --out "$out/proof_eco" "$eco_netlist"
-expect proof_base fail "^FAIL  scan_out proof: a state or input with scan_en low drives scan_out high" \
-  bash eco/scan_out_proof.sh --out "$out/proof_base" "$base_netlist"
-expect proof_gate_missing fail "^FAIL  scan_out proof: a state or input with scan_en low drives scan_out high" \
-  bash eco/scan_out_proof.sh --out "$out/proof_gate_missing" "$out/gate_missing.v"
 
 # Flat timing's held check on the base, whose ports carry chain data
 base_results=build/sd_top/results/asap7/sd_top/base

@@ -79,12 +79,14 @@ build_level top build/sd_top "$top_final/6_final.gds" make top-final
 # ----------------------------------------------------------------------
 # Scan output ECO
 # ----------------------------------------------------------------------
-# The top of record is the routed top with its scan output gates. The ECO
-# is redone when it or the routed top changes.
+# The top of record is the routed top with its scan output gates, and the
+# patched RTL synthesized for the comparison. The ECO is redone when it or
+# the routed top changes.
 eco_final=build/sd_top/results/asap7/sd_top/eco
-inputs=(eco/scan_out_gates.tcl eco/eco.mk eco/*.patch constraints/sd_top.sdc tb/sd_top_tb.sv tests/gate/*
+inputs=(eco/scan_out_gates.tcl eco/eco.mk eco/sources.sh eco/*.patch rtl/*.sv constraints/sd_top.sdc
+        tb/sd_top_tb.sv tests/gate/* flow/top.mk flow/sd_top/config.mk flow/common/synth.tcl
         "$top_final/6_final.odb" "$top_final/6_final.spef")
-build_level eco build/eco "$eco_final/6_final.gds" make top-eco-scan
+build_level eco build/eco "$eco_final/6_final.gds" bash -c "make top-eco-synth && make top-eco-scan"
 make eco-sources > "$logs/eco_sources.log" 2>&1 || { echo "FAIL  eco_sources"; exit 1; }
 
 wait $tile_signoff || status=1
@@ -111,7 +113,6 @@ step eco_selftest   bash eco/self_test.sh || status=1
 step check_selftest python3 scripts/test_own_checks.py --jobs 2 --out build/checks/selftest \
   --tile build/sd_tile/results/asap7/sd_tile/base/3_place.def || status=1
 step scan_in_proof  bash scripts/scan_in_proof.sh "$tile_final/6_final.v" || status=1
-step scan_out_proof bash eco/scan_out_proof.sh "$eco_final/6_final.v" || status=1
 step proof_selftest python3 scripts/scan_in_selftest.py "$tile_final/6_final.v" || status=1
 step flat_selftest  bash scripts/flat_timing_selftest.sh --jobs 2 || status=1
 step hold_buffers   python3 scripts/hold_buffers.py "$eco_final/6_final.v" || status=1

@@ -7,7 +7,7 @@ design   = "designs/sd_top_eco.json"
 patience = 4
 
 [files]
-synth = "build/sd_top/results/asap7/sd_top/base/1_2_yosys.v"
+synth = "build/sd_top/results/asap7/sd_top/eco_synth/1_2_yosys.v"
 odb   = "build/sd_top/results/asap7/sd_top/eco/6_final.odb"
 gds   = "build/sd_top/results/asap7/sd_top/eco/6_final.gds"
 
@@ -44,15 +44,11 @@ lib  = { slow = "build/sd_tile/views/sd_tile_slow.lib", typical = "build/sd_tile
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
-# The RTL top passes u_tile7's scan_out to the ports, and the comparison
-# takes the tile as a macro whose outputs are free, so with the gates the
-# ports differ from the RTL and scan_out stays listed. eco/scan_out_proof.sh
-# proves on the routed netlist that every port is 0 while scan_en is 0.
 [[inserted]]
 hold   = { scan_en = 0, "u_tile0/scan_in*" = 0, "u_tile4/scan_in*" = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched by the flow after synthesis; the stitch feeds u_tile0 and u_tile4 from the strip and the turn column, and in functional mode a tile's scan_in reaches only scan inputs that scan_en low deselects; scan_out follows u_tile7's scan_out in the RTL, which the comparison leaves free, and is gated by scan_en in the layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis; the stitch feeds u_tile0 and u_tile4 from the strip and the turn column, and in functional mode a tile's scan_in reaches only scan inputs that scan_en low deselects"
 
 # ----------------------------------------------------------------------
 # Crossings
@@ -78,20 +74,23 @@ reason = "each scan chain leaves the strip and the turn column through a lockup 
 [frozen]
 start  = "build/sd_top/results/asap7/sd_top/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the scan output gates are an ECO on the routed top of release 1.1, which keeps its pins, outline, clock tree and every placed cell"
+except = ["place2355", "place2356", "place2357", "place2358", "place2359", "place2360"]
+reason = "the scan output gates are an ECO on the routed top of release 1.1, which keeps its pins, outline, clock tree and every placed cell; the six buffers listed drive no pin in the base, left so by placement repair, and the ECO removes them"
 
 # ----------------------------------------------------------------------
 # ECO targets
 # ----------------------------------------------------------------------
-# One gate for each scan_out port, and no cell of the base moved, resized
-# or removed. The fill taken out under the gates is not counted as removed.
+# One gate for each scan_out port and no cell of the base moved or
+# resized. The six buffers that drive nothing are the only cells removed,
+# and the fill taken out under the gates is not counted as removed.
 [[goal]]
 figure = "cells_added"
 max    = 16
 
 [[goal]]
 figure = "cells_removed"
-max    = 0
+min    = 6
+max    = 6
 
 [[goal]]
 figure = "cells_moved"
@@ -101,13 +100,14 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The gates touch 19 routed nets. In run eco_01 the router's first pass
-# read 360 violations, most of them spacing in the base's own wiring across
-# the die, and cleared them by rerouting neighbours, so 279 nets were
-# rerouted in all. That run sets the bound.
+# The ECO touches 19 routed nets. The router, reading the base's wiring
+# back, does not take the tapers at the clock nets' pins and reads 247
+# spacing violations of the clock rule there, as it does on the base
+# alone. It clears them by rerouting nets around them, so run eco_02
+# rerouted 273 nets in all. That run sets the bound.
 [[goal]]
 figure = "nets_rerouted"
-max    = 279
+max    = 273
 
 # Release 1.1 had 6 exceptions over 76 endpoints, and the ECO drops the
 # false path to the eight scan_out ports.
