@@ -17,7 +17,9 @@ implementation, row 14 in the tile's route trial (run tile_route_01), rows
 15 to 21 in the reports of the first two sign-off runs (signoff_01 and
 signoff_02), and rows 22 to 27 in the hand-off and release runs of release
 1.0 (handoff_02 and release_1_0) and the trials and first sign-off of
-release 1.1 (top_hold_01 and signoff_05). Rows 8, 9 and 13 were found from delay and drop estimates and
+release 1.1 (top_hold_01 and signoff_05). Row 28 was found in the scan
+ports of release 1.1 (run eco_01), and rows 29 and 30 in the ECO of release
+1.2 (run eco_02). Rows 8, 9 and 13 were found from delay and drop estimates and
 have since been shown at layout.
 
 2. Findings
@@ -286,3 +288,31 @@ specification and the test or run that must show it.
        ``u_tile7``'s output, which its comparison leaves free.
      - Sign-off of the ECO's top with its frozen base, the ECO's gate-level
        runs and its self-test (runs eco_01 and signoff_07).
+   * - 29
+     - The ECO of release 1.2 changed the function of the eight
+       ``scan_out`` ports but carried no RTL change. An integrator who runs
+       equivalence between the hand-off netlist and the block's RTL finds
+       eight outputs that differ, and no RTL of the block has the gates.
+       Sign-off left the ports out of its comparison (``[[inserted]]``).
+     - medium
+     - ``eco/sd_top_rtl.patch`` gates ``scan_out`` with ``scan_en`` in a copy
+       of the top's RTL, which ``make`` synthesizes with the base's script
+       (flow variant ``eco_synth``). That netlist is the reference of
+       sign-off's ``equiv``, the patched RTL that of ``rtl``, and both
+       compare ``scan_out`` in functional mode.
+     - Sign-off's ``equiv`` and ``rtl`` of the ECO's top (runs eco_02 and
+       signoff_08).
+   * - 30
+     - A data-path ECO rewired the clock tree. For 19 touched nets the ECO
+       of release 1.2 rerouted 279, clock nets among them, and the worst
+       hold moved from +5.7 to +4.8 ps at FF. The ``frozen`` check's clock
+       tree item compares cells, places and sinks, not wires, so it passed.
+     - medium
+     - Not fixed. The detailed router reads the base's clock wiring back
+       without the tapers at its pins, where the tree's double-spacing
+       rule gives way to the default one, and then reads 247 spacing
+       violations of that rule, with the base's own arguments and no ECO
+       at all. No argument of the call changes this, and the rule is kept.
+       The moved hold is traced to one rerouted clock net. Listed as
+       ``eco_clock_reroute`` for the next base or ECO.
+     - Run eco_02 (the router on the unchanged base, the hold trace).

@@ -4,14 +4,25 @@ Jackstay-SD Detector Integration Notes
 
 .. sectnum::
 
-These notes describe release 1.2 of the detector as it is handed to chip
-integration. Release 1.2 is the routed top of release 1.1 with one AND gate
-placed in front of the output buffer of each ``scan_out`` port, added as an
-ECO (run eco_01). The top of record is the ECO's top, built as the flow
-variant ``eco`` and signed off by ``signoff/sd_top_eco.toml``. The figures
-come from run signoff_07, which ran ``make signoff`` from an empty build
-folder in a fresh clone of commit ``f4da4ef`` and applied the ECO, and from
-run handoff_04, which ran ``make handoff`` on that build from the ECO's top.
+These notes describe release 1.2.1 of the detector as it is handed to
+chip integration. Release 1.2.1 is the routed top of release 1.1 with one
+AND gate placed in front of the output buffer of each ``scan_out`` port and
+six buffers that drove nothing removed, added as an ECO (run eco_02), with
+the matching RTL change. The top of record is the ECO's top, built as the
+flow variant ``eco`` and signed off by ``signoff/sd_top_eco.toml``. The
+figures come from run signoff_08, which ran ``make signoff`` from an empty
+build folder in a fresh clone of commit ``fa7a5da`` and applied the ECO,
+and from run handoff_05, which ran ``make handoff`` on that build from the
+ECO's top.
+
+The hand-off netlist of the top (``sd_top.v``) equals in functional mode
+the RTL of commit ``834efac`` with ``eco/sd_top_rtl.patch`` applied to
+``rtl/sd_top.sv``, which gates each ``scan_out`` bit with ``scan_en``. ``make
+eco-sources`` writes that file to ``build/eco/src/rtl/sd_top.sv``, and the
+other modules are those of ``rtl/``. Sign-off compared the routed top with
+this RTL (``rtl``) and with its synthesized netlist (``equiv``), with
+``scan_out`` among the compared outputs and the tiles taken as macros. The
+tile's netlist equals the tile's RTL in ``rtl/`` unchanged.
 
 The tile is the tile of releases 1.0 and 1.1 byte for byte, and a figure of
 the tile alone that did not change keeps the name of run signoff_04. A
@@ -297,10 +308,10 @@ shift clock               ``clk`` at 100 MHz, timed in shift mode
 Each ``scan_out`` port is driven through an AND gate whose other input is
 ``scan_en``, so ``scan_out`` is low whenever ``scan_en`` is low and may be
 sampled or timed in any mode. The gates were added as an ECO on the routed
-top of release 1.1 (run eco_01). A SAT proof on the routed netlist
-(``eco/scan_out_proof.sh``, run by ``make signoff``) shows every port at 0
-while ``scan_en`` is 0, for any register state and tile output, and the
-four-state reset simulation requires ``scan_out`` to be 0 after reset.
+top of release 1.1 (runs eco_01 and eco_02), and the ECO's RTL has them
+too, so sign-off's comparison with that RTL covers the ports in functional
+mode. The four-state reset simulation requires ``scan_out`` to be 0 after
+reset.
 The functional-mode timing leaves setup to the tiles' ``scan_in`` pins
 unchecked. A proof on the routed tile
 (``scripts/scan_in_proof.sh``, run by ``make signoff``) shows that with
