@@ -94,7 +94,18 @@ passes were therefore repeated on the base alone, with no ECO:
 
 - ``eco/route_readback.tcl`` on the base's ``5_2_route.odb``, the router's
   own output as the route stage wrote it, read 256 violations in its first
-  and second passes, all metal spacing on M1 and M2 with a clock net.
+  and second passes, all metal spacing on M1 and M2 with a clock net
+  (6 threads, 21 min 36 s; a first session with the same commands before
+  the script was written gave the same report byte for byte):
+
+  .. code-block:: text
+
+     [INFO FLW-0990] readback: 0 fill cells taken out
+     [INFO DRT-0199]   Number of violations = 256.
+     Viol/Layer          M1     M2
+     Metal Spacing       44    212
+     [INFO DRT-0199]   Number of violations = 256.
+
 - The same router call after taking out the fill of ``6_final.odb`` and
   an empty incremental global route, as the ECO does, read 247.
 
@@ -116,20 +127,39 @@ the nets they name:
    violations 256: tapered 256, untapered only 0, no rule net 0
 
 Every violation lies within 60 nm of a tapered shape, and none at an
-untapered one. The router reads the wiring back without its tapers and
-holds the tapered ends to the full rule. No argument of ``detailed_route``
+untapered one, so the router, reading the wiring back, holds the tapered
+ends to the full rule. One of them, from the read-back report and the base's DEF
+(``6_final.def``, in database units of 1 nm):
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:clknet_0_u_dispatcher\/head_clk net:u_dispatcher/head_clk
+           bbox = (25.5460, 145.3500) - (25.5830, 145.3680) on Layer M2
+
+   - u_dispatcher/head_clk ( clkbuf_0_u_dispatcher\/head_clk A ) ( u_dispatcher/u_head_gate/u_icg GCLK )
+     + USE CLOCK + NONDEFAULTRULE CTS_NDR_57
+     + ROUTED M2 TAPER ( 24651 145341 ) ( 24777 * )
+     NEW M2 TAPER ( 25452 145341 ) ( 25641 * )
+
+The tapered M2 segment at y = 145.341 um keeps 18 nm from the neighbouring
+clock net's M2 shape, which the default rule allows and the full rule
+does not. No argument of ``detailed_route``
 changes that, and dropping the rule from the untouched clock nets for the
 ECO would let new wires pass them at the default spacing, so the rule is
 kept and the router reroutes around those places. The nets it rewrites also
 lose their ``TAPER`` marks: the routed top has 930 against the base's 1,438.
 
 The ``frozen`` check counted 273 nets rerouted, against 279 in run eco_01.
-A comparison of the wiring of each net in the DEF files that the check
-wrote, with the ``TAPER`` marks left aside, found 260 nets with changed
-geometry, 137 of them clock nets (``clk_regs``, ``clknet_0_*`` of every
-gated group, ``delaynet_27_clk`` to ``delaynet_35_clk`` and leaf nets of
-the QR unit and the strip). ``clk`` and ``delaynet_26_clk`` were not
-rerouted in this run. The bound of the goal ``nets_rerouted`` is set to 273
+``eco/compare.py`` compares the wiring of each net in the DEF files that
+the check wrote, with the ``TAPER`` marks left aside, and found 260 nets
+with changed geometry, 137 of them clock nets (``USE CLOCK``: ``clk_regs``,
+``clknet_0_*`` of every gated group, ``delaynet_27_clk`` to
+``delaynet_35_clk`` and leaf nets of the QR unit and the strip). ``clk``
+and ``delaynet_26_clk`` were not rerouted in this run. On the build of
+release 1.2 the same comparison gives 269 nets and 139 clock nets. The
+record of run eco_01 gave 200 and 78 there, from a comparison that paired
+net names with and without escapes and so missed nets. The bound of the goal ``nets_rerouted`` is set to 273
 from this run, and the item stays open as ``eco_clock_reroute`` in
 ``signoff/pending`` for the next base or ECO. A base whose clock rule needs
 no taper at the pins (the tree routes from M4 up), or an ECO that routes
@@ -184,7 +214,39 @@ runs it.
 Before and after
 ================
 
-SIGNOFF_FIGURES
+Sign-off's figures of runs signoff_06 (release 1.1) and signoff_07
+(release 1.2) against this build's sign-off, in ps unless named, from
+``eco/compare.py``. A dot marks a figure that the run did not give: in
+``func`` the ports are constant after the ECO and have no path. The clock
+arrival row is the largest change at any of the 3,545 register clock pins
+of the top against release 1.1, from the sessions' sink lines.
+
+=============================================  ============  ============  ============
+Figure                                         Release 1.1   Release 1.2   This run
+=============================================  ============  ============  ============
+setup, func SS, worst                          27.5          27.5          27.5
+hold, func FF, worst                           5.7           4.8           5.7
+hold, func FF, ``scan_out``                    688.5         .             .
+setup, shift SS, ``scan_out``                  214.7         185.8         175.2
+setup, shift FF, ``scan_out``                  302.2         292.1         275.8
+hold, shift SS, ``scan_out``                   5185.5        5176.8        5188.8
+hold, shift FF, ``scan_out``                   5100.5        5094.5        5100.3
+clock arrival change, func SS                  .             1.95          1.47
+clock arrival change, func FF                  .             1.78          1.24
+placed cells                                   29,913        29,921        29,915
+cell area (um2)                                4,004.95      4,005.65      4,005.13
+wire length (um)                               195,269       195,334       195,344
+power, TT (mW)                                 55.32         55.32         55.32
+exceptions                                     6             5             5
+excepted endpoints                             76            68            68
+cells added                                    .             8             8
+cells removed                                  .             0             6
+nets rerouted                                  .             279           273
+=============================================  ============  ============  ============
+
+Shift setup at ``scan_out`` is 10.6 ps lower than in release 1.2, where
+the chain nets and the gates' nets were also routed anew, and stays above
+175 ps on the 10 ns shift period. That path was not traced.
 
 Not checked here
 ================
