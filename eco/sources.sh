@@ -8,6 +8,7 @@ cd "$(dirname "$0")/.."
 dest=${1:?usage: eco/sources.sh OUT}
 
 # Copies and patches
+mkdir -p "$(dirname "$dest")"
 stage=$(mktemp -d "${dest%/}.new.XXXXXX")
 trap 'rm -rf "$stage"' EXIT
 mkdir -p "$stage/rtl" "$stage/constraints" "$stage/tests"
