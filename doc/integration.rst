@@ -11,7 +11,7 @@ six buffers that drove nothing removed, added as an ECO (run eco_02), with
 the matching RTL change. The top of record is the ECO's top, built as the
 flow variant ``eco`` and signed off by ``signoff/sd_top_eco.toml``. The
 figures come from run signoff_08, which ran ``make signoff`` from an empty
-build folder in a fresh clone of commit ``fa7a5da`` and applied the ECO,
+build folder in a fresh clone of commit ``12a487c`` and applied the ECO,
 and from run handoff_05, which ran ``make handoff`` on that build from the
 ECO's top.
 
@@ -46,8 +46,8 @@ Inside the block the strip (SRAM column, QR unit, dispatcher and collector)
 fills the west end, ``u_tile0`` to ``u_tile3`` stand in the north row, and
 ``u_tile4`` to ``u_tile7`` in the south row, turned by 180 degrees. The tiles
 are hardened ``sd_tile`` blocks of 86.832 x 92.880 um. Their origins in the
-top's final DEF are below (run signoff_07, the same as in releases 1.0 and
-1.1).
+top's final DEF are below (run signoff_08, the same as in releases 1.0 to
+1.2).
 
 ===========  ==================  ======
 Instance     Origin (um)         Orient
@@ -65,7 +65,7 @@ Instance     Origin (um)         Orient
 Pin Map
 =======
 
-The signal pins are placed as below (run handoff_04, ``reports/pin_map.rpt``
+The signal pins are placed as below (run handoff_05, ``reports/pin_map.rpt``
 from the ECO top's final DEF, the same as in release 1.0). Positions are pin
 centres along the edge, x on the north and south edges and y on the west
 edge, measured from the lower left corner of the block. The east edge has no
@@ -107,7 +107,10 @@ gated branches are balanced by added buffer stages. Its latency from the
 ``clk`` pin is given below, in func mode with the 5% derates of sign-off.
 The mean arrival at the top's registers is that of sign-off's clock check in
 run signoff_06. The reference register and the earliest and latest register
-come from the sign-off sessions of run handoff_04 on the routed ECO top. The
+come from the sign-off sessions of run handoff_04 on the routed ECO top of
+release 1.2. In run handoff_05 the earliest and latest register are the
+same within 0.01 ps, and the reference registers' arrivals were not taken
+again. The
 latest register counts the tiles' registers as the arrival at the tile's
 ``clk`` pin plus the tile's own insertion in its routed session. The flat
 rows come from the flat clock check of run signoff_06 (late arrivals).
@@ -133,7 +136,11 @@ registers. The earliest registers are those of the input stream, whose
 clock gate hangs on the strip root 25 ps below the other branches by design.
 The sign-off session of each corner chose its own reference register
 (``u_dispatcher/end_count[4][6]`` at SS,
-``u_qr/g_matrix_row[3].g_matrix_column[3].entry_im[5]`` at FF). At TT the
+``u_qr/g_matrix_row[3].g_matrix_column[3].entry_im[5]`` at FF, in run
+handoff_04). On the top of release 1.2.1 the sessions pick
+``u_qr/u_mac/product_base_im[1]`` at SS (442.1 ps) and
+``u_qr/g_matrix_row[2].g_matrix_column[0].entry_re[5]`` at FF (285.6 ps),
+whose arrivals are within 0.2 ps of the earlier picks'. At TT the
 mean arrival at the top's registers is 341.8 ps (sign-off's clock check of
 run signoff_06).
 
@@ -162,9 +169,9 @@ no single register gives its budgets at both corners, and OpenSTA keeps one
 reference pin for both the ``-max`` and the ``-min`` delay of a port. The
 hand-off SDC of each mode names the register nearest to both picks and moves
 each port delay by the largest difference on its optimistic side (section
-Hand-off Views). In run handoff_04 this made every port's slack at most
-3.65 ps smaller than with the project SDC (4.25 ps in release 1.1), and none
-larger.
+Hand-off Views). In run handoff_05 this made every port's slack at most
+1.87 ps smaller than with the project SDC (3.65 ps in release 1.2 and
+4.25 ps in release 1.1), and none larger.
 
 The budgets take the modem's launching registers to change their outputs at
 the mean arrival with no clock-to-output delay. The top's flow repairs hold
@@ -187,7 +194,7 @@ Port figures
 
 The port figures below are those of the routed top at each corner as
 sign-off times it, in func mode, against the edge at the ``clk`` pin (run
-handoff_04, the column "signed off" of ``reports/readback.rpt``). Each
+handoff_05, the column "signed off" of ``reports/readback.rpt``). Each
 is the worst over the port group. Setup and hold include the clock
 uncertainty of the SDC, and a negative setup time means that data may arrive
 after the edge at the pin.
@@ -201,10 +208,10 @@ Port group             Figure (ps)                    SS        FF
 ``s_axis_tuser``       hold                           306.3     219.4
 ``s_axis_tvalid``      setup                          10.5      -30.0
 ``s_axis_tvalid``      hold                           292.6     219.0
-``m_axis_tready``      setup                          196.3     88.1
+``m_axis_tready``      setup                          196.3     88.2
 ``m_axis_tready``      hold                           299.4     224.5
 ``scan_in``            setup                          -76.5     -73.4
-``scan_in``            hold                           282.1     205.5
+``scan_in``            hold                           282.2     205.5
 ``s_axis_tready``      clock to output, longest       681.5     412.1
 ``s_axis_tready``      clock to output, shortest      580.9     355.1
 ``m_axis_tdata``       clock to output, longest       591.9     364.3
@@ -222,8 +229,8 @@ figure there. ``rst_n`` is asynchronous (section Reset).
 
 The early and late views give these figures and the latencies of section
 Clock. Read back in a wrapper with the hand-off SDC, every figure of both
-levels at SS and FF is between 0.001 and 0.012 ps more pessimistic than the
-signed-off one (run handoff_04), so a modem can time the detector from its
+levels at SS and FF is between 0.001 and 0.013 ps more pessimistic than the
+signed-off one (run handoff_05), so a modem can time the detector from its
 views without added margin.
 
 Shift-mode port figures
@@ -231,18 +238,19 @@ Shift-mode port figures
 
 In scan shift (100 MHz, ``scan_en`` and ``test_mode`` high) the routed top
 gives the figures below as sign-off times it, against the rising edge at the
-``clk`` pin (run handoff_04, shift-mode sessions with the project SDC).
+``clk`` pin (run handoff_05, shift-mode sessions with the project SDC).
 ``scan_out`` changes after the falling edge, which is 5,000 ps after the
 rising one. Its figures include the ECO's AND gate, and its longest clock
-to output at SS is 25.3 ps longer than in release 1.1 (5,729.2 ps).
+to output at SS is 41.3 ps longer than in release 1.1 (5,729.2 ps) and
+16.0 ps longer than in release 1.2, whose chain nets were routed otherwise.
 
 =================  =============================  ========  ========
 Port group         Figure (ps)                    SS        FF
 =================  =============================  ========  ========
 ``scan_in``        setup                          -76.5     -73.4
-``scan_in``        hold                           282.1     205.5
-``scan_out``       clock to output, longest       5754.5    5480.7
-``scan_out``       clock to output, shortest      5596.0    5368.1
+``scan_in``        hold                           282.2     205.5
+``scan_out``       clock to output, longest       5770.5    5497.0
+``scan_out``       clock to output, shortest      5602.3    5373.7
 =================  =============================  ========  ========
 
 Every other port of both levels keeps its func-mode figure in shift
@@ -255,7 +263,7 @@ libraries, in which the clock gates' clock arc has no condition. With the
 platform's libraries the gates stop the clock while ``test_mode`` is held at
 1. On the release 1.0 build six of the top's eight ``scan_in`` ports and
 seven of the tile's lost their paths in shift that way. The count was not
-taken again on the tops of releases 1.1 and 1.2.
+taken again on the tops of releases 1.1 to 1.2.1.
 
 Reset
 =====
@@ -276,7 +284,7 @@ data register without reset.
 The signed-off SDC bounds the path from the pin to the first synchronizer
 stage to one period and gives it no hold check. The views carry this path
 as a setup arc, moved so that the bound's slack equals the routed top's
-(1128.8 ps at SS and 1150.2 ps at FF, run handoff_04). Read as an
+(1128.8 ps at SS and 1150.2 ps at FF, run handoff_05). Read as an
 ordinary setup check, that arc is pessimistic by the internal clock latency.
 
 Test
@@ -365,8 +373,8 @@ not characterized silicon and their Liberty has a typical corner only, so
 every SRAM timing, power and drop figure is an estimate, and their timing
 carries twice the derate of the standard cells. They have no layout, and
 their cells stay empty in the hand-off GDS. The production memories must
-take their place at the positions below (run signoff_07, the same as in
-releases 1.0 and 1.1).
+take their place at the positions below (run signoff_08, the same as in
+releases 1.0 to 1.2).
 
 ==================================  ===================  ================  ======
 Instance                            Macro                Origin (um)       Orient
@@ -381,7 +389,7 @@ Because the SRAM views are typical only, the top's flow repairs hold at
 every SRAM input 20 ps beyond the clock's 10 ps hold uncertainty. The margin
 is the flow setting ``SRAM_HOLD_MARGIN`` in ``flow/sd_top/config.mk``, read in
 ``constraints/sd_top.sdc``, and sign-off and the hand-off leave it unset. In
-the flat timing of run signoff_07 every one of the 253 SRAM inputs holds at
+the flat timing of run signoff_08 every one of the 253 SRAM inputs holds at
 least 15 ps at FF in both modes. The worst is 20.8 ps, on a data input of
 the reorder SRAM (``u_collector/u_reorder/u_macro/wd_in[23]``). Run
 signoff_06 gave the same figure on the same pin, in flat timing and in a
@@ -396,8 +404,8 @@ Hand-off Views
 ==============
 
 The views are built from a routed build with the command below, with at
-most two one-thread sessions at a time. It took 8 min 31 s with its
-self-tests in run handoff_04, on the ECO's top, beside the top's release
+most two one-thread sessions at a time. It took 7 min 19 s with its
+self-tests in run handoff_05, on the ECO's top, beside the top's release
 run.
 
 ::
@@ -464,7 +472,7 @@ session result in half, gives one port of a hand-off SDC session 1 ps more
 slack than the project SDC gives it and takes another's path away, and feeds
 the SDC resolver an unknown command and a sourced file. Each must fail, and
 the over-pessimistic copy must pass once its cause is listed
-(``reports/views_selftest.log``). In run handoff_04 all 8 cases gave the
+(``reports/views_selftest.log``). In run handoff_05 all 8 cases gave the
 wanted result. The ``rst_n`` arc of the top is moved by the slack of its ``set_max_delay``
 bound instead (section Reset).
 
@@ -496,7 +504,7 @@ inner pins and library cells.
 The project SDC counts the port budgets from a reference register that the
 budget helper picks near the mean clock arrival at each corner. The hand-off
 SDC names the register below instead and moves each delay by the margin
-given, in ps (run handoff_04). The read-back times each routed level
+given, in ps (run handoff_05). The read-back times each routed level
 with both SDCs at SS and FF in both modes, and fails if either SDC times a
 port that the other does not, if a figure moves, or if the hand-off SDC
 gives any port more slack. The last column is the largest slack change over
@@ -508,19 +516,19 @@ Level     Mode   Reference register (clock pin)                                 
 ========  =====  ==================================================================  ======  ======  ======  ======  ======
 sd_tile   func   ``u_rotation/y_re[4]$_DFF_P_``                                      +0.42   -0.10   +0.27   -0.32   -0.69
 sd_tile   shift  ``u_rotation/y_re[4]$_DFF_P_``                                      +0.42   -0.10   +0.27   -0.32   -0.69
-sd_top    func   ``u_collector/bank_tag[1][2]$_DFFE_PP_``                            +2.21   -2.17   +0.01   -1.49   -3.65
-sd_top    shift  ``u_collector/bank_tag[1][2]$_DFFE_PP_``                            +2.21   -2.17   +0.01   -1.49   -3.65
+sd_top    func   ``u_factor_store/stage_high[1][21]$_DFFE_PP_``                      +0.09   -0.93   +0.01   -0.94   -1.87
+sd_top    shift  ``u_factor_store/stage_high[1][21]$_DFFE_PP_``                      +0.09   -0.93   +0.01   -0.94   -1.87
 ========  =====  ==================================================================  ======  ======  ======  ======  ======
 
-In run handoff_04 the report found 1,056 facing ring pin pairs, 176 on each
+In run handoff_05 the report found 1,056 facing ring pin pairs, 176 on each
 of the six links between neighbouring tiles, all at an offset of 0.000 um
 and each on M4.
 
 Open Items
 ==========
 
-The items below are known to be open at release 1.2 (runs signoff_07 and
-handoff_04). Where an item names an older run, its figure was not taken
+The items below are known to be open at release 1.2.1 (runs signoff_08 and
+handoff_05). Where an item names an older run, its figure was not taken
 again.
 
 * The tile's control mutants meet the release bar of 70% exactly, with 14
@@ -530,43 +538,41 @@ again.
   survivor and the bar missed. The specification's test section gives each
   survivor's reason and the proof's run times.
 * The tile has 33,731 cells placed (32,232 at synthesis, run signoff_04) and
-  the top 29,921, which are the 29,913 of release 1.1 (26,843 at synthesis,
-  run signoff_06) and the 8 gates of the ECO. The plan estimated about
-  28,000 and 16,000. The specification states the measured sizes. All
-  levels held 267,334 cells in run signoff_04, with the release 1.0 top.
-* The worst hold of the block is +4.8 ps at FF, on a scan hop of the QR unit
-  (``u_qr/g_q_row[3].g_q_column[1].entry[8]``, pin SI), in sign-off, and
-  +4.7 ps on the same pin in flat timing. In release 1.1 it was +5.7 ps, on
-  ``u_qr/g_off_diagonal[5].entry[22]``. The gated clock net of the new worst
-  hop is one of the nets that the ECO rerouted, and the cause of the change
-  was not traced further. The SRAM inputs, whose views have a typical corner
-  only, hold at least 20.8 ps (section Memories).
-* The ECO rerouted 279 nets, against the 19 whose pins it changed. The
-  router also cleared 247 spacing violations next to clock nets, which carry
-  the clock tree's double-spacing rule, in the wiring of the release 1.1
-  top. A comparison of the two DEF files found 200 of the rerouted nets by
-  name, and 78 of those are clock nets, among them ``clk``, the trunk and
-  gated clocks of the QR unit and the strip. Sign-off's check of the frozen
-  design found no change in the clock tree. In the sign-off sessions of run
-  handoff_04 the clock arrival at the top's registers differs from release
-  1.1 by at most 2.2 ps at SS and 2.0 ps at FF, the most in the QR unit.
-* ``scan_out`` is kept out of sign-off's comparison with the RTL and with the
-  synthesized netlist (``scan_out*`` under ``[[inserted]]`` in
-  ``signoff/sd_top_eco.toml``, pending row ``eco_scan_out_compare``). The RTL
-  top passes ``u_tile7``'s ``scan_out``, which the comparison takes as a free
-  macro output, so a gated port cannot equal it. ``eco/scan_out_proof.sh``
-  proves instead, by SAT on the routed netlist, that every port is 0 while
-  ``scan_en`` is 0 (section Test).
+  the top 29,915, which are the 29,913 of release 1.1 with the 8 gates of
+  the ECO and without the 6 buffers that drove nothing (26,851 at
+  synthesis of the ECO's RTL, 26,843 of release 1.1's). The plan estimated
+  about 28,000 and 16,000. The specification states the measured sizes.
+  All levels held 267,334 cells in run signoff_04, with the release 1.0 top.
+* The worst hold of the block is +5.7 ps at FF, on a scan hop of the QR
+  unit (``u_qr/g_off_diagonal[5].entry[22]``, pin SI), in sign-off, and
+  +5.7 ps in flat timing, as in release 1.1. In release 1.2 it was +4.8 ps,
+  because the router had rerouted one clock net on the capture side of
+  another hop (run eco_02). The SRAM inputs, whose views have a typical
+  corner only, hold at least 20.8 ps (section Memories).
+* The ECO rerouted 273 nets, against the 19 whose pins it changed, 137 of
+  them clock nets whose pins did not change, among them ``clk_regs``,
+  ``clknet_0`` of every gated group and the ``delaynet_*_clk`` nets of the
+  trunk below the QR unit. The detailed router reads the release 1.1 top's
+  clock wiring back without the tapers at the clock pins, where the tree's
+  double-spacing rule gives way to the default one, reads 247 spacing
+  violations there, and reroutes around them. It does the same on the base
+  alone. Sign-off's check of the frozen design found no change in the
+  clock tree's cells, places and sinks. In the sign-off sessions of run
+  signoff_08 the clock arrival at the top's 3,545 register clock pins
+  differs from release 1.1 by at most 1.47 ps at SS and 1.24 ps at FF
+  (``eco/compare.py``). The item is listed as
+  ``eco_clock_reroute`` in ``signoff/pending``.
 * The testbench asserts ``scan_out`` low while ``scan_en`` is low, but in
   sign-off's gate-level simulation the tiles are simulated from their RTL,
   whose ``scan_out`` is 0, so that assertion passes with or without the
-  gates. The gates are shown by the SAT proof, the four-state reset
-  simulation and the scan shift simulation of the routed netlists.
+  gates. The gates are shown by sign-off's comparison with the ECO's RTL,
+  the four-state reset simulation and the scan shift simulation of the
+  routed netlists.
 * The input stream's registers carry 604 hold buffers, because the port
   budgets take the modem to launch at the mean arrival with no
   clock-to-output delay, and because the flow holds these inputs 20 ps more
   for flat timing (section Port budgets).
-* The hand-off SDC of the top gives each port up to 3.65 ps less slack than
+* The hand-off SDC of the top gives each port up to 1.87 ps less slack than
   the project SDC, because no single reference register matches the
   sign-off picks at both corners (section Port budgets).
 * The views hold the signed-off figures at the operating point of the

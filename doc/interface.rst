@@ -155,8 +155,8 @@ Test Ports
 chains at up to 100 MHz on ``clk``. The eight top-level chains run from
 ``scan_in`` through the strip and then through every tile in ring order to
 ``scan_out``. The chains are inserted by the flow after synthesis, so in the
-RTL ``scan_out`` is driven low and ``scan_in`` is not read. In the layout
-each ``scan_out`` port is driven through a gate that ``scan_en`` enables, so
-``scan_out`` is low whenever ``scan_en`` is low, as in the RTL, and follows
-its chain while ``scan_en`` is high. In functional operation ``scan_en`` and
+RTL ``scan_out`` is driven low and ``scan_in`` is not read. Each
+``scan_out`` port is driven through a gate that ``scan_en`` enables, in the
+layout and in the top's RTL as patched for the ECO, so ``scan_out`` is low
+whenever ``scan_en`` is low and follows its chain while ``scan_en`` is high. In functional operation ``scan_en`` and
 ``test_mode`` must be held low.

@@ -41,6 +41,9 @@ top 1.1          top    1      routed      +27.5     0          +5.7       0    
 top ECO          top    1      routed      +27.5     .          +4.8       0         .    29,921   eco_01
 tile 1.2         tile   1      routed      +27.1     0          +8.1       0         0    32,232   signoff_07
 top 1.2          top    1      routed      +27.5     0          +4.8       0         0    29,921   signoff_07
+top ECO 2        top    1      routed      +27.5     0          +5.7       0         0    29,915   eco_02
+tile 1.2.1       tile   1      routed      +27.1     0          +8.1       0         0    32,232   signoff_08
+top 1.2.1        top    1      routed      +27.5     0          +5.7       0         0    29,915   signoff_08
 ===============  =====  =====  ==========  ========  =========  =========  ========  ===  =======  ==============
 
 Cell counts are at synthesis for the tile and placed for top 4. Tile D is
@@ -80,10 +83,18 @@ same databases) and applied the ECO; its top is the ECO's, byte for byte
 that of run top ECO. Their ``signoff run --release`` runs are recorded in
 ``runs/release_1_2.rst``.
 
+Run top ECO 2 is the scan output ECO of release 1.2.1, with its RTL change
+and the six buffers that drove nothing removed, on the same release 1.1
+base, judged by the whole sign-off of its working build. Tile 1.2.1 and top
+1.2.1 are the builds of run signoff_08, ``make signoff`` from an empty build
+folder of the release commit ``12a487c``. Their ``signoff run --release``
+runs are recorded in ``runs/release_1_2_1.rst``.
+
 Runs size_02 (cells of the QR unit and the search by group), handoff_01
 (hand-off views, ring pin report and read-back, on the signoff_02 build) and
 handoff_02 (the same on the signoff_04 build, for release 1.0) and
 handoff_03 (early and late views, stand-alone SDC and the read-back of both
 levels on the signoff_06 build, for release 1.1) and handoff_04 (the same
-on the signoff_07 build, from the ECO's top, for release 1.2) have records
-but no row above.
+on the signoff_07 build, from the ECO's top, for release 1.2) and
+handoff_05 (the same on the signoff_08 build, for release 1.2.1) have
+records but no row above.

@@ -30,16 +30,16 @@ sd_top,timed_endpoints,17540
 sd_top,wire_length_um,195269
 sd_top_eco,bench_latency_cycles,111
 sd_top_eco,bench_vector_interval_cycles,8
-sd_top_eco,cell_area_um2,4005.65
+sd_top_eco,cell_area_um2,4005.13
 sd_top_eco,core_area_um2,84606.3
 sd_top_eco,die_area_um2,85967.4
 sd_top_eco,excepted_endpoints,68
 sd_top_eco,exceptions,5
-sd_top_eco,hold_slack_ns,0.00475
+sd_top_eco,hold_slack_ns,0.005652
 sd_top_eco,max_delays_ns,1.176
 sd_top_eco,period_ns,1.176
-sd_top_eco,power_mw,55.3232
-sd_top_eco,setup_slack_ns,0.027469
-sd_top_eco,synth_cells,26843
+sd_top_eco,power_mw,55.3235
+sd_top_eco,setup_slack_ns,0.027531
+sd_top_eco,synth_cells,26851
 sd_top_eco,timed_endpoints,17540
-sd_top_eco,wire_length_um,195334
+sd_top_eco,wire_length_um,195344

@@ -12,13 +12,72 @@ in `doc/interface.rst` and the review of its plan in `doc/design_review.rst`.
 
 ![Routed top level](doc/images/sd_top_routed.png)
 
-The top level routed with its scan output gates (run signoff_07 in
+The top level routed with its scan output gates (run signoff_08 in
 `runs/index.rst`): the SRAM column and the strip at the west end, u_tile0
 to u_tile3 in the north row (R0), u_tile4 to u_tile7 in the south row
 (R180) and the turn column at the east end. The eight gates sit at the
 strip's north edge, beside the scan ports. The clock trunk runs from the northeast pin down the turn column and
 west along the channel between the rows (`doc/images/sd_top_clock.png`). The
 routed tile alone is shown in `doc/images/sd_tile_routed.png`.
+
+## Release 1.2.1
+
+Release 1.2.1 is commit `12a487c`. It is the scan output ECO of release
+1.2 done again on the same routed top of release 1.1, now with its RTL
+change, and with the six buffers of the base that drove nothing removed.
+The RTL, constraints and flow of release 1.1 are unchanged, `make` rebuilds
+the same base, and release 1.2 stays buildable at `f4da4ef`. Run signoff_08
+(`runs/signoff_08.rst`) ran `make signoff` in a clean clone of that commit,
+with an empty build folder and an empty HOME, on 8 flow threads, in
+136 minutes, and ended with the tile and the ECO's top at
+**SIGNOFF PASS** (27 and 30 checks) with every own check of the script
+passed. The commits after `12a487c` add records, documents and pictures,
+and change no build input or configuration.
+
+`signoff run --release` on that build (`runs/release_1_2_1.rst`):
+
+- tile: **SIGNOFF PASS**, 28 checks passed, with its report in
+  `build/signoff/sd_tile`, where the top's `levels` check reads it. Its
+  draw caught 29 of 30 and 14 of 20 in control logic by its own design
+  bench, as in releases 1.1 and 1.2.
+- top (`signoff/sd_top_eco.toml`): **SIGNOFF PASS**, 31 checks passed,
+  among them `equiv` and `rtl` with `scan_out` compared, `frozen` (no
+  change to ports, pins, outline or clock tree, and no placement change
+  beyond the six removed buffers) and all thirteen goal items, with the
+  ECO's at 8 cells added, 6 removed, none moved or resized, 273 nets
+  rerouted and 5 exceptions over 68 endpoints. Its mutant draw caught 26 of
+  30 and 16 of 20 in control logic by the patched top testbench, and its
+  `levels` check read the tile's passing `--release` report.
+
+What changed from release 1.2 (run eco_02, `runs/eco_02.rst`):
+
+- `eco/sd_top_rtl.patch` gates `scan_out` with `scan_en` in a copy of the
+  top's RTL. `make top-eco-synth` synthesizes it with the base's script and
+  settings (flow variant `eco_synth`, 26,851 cells against 26,843, the
+  eight AND gates), and that netlist and the patched RTL are the references
+  of sign-off's `equiv` and `rtl`. `scan_out*` is no longer under
+  `[[inserted]]`, so both checks compare the ports, and the pending row
+  `eco_scan_out_compare` and `eco/scan_out_proof.sh` are gone.
+- The ECO script removes by query every buffer whose output reaches no
+  pin: `place2355` to `place2360` on the chain nets from `u_tile7`. They
+  are listed under `[frozen]` `except`, and `cells_removed` is exactly 6.
+- The router reroutes nets that the ECO does not touch because it reads
+  the base's clock wiring back without the tapers at the clock pins, where
+  the tree's double-spacing rule gives way to the default one. With the
+  base's own arguments and no ECO it reads 256 spacing violations there,
+  each within 60 nm of a tapered shape, and the ECO's 247 are among them.
+  No argument of the call changes this, and the rule is kept, so 273 nets
+  were rerouted (279 in release 1.2), 137 of them clock nets. This stays
+  open as `eco_clock_reroute`. The hold that release 1.2 lost (+5.7 to
+  +4.8 ps) was traced to one rerouted clock net, `delaynet_26_clk`, which
+  this run left alone, and the worst hold is +5.7 ps again.
+- `make eco-sources` rewrites a patched copy only when its content
+  changes.
+
+Design review rows 29 and 30 give the two faults, their fixes and runs.
+The hand-off of this build is run handoff_05 (`runs/handoff_05.rst`), and
+`doc/integration.rst` names the RTL that the hand-off netlist equals. The
+specification states revision 1.2.1.
 
 ## Release 1.2
 
@@ -171,32 +230,34 @@ states revision 1.0.
 
 ## Status
 
-The tile and the ECO's top are signed off by run signoff_07 (above). Flat
+The tile and the ECO's top are signed off by run signoff_08 (above). Flat
 timing across the hierarchy meets every path at SS and FF in both modes,
 and clock skew over the nine partitions is 67.8 ps at SS against 100. The
-RTL is frozen at commit `834efac`.
+RTL is frozen at commit `834efac`, and the ECO's top carries the one-line
+patch `eco/sd_top_rtl.patch`.
 
 The table below gives each target against its measured figure. All figures
-come from run signoff_07 on the build of commit `f4da4ef`, whose tile and
+come from run signoff_08 on the build of commit `12a487c`, whose tile and
 routed top before the ECO equal those of release 1.1, unless the row names
 another run.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Clock, 5% OCV, 35 ps uncertainty | 1.176 ns | tile setup +27.1 ps (SS), hold +8.1 ps (FF); top setup +27.5 ps, hold +4.8 ps | met |
-| Flat timing, every path | 0 | worst setup +18.7 ps (SS), worst hold +4.7 ps (FF), both modes | met |
+| Clock, 5% OCV, 35 ps uncertainty | 1.176 ns | tile setup +27.1 ps (SS), hold +8.1 ps (FF); top setup +27.5 ps, hold +5.7 ps | met |
+| Flat timing, every path | 0 | worst setup +18.6 ps (SS), worst hold +5.7 ps (FF), both modes | met |
 | Hold at every SRAM input, FF | 15 ps | 20.8 ps in flat timing (1.9 ps in release 1.0) | met |
-| Clock insertion, flat | 600 ps | 513.8 ps SS, 325.5 ps FF | met |
-| Clock skew over nine partitions | 100 ps | 67.8 ps SS, 41.2 ps FF | met |
-| `scan_out` with `scan_en` low | 0 | proved 0 on the routed netlist, constant in func timing, 0 after reset | met (run eco_01 and signoff_07) |
-| ECO on the routed top | at most 16 cells added, none moved, resized or removed | 8 added, 0 moved, resized or removed, 279 nets rerouted | met |
+| Clock insertion, flat | 600 ps | 513.8 ps SS, 326.0 ps FF | met |
+| Clock skew over nine partitions | 100 ps | 67.8 ps SS, 41.7 ps FF | met |
+| `scan_out` with `scan_en` low | 0 | compared with the ECO's RTL by sign-off's `equiv` and `rtl`, constant in func timing, 0 after reset | met |
+| ECO on the routed top | at most 16 cells added, none moved or resized, only the 6 buffers that drive nothing removed | 8 added, 6 removed, 0 moved or resized | met |
+| Nets rerouted by the ECO | only touched nets and neighbours, no clock net with unchanged pins | 273 for 19 touched, 137 clock nets with unchanged pins (`eco_clock_reroute`) | open: the router reads the base's tapered clock wiring as breaking the clock rule |
 | Timing exceptions | . | 5 over 68 endpoints (6 over 76 in release 1.1) | . |
 | Throughput at the cap | 8 cycles a vector | 8.00 at the top, 64.00 a tile (`FIGURE vector_interval_cycles`) | met |
 | Latency, uncontended | 150 cycles | 111 at the top (`FIGURE latency_cycles`), 89 across a tile | met |
 | Decisions against the model | bit-exact | every bench run at both levels, RTL and gate level | met |
 | Cells over all levels | about 240,000 (estimate) | 267,334 | over the estimate by 11% |
 | Tile size | about 28,000 cells (estimate) | 32,232 at synthesis, 33,731 placed, `CHILDREN_PER_CYCLE` = 1 | over the estimate by 20%; the specification states the measured size |
-| Top size | about 16,000 cells (estimate) | 26,843 at synthesis, 29,921 placed with the 8 ECO gates (QR unit 19,100 at synthesis) | over the estimate by 87%; the specification states the measured size |
+| Top size | about 16,000 cells (estimate) | 26,851 at synthesis of the ECO's RTL (26,843 in release 1.1), 29,915 placed with the 8 ECO gates and without the 6 dead buffers (QR unit 19,100 at synthesis) | over the estimate by 87%; the specification states the measured size |
 | Tile utilization | 58% | 60.1% routed, cell area over core area (sign-off's `utilisation_pct` 60.6%) | met within 54 to 62% |
 | Top utilization (strip) | 52% | 53.3% routed | met within 48 to 56% |
 | Die | about 2.2:1, at most 85,968 um2 (top) and 8,065 um2 (tile) | 434.376 x 197.910 um (85,967 um2, 2.19:1); tile 86.832 x 92.880 um (8,065 um2) | met |
@@ -210,7 +271,7 @@ another run.
 | Four-state reset | no X on control outputs | tile and top, 4 and 16 cycles, and the ECO's routed top with `scan_out` at 0 | met |
 | Mutants | 85% and 70% | tile 29 of 30 and 14 of 20 by its own design bench, 16 of 20 with the extra bench; top 26 of 30 and 16 of 20 | met, also at a release |
 | Coverage | 90% lines and branches | tile 99.6% and 99.1% by its design bench, top 99.8% and 99.2% | met |
-| Hand-off views against sign-off | not optimistic, at most 25 ps pessimistic | no figure optimistic, every one within +0.001 to +0.012 ps at SS and FF, both levels; the hand-off SDC gives at most 3.7 ps less slack than the project SDC and never more (run handoff_04) | met |
+| Hand-off views against sign-off | not optimistic, at most 25 ps pessimistic | no figure optimistic, every one within +0.001 to +0.013 ps at SS and FF, both levels; the hand-off SDC gives at most 1.87 ps less slack than the project SDC and never more (run handoff_05) | met |
 | Top hold buffers | . | 1,465 in the final netlist, 206 at SRAM inputs and 604 at the input stream (1,074, 127 and 390 in release 1.0) | . |
 
 The top's power counts each tile at the power of the tile's own sign-off
@@ -225,29 +286,29 @@ What stays open:
   fixed 11 s processor limit of its proof, and a machine that runs it slower
   leaves it a survivor and the bar missed. The tile's own draw therefore
   runs only in `make signoff`, not in CI.
-- `scan_out` stays out of sign-off's comparison with the RTL, because the
-  RTL top passes `u_tile7`'s `scan_out`, which the comparison takes as a free
-  macro output (`eco_scan_out_compare` in `signoff/pending`). The ports are
-  proved low while `scan_en` is low by `eco/scan_out_proof.sh` instead. The
-  top testbench's `scan_out` assertion also runs in sign-off's gate-level
-  simulation, but there the tiles are simulated from their RTL, whose
-  `scan_out` is 0, so it cannot see the gates. The func-mode false path into
-  `u_tile*/scan_in` is proved on the routed tile by
-  `scripts/scan_in_proof.sh` in `make signoff`.
-- The ECO rerouted 279 nets where 19 were touched, because the router
-  cleared spacing violations of clock nets under the tree's double-spacing
-  rule in the base's wiring. 78 of the rerouted nets that a comparison of
-  the two DEF files found by name are clock nets, and the block's worst
-  hold moved from +5.7 to +4.8 ps at FF.
+- The ECO rerouted 273 nets where 19 were touched, 137 of them clock nets
+  whose pins did not change (`eco_clock_reroute` in `signoff/pending`).
+  The detailed router reads the base's clock wiring back without the
+  tapers at the clock pins and then reads 247 spacing violations of the
+  tree's double-spacing rule there, on the base alone as after the ECO
+  (run eco_02). No argument of the router changes this, and the rule is
+  kept. A next base whose clock rule needs no taper, or an ECO that routes
+  only its own nets against the rest held as fixed shapes, would avoid it.
+  The clock arrival at the top's registers moved by at most 1.5 ps against
+  release 1.1.
+- The top testbench's `scan_out` assertion also runs in sign-off's
+  gate-level simulation, but there the tiles are simulated from their RTL,
+  whose `scan_out` is 0, so it cannot see the gates. The gates are shown by
+  sign-off's comparison with the ECO's RTL, the four-state reset and the
+  scan shift. The func-mode false path into `u_tile*/scan_in` is proved on
+  the routed tile by `scripts/scan_in_proof.sh` in `make signoff`.
 - The input stream's registers take 604 hold buffers, because the port
   budgets assume that the modem launches at the mean arrival with no
   clock-to-output delay, and because the flow holds them 20 ps more for
   flat timing, whose reference register lies among the tiles.
-- The block's worst hold is +4.8 ps at FF, on a scan hop of the QR unit
-  (`u_qr/g_q_row[3].g_q_column[1].entry[8]`), in the top's sign-off.
-- Six buffers of the top (`place2355` to `place2360`) hang on the chain
-  nets from `u_tile7`'s `scan_out` pins with their outputs unconnected,
-  left by placement repair. The ECO left them as they were.
+- The block's worst hold is +5.7 ps at FF, on a scan hop of the QR unit
+  (`u_qr/g_off_diagonal[5].entry[22]`), in the top's sign-off, as in
+  release 1.1.
 - 48 tile cells still drive nothing at synthesis, in constant padding of
   the factor banks and narrow users of two set-up sums (run signoff_03).
 - The hand-off views match sign-off at the read-back's driving cell and
@@ -278,8 +339,8 @@ scan check, breaks that placement in each way that the own layout checks
 look for and expects each check to fail, and runs `signoff run --early` on
 the placed tile and on the top's synthesized netlist. The tile's design
 bench is its own testbench, and the top's is the top testbench. It took
-21 minutes in a clean clone of commit `f4da4ef` with an empty HOME and 4
-mutant jobs (`MUTANT_CORES`, 12 by default), beside run signoff_07's tile
+20 minutes in a clean clone of commit `12a487c` with an empty HOME and 5
+mutant jobs (`MUTANT_CORES`, 12 by default), beside run signoff_08's tile
 build.
 
 The full sign-off is
@@ -288,21 +349,22 @@ The full sign-off is
 
 which runs `scripts/signoff.sh`. It builds the tile to GDS and writes its
 views one corner a session, builds the top with eight tile instances to GDS,
-applies the scan output ECO to a copy of the routed top (`make
-top-eco-scan`, flow variant `eco`), and runs `signoff run --record` on the
-tile and on the ECO's top (`signoff/sd_top_eco.toml`). On the ECO's top it
-runs the flat timing and the clock check over the nine partitions
+synthesizes the ECO's patched top RTL (`make top-eco-synth`, flow variant
+`eco_synth`), applies the scan output ECO to a copy of the routed top
+(`make top-eco-scan`, flow variant `eco`), and runs `signoff run --record`
+on the tile and on the ECO's top (`signoff/sd_top_eco.toml`). On the ECO's
+top it runs the flat timing and the clock check over the nine partitions
 (`scripts/flat_timing.sh`), the layout checks (`make own-checks`), the scan
 shift and four-state reset simulations (`tests/gate/run.sh` and its patched
-copy), the proofs of the func-mode scan_in exception and of scan_out low
-(`eco/scan_out_proof.sh`), the self-tests of those checks
-(`eco/self_test.sh` among them) and the table of the top's hold buffers by
-endpoint (`scripts/hold_buffers.py`), and fails where any of them fails. A
+copy), the proof of the func-mode scan_in exception, the self-tests of
+those checks (`eco/self_test.sh` among them) and the table of the top's
+hold buffers by endpoint (`scripts/hold_buffers.py`), and fails where any
+of them fails. A
 level, and the ECO, is rebuilt from an empty folder when the content of its
 inputs changed. The tile's sign-off runs beside the top's build, and the
 top's beside the flat timing and gate-level runs. From a clean clone with an
-empty build it took 155 minutes on 8 flow threads with the ECO (run
-signoff_07), of which the ECO took about 30.
+empty build it took 136 minutes on 8 flow threads with the ECO (run
+signoff_08), of which the ECO's synthesis and layout took about 25.
 
 The release bars are checked after `make signoff` on its build, the tile
 first, with
@@ -315,8 +377,9 @@ the tile's release report goes there only once it passes. A failing one
 would fail the top (run signoff_03).
 
 Other targets are `make tile-final`, `make tile-views`, `make top-final`,
-`make top-eco-scan` and `make eco-sources` (the scan output ECO and the
-patched copies of the SDC and tests), `make tile-eco` and `make top-eco`
+`make top-eco-synth`, `make top-eco-scan` and `make eco-sources` (the
+synthesized ECO RTL, the scan output ECO and the patched copies of the top
+RTL, SDC and tests), `make tile-eco` and `make top-eco`
 (a repair stage on a copy of the routed database, never needed), `make
 handoff` (early and late views of both levels at SS and FF, stand-alone SDC of each mode, a manifest, the ring pin report and a read-back of both levels' views and SDC, with its self-test), `make flat-timing`, `make
 clock-skew`, `make gate-scan`, `make gate-reset`, `make pictures` and `make
@@ -344,7 +407,7 @@ which `.ci/run` installs where it is missing).
 | `model/` | bit-exact reference model, its self-test and the case generator |
 | `tests/` | generated cases, the unit benches and the gate-level scan and reset runs |
 | `constraints/` | SDC of both levels, both modes |
-| `eco/` | scan output ECO: its script, make targets, patches of the SDC and tests, proof, self-test and comparison |
+| `eco/` | scan output ECO: its script, make targets, patches of the top RTL, SDC and tests, self-test, comparison, hold trace and router read-back |
 | `flow/` | ORFS configurations and Tcl hooks of both levels |
 | `scripts/` | sign-off script, layout checks and their self-test, flat timing and clock check, bump points, CI flow script |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
