@@ -255,7 +255,7 @@ another run.
 | Throughput at the cap | 8 cycles a vector | 8.00 at the top, 64.00 a tile (`FIGURE vector_interval_cycles`) | met |
 | Latency, uncontended | 150 cycles | 111 at the top (`FIGURE latency_cycles`), 89 across a tile | met |
 | Decisions against the model | bit-exact | every bench run at both levels, RTL and gate level | met |
-| Cells over all levels | about 240,000 (estimate) | 267,334 | over the estimate by 11% |
+| Cells over all levels | about 240,000 (estimate) | 267,334 (run signoff_04, with the release 1.0 top) | over the estimate by 11% |
 | Tile size | about 28,000 cells (estimate) | 32,232 at synthesis, 33,731 placed, `CHILDREN_PER_CYCLE` = 1 | over the estimate by 20%; the specification states the measured size |
 | Top size | about 16,000 cells (estimate) | 26,851 at synthesis of the ECO's RTL (26,843 in release 1.1), 29,915 placed with the 8 ECO gates and without the 6 dead buffers (QR unit 19,100 at synthesis) | over the estimate by 87%; the specification states the measured size |
 | Tile utilization | 58% | 60.1% routed, cell area over core area (sign-off's `utilisation_pct` 60.6%) | met within 54 to 62% |
