@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 
 export TMPDIR := /tmp
 
-.PHONY: ci model-test cases cases-check unit bench-tile bench-top bench-top-eco ci-flow ci-views early-tile early-top \
+.PHONY: ci model-test cases cases-check unit bench-tile bench-top ci-flow ci-views early-tile early-top \
         signoff flat-timing clock-skew gate-scan gate-reset gate-self-test pictures power-sources \
         own-checks own-checks-selftest handoff handoff-selftest scan-in-proof scan-in-selftest \
         flat-selftest clean
@@ -17,7 +17,7 @@ export TMPDIR := /tmp
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
-ci: model-test cases-check unit bench-tile bench-top bench-top-eco ci-flow own-checks-selftest early-tile ci-views early-top
+ci: model-test cases-check unit bench-tile bench-top ci-flow own-checks-selftest early-tile ci-views early-top
 
 # ----------------------------------------------------------------------
 # Model and generated cases
@@ -57,10 +57,6 @@ bench-tile:
 
 bench-top:
 	$(SIGNOFF) run signoff/sd_top.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_CORES) --out $(BUILD)/ci/signoff_top
-
-# The ECO's top runs its patched bench on the RTL.
-bench-top-eco: eco-sources
-	$(SIGNOFF) run signoff/sd_top_eco.toml --only lock,design,bench -j $(MUTANT_CORES) --out $(BUILD)/ci/signoff_top_eco
 
 # ----------------------------------------------------------------------
 # Flow and constraints
@@ -157,21 +153,18 @@ own-checks-selftest:
 # Views, ring pin report and read-back of both routed levels in BUILD.
 HANDOFF_OUT ?= $(BUILD)/handoff
 
-# The top of record is the ECO's, with its own SDC and sign-off.
-handoff: eco-sources
-	bash scripts/handoff/handoff.sh --build $(BUILD) --out $(HANDOFF_OUT) \
-	  --top-variant eco --top-sdc $(ECO_SOURCES)/constraints/sd_top.sdc --top-signoff sd_top_eco
+handoff:
+	bash scripts/handoff/handoff.sh --build $(BUILD) --out $(HANDOFF_OUT)
 
 # The view read-back's self-test reads the sessions of the last make handoff.
 handoff-selftest:
 	$(PYTHON) scripts/handoff/ring_pins_selftest.py --work $(HANDOFF_OUT)/work/selftest \
-	  --def $(BUILD)/sd_top/results/asap7/sd_top/eco/6_final.def --lef $(BUILD)/sd_tile/views/sd_tile.lef
+	  --def $(BUILD)/sd_top/results/asap7/sd_top/base/6_final.def --lef $(BUILD)/sd_tile/views/sd_tile.lef
 	$(PYTHON) scripts/handoff/views_selftest.py check --dir $(HANDOFF_OUT)/work/readback \
 	  --work $(HANDOFF_OUT)/work/selftest_views
 
 -include flow/flow.mk
 -include flow/top.mk
--include eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)/ci

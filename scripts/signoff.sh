@@ -76,19 +76,6 @@ inputs=(rtl/*.sv constraints/sd_top.sdc flow/top.mk flow/sd_top/* flow/common/*
         build/sd_tile/views/sd_tile_fast.lib "$tile_final/6_final.gds")
 build_level top build/sd_top "$top_final/6_final.gds" make top-final
 
-# ----------------------------------------------------------------------
-# Scan output ECO
-# ----------------------------------------------------------------------
-# The top of record is the routed top with its scan output gates, and the
-# patched RTL synthesized for the comparison. The ECO is redone when it or
-# the routed top changes.
-eco_final=build/sd_top/results/asap7/sd_top/eco
-inputs=(eco/scan_out_gates.tcl eco/eco.mk eco/sources.sh eco/*.patch rtl/*.sv constraints/sd_top.sdc
-        tb/sd_top_tb.sv tests/gate/* flow/top.mk flow/sd_top/config.mk flow/common/synth.tcl
-        "$top_final/6_final.odb" "$top_final/6_final.spef")
-build_level eco build/eco "$eco_final/6_final.gds" bash -c "make top-eco-synth && make top-eco-scan"
-make eco-sources > "$logs/eco_sources.log" 2>&1 || { echo "FAIL  eco_sources"; exit 1; }
-
 wait $tile_signoff || status=1
 
 # ----------------------------------------------------------------------
@@ -96,26 +83,22 @@ wait $tile_signoff || status=1
 # ----------------------------------------------------------------------
 # The top's level check reads the tile's finished report, so it starts
 # only now. Flat timing and the gate-level runs share the other cores.
-step signoff_top signoff run signoff/sd_top_eco.toml -j 8 --record --out build/signoff/sd_top_eco &
+step signoff_top signoff run signoff/sd_top.toml -j 8 --record --out build/signoff/sd_top &
 top_signoff=$!
 
-eco_gate=build/eco/src/tests/gate/run.sh
-flat=(--top-netlist "$eco_final/6_final.v" --top-spef "$eco_final/6_final.spef"
-      --sdc build/eco/src/constraints/sd_top.sdc --scan-out held)
+flat=(--scan-out held)
 step flat_timing    bash scripts/flat_timing.sh "${flat[@]}" --checks timing --out build/flat/timing || status=1
 step clock_skew     bash scripts/flat_timing.sh "${flat[@]}" --checks skew --out build/flat/skew || status=1
-step layout_checks  make own-checks TOP_RESULTS="$PWD/$eco_final" || status=1
-step scan_shift     bash -c "bash tests/gate/run.sh scan tile && bash $eco_gate --variant eco scan top" || status=1
-step reset_x        bash -c "bash tests/gate/run.sh reset tile && bash tests/gate/run.sh reset top && \
-                             bash $eco_gate --variant eco reset top" || status=1
+step layout_checks  make own-checks TOP_RESULTS="$PWD/$top_final" || status=1
+step scan_shift     bash -c "bash tests/gate/run.sh scan tile && bash tests/gate/run.sh scan top" || status=1
+step reset_x        bash -c "bash tests/gate/run.sh reset tile && bash tests/gate/run.sh reset top" || status=1
 step gate_selftest  bash tests/gate/self_test.sh || status=1
-step eco_selftest   bash eco/self_test.sh || status=1
 step check_selftest python3 scripts/test_own_checks.py --jobs 2 --out build/checks/selftest \
   --tile build/sd_tile/results/asap7/sd_tile/base/3_place.def || status=1
 step scan_in_proof  bash scripts/scan_in_proof.sh "$tile_final/6_final.v" || status=1
 step proof_selftest python3 scripts/scan_in_selftest.py "$tile_final/6_final.v" || status=1
 step flat_selftest  bash scripts/flat_timing_selftest.sh --jobs 2 || status=1
-step hold_buffers   python3 scripts/hold_buffers.py "$eco_final/6_final.v" || status=1
+step hold_buffers   python3 scripts/hold_buffers.py "$top_final/6_final.v" || status=1
 
 wait $top_signoff || status=1
 

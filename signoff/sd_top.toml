@@ -46,9 +46,9 @@ lib  = { slow = "build/sd_tile/views/sd_tile_slow.lib", typical = "build/sd_tile
 # ----------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0, "u_tile0/scan_in*" = 0, "u_tile4/scan_in*" = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched by the flow after synthesis; the stitch feeds u_tile0 and u_tile4 from the strip and the turn column, and in functional mode a tile's scan_in reaches only scan inputs that scan_en low deselects"
+reason = "scan flops are swapped in and stitched by the flow after synthesis; the stitch feeds u_tile0 and u_tile4 from the strip and the turn column, and in functional mode a tile's scan_in reaches only scan inputs that scan_en low deselects. scan_out is not listed: the RTL gates it with scan_en, so it is compared like any output"
 
 # ----------------------------------------------------------------------
 # Crossings

@@ -80,6 +80,29 @@ else
 fi
 
 # ----------------------------------------------------------------------
+# Scan output gate
+# ----------------------------------------------------------------------
+# The top holds each scan_out port low with scan_en. In one copy the gate
+# of scan_out[5] has its scan_en input tied low, so the trace must see
+# chain 5 end there; in another the gate is a constant high, so the reset
+# run must see the port high with scan_en low.
+gate_copies=$out/scan_out
+if python3 tests/gate/scan_out_copies.py "$top_netlist" --port 5 --out "$gate_copies" > "$out/scan_out_copies.log" 2>&1; then
+  tail -1 "$out/scan_out_copies.log"
+  expect scan_out_good_trace pass "^trace sd_top chain 5: .*, 1 scan_en gate$" \
+    python3 tests/gate/scan_chains.py --cells "$out/cells/asap7_cells.v" $macros --tile "$scan_netlist" --top "$top_netlist" \
+    --table "$out/scan_out_good_chains.hex"
+  expect scan_out_tied_trace fail "^trace sd_top chain 5: chain ends" \
+    python3 tests/gate/scan_chains.py --cells "$out/cells/asap7_cells.v" $macros --tile "$scan_netlist" --top "${gate_copies}_tied.v" \
+    --table "$out/scan_out_tied_chains.hex"
+  expect scan_out_high_reset fail "^  unexpected sd_top scan_out after edge" \
+    bash tests/gate/run.sh --out "$out/scan_out_high_reset" --reset-cycles 4 reset top "${gate_copies}_high.v" "$scan_netlist"
+else
+  echo "FAIL scan_out_copies: $(tail -1 "$out/scan_out_copies.log")"
+  failed=$((failed + 1))
+fi
+
+# ----------------------------------------------------------------------
 # Reset
 # ----------------------------------------------------------------------
 expect reset_good pass "^PASS reset sd_tile, rst_n low for 4 cycles" \

@@ -6,7 +6,7 @@
 # violations that its first passes read in that wiring.
 #
 #   THREADS=7 DB=build/sd_top/results/asap7/sd_top/base/5_2_route.odb \
-#   OUT=build/eco/readback/drc.rpt openroad -exit -no_init eco/route_readback.tcl
+#   OUT=build/readback/top/drc.rpt openroad -exit -no_init scripts/readback/route_readback.tcl
 
 set_thread_count $::env(THREADS)
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl

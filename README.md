@@ -20,6 +20,24 @@ strip's north edge, beside the scan ports. The clock trunk runs from the northea
 west along the channel between the rows (`doc/images/sd_top_clock.png`). The
 routed tile alone is shown in `doc/images/sd_tile_routed.png`.
 
+## After release 1.2.1: the scan output gate in the RTL
+
+Release 1.2.1 builds from its own commit, `12a487c` (check it out and run
+`make signoff` there): its top is the scan output ECO on the routed top of
+release 1.1, with the ECO stage, patches and configuration of that commit.
+
+Since then the gate is part of the sources, as the first step of release
+1.3: `rtl/sd_top.sv` gates `scan_out` with `scan_en`,
+`constraints/sd_top.sdc` has no false path to `scan_out`, `tb/sd_top_tb.sv`
+is the locked testbench with the `scan_out` check, and `signoff/sd_top.toml`
+is the top of record again, with only `scan_in*` under `[[inserted]]`, so
+sign-off's `equiv` and `rtl` compare the `scan_out` ports. The ECO stage,
+its patches, `signoff/sd_top_eco.toml` and `designs/sd_top_eco.json` are
+gone from `make signoff`, CI and the tree; the router read-back scripts
+moved to `scripts/readback/`, and the ECO's gate-level self-test cases to
+`tests/gate/self_test.sh`. The figures in the table under Status are
+release 1.2.1's until the first build of this base is signed off.
+
 ## Release 1.2.1
 
 Release 1.2.1 is commit `12a487c`. It is the scan output ECO of release
@@ -332,8 +350,7 @@ which `.ci/run` calls. It runs the model's self-test, checks that the committed
 cases equal the generator's output, runs the unit benches of the search, tile
 and QR units, runs `signoff run --only lock,design,bench,coverage` on both
 levels with mutants at the top (the tile's own draw runs with the full
-sign-off), runs `signoff run --only lock,design,bench` on the ECO's top with
-its patched testbench (`make eco-sources` writes the patched copies), takes
+sign-off), takes
 the tile through global placement with the floorplan and
 scan check, breaks that placement in each way that the own layout checks
 look for and expects each check to fail, and runs `signoff run --early` on
@@ -349,45 +366,37 @@ The full sign-off is
 
 which runs `scripts/signoff.sh`. It builds the tile to GDS and writes its
 views one corner a session, builds the top with eight tile instances to GDS,
-synthesizes the ECO's patched top RTL (`make top-eco-synth`, flow variant
-`eco_synth`), applies the scan output ECO to a copy of the routed top
-(`make top-eco-scan`, flow variant `eco`), and runs `signoff run --record`
-on the tile and on the ECO's top (`signoff/sd_top_eco.toml`). On the ECO's
-top it runs the flat timing and the clock check over the nine partitions
-(`scripts/flat_timing.sh`), the layout checks (`make own-checks`), the scan
-shift and four-state reset simulations (`tests/gate/run.sh` and its patched
-copy), the proof of the func-mode scan_in exception, the self-tests of
-those checks (`eco/self_test.sh` among them) and the table of the top's
-hold buffers by endpoint (`scripts/hold_buffers.py`), and fails where any
-of them fails. A
-level, and the ECO, is rebuilt from an empty folder when the content of its
-inputs changed. The tile's sign-off runs beside the top's build, and the
-top's beside the flat timing and gate-level runs. From a clean clone with an
-empty build it took 136 minutes on 8 flow threads with the ECO (run
-signoff_08), of which the ECO's synthesis and layout took about 25.
+and runs `signoff run --record` on the tile and on the top
+(`signoff/sd_top.toml`). On the top it runs the flat timing and the clock
+check over the nine partitions (`scripts/flat_timing.sh`), the layout checks
+(`make own-checks`), the scan shift and four-state reset simulations
+(`tests/gate/run.sh`), the proof of the func-mode scan_in exception, the
+self-tests of those checks and the table of the top's hold buffers by
+endpoint (`scripts/hold_buffers.py`), and fails where any of them fails. A
+level is rebuilt from an empty folder when the content of its inputs
+changed. The tile's sign-off runs beside the top's build, and the top's
+beside the flat timing and gate-level runs. Release 1.2.1's build, with the
+ECO, took 136 minutes from a clean clone on 8 flow threads (run
+signoff_08).
 
 The release bars are checked after `make signoff` on its build, the tile
 first, with
 
     signoff run signoff/sd_tile.toml --release --out build/signoff/sd_tile
-    signoff run signoff/sd_top_eco.toml --release --out build/release/sd_top_eco
+    signoff run signoff/sd_top.toml --release --out build/release/sd_top
 
 The top's `levels` check reads the newest tile report in `build/signoff`, so
 the tile's release report goes there only once it passes. A failing one
 would fail the top (run signoff_03).
 
 Other targets are `make tile-final`, `make tile-views`, `make top-final`,
-`make top-eco-synth`, `make top-eco-scan` and `make eco-sources` (the
-synthesized ECO RTL, the scan output ECO and the patched copies of the top
-RTL, SDC and tests), `make tile-eco` and `make top-eco`
+`make tile-eco` and `make top-eco`
 (a repair stage on a copy of the routed database, never needed), `make
 handoff` (early and late views of both levels at SS and FF, stand-alone SDC of each mode, a manifest, the ring pin report and a read-back of both levels' views and SDC, with its self-test), `make flat-timing`, `make
 clock-skew`, `make gate-scan`, `make gate-reset`, `make pictures` and `make
 power-sources` (see `Makefile`, `flow/flow.mk` and `flow/top.mk`). Builds go
 to `build/`. The sign-off configurations are `signoff/sd_tile.toml`,
-`signoff/sd_top.toml` (the top of release 1.1, whose RTL bench and mutants
-run in CI) and `signoff/sd_top_eco.toml` (the ECO's top, the top of record),
-which include the locked limits. `make handoff` takes the ECO's top.
+and `signoff/sd_top.toml`, which include the locked limits.
 
 ## Tools
 
@@ -395,8 +404,7 @@ The project needs the machine's `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts with OpenROAD and its ASAP7 platform, Yosys with
 `read_slang`, OpenSTA (`sta`), Icarus Verilog 13 and Verilator 5 (gate-level
 runs), Python 3.11, the KLayout Python module (for the top's placement
-picture), ImageMagick (`make pictures`) and GNU patch (`make eco-sources`,
-which `.ci/run` installs where it is missing).
+picture), and ImageMagick (`make pictures`).
 
 ## Layout
 
@@ -407,9 +415,8 @@ which `.ci/run` installs where it is missing).
 | `model/` | bit-exact reference model, its self-test and the case generator |
 | `tests/` | generated cases, the unit benches and the gate-level scan and reset runs |
 | `constraints/` | SDC of both levels, both modes |
-| `eco/` | scan output ECO: its script, make targets, patches of the top RTL, SDC and tests, self-test, comparison, hold trace and router read-back |
 | `flow/` | ORFS configurations and Tcl hooks of both levels |
-| `scripts/` | sign-off script, layout checks and their self-test, flat timing and clock check, bump points, CI flow script |
+| `scripts/` | sign-off script, layout checks and their self-test, flat timing and clock check, bump points, CI flow script, router read-back of a routed database (`scripts/readback/`) |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions read by `signoff` |
 | `runs/` | run table and run records |
