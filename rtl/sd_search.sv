@@ -205,41 +205,38 @@ module sd_search import sd_pkg::*; #(
   logic [5:0]                          setup_imag_down;
   logic                                setup_imag_prefer;
 
-  logic [3:0] next_level;
+  logic [LEVELS-2:0] here;
+  logic [LEVELS-2:0] take_clk;
+  logic [3:0]        next_level;
 
   assign next_level = {1'b0, level} + 4'd1;
 
+  // A group of fields is clocked by a gate that opens only in the cycles
+  // that write it, so its registers need no hold path. Set-up ends only at
+  // levels 2, 4 and 6, so the targets of levels 0 and 1 come from the root.
   for (genvar l = 0; l < LEVELS; l++) begin : store
-    logic level_clk;
-    logic level_enable;
-    logic here;
+    logic target_clk;
+    logic target_enable;
 
-    assign here = level == 3'(l);
-
-    // Open only for cycles that can write this level
-    if (l % 2 == 1) begin : odd_enable
-      assign level_enable = reset
-                         || (deciding && (here || next_level == 4'(l)))
-                         || (setup_end && (here || next_level == 4'(l)))
-                         || (refill_end && here)
-                         || (start_enable && l == 1);
-    end else begin : even_enable
-      assign level_enable = reset
-                         || (deciding && here)
-                         || (setup_end && here)
-                         || (refill_end && here)
-                         || (start_enable && l == 0);
+    // Target, or first window of an imaginary level
+    if (l < 2) begin : root_target
+      assign target_enable = start;
+    end else if (l % 2 == 0) begin : real_target
+      assign target_enable = setup_end && here[l];
+    end else begin : imag_target
+      assign target_enable = setup_end && next_level == 4'(l);
     end
 
-    sd_clock_gate u_level_gate (
+    sd_clock_gate u_target_gate (
       .clk         (clk),
-      .enable      (level_enable),
+      .enable      (reset || target_enable),
       .test_enable (test_mode),
-      .gated_clk   (level_clk)
+      .gated_clk   (target_clk)
     );
 
     // Window left after a take, enumerator, target and path
     if (l < LEVELS - 1) begin : walk
+      logic                                enumerator_clk;
       logic [CHILDREN-1:0]                 valid_q;
       logic [CHILDREN-1:0][4:0]            index_q;
       logic [CHILDREN-1:0][TERM_WIDTH-1:0] term_q;
@@ -249,35 +246,58 @@ module sd_search import sd_pkg::*; #(
       logic [TARGET_WIDTH-1:0]             target_q;
       logic [4:0]                          symbol_q;
 
-      always_ff @(posedge level_clk) begin
-        if (taken && here) begin
-          valid_q  <= remain_valid;
-          index_q  <= remain_index;
-          term_q   <= remain_term;
-          symbol_q <= pick;
-        end
+      assign here[l] = level == 3'(l);
 
+      sd_clock_gate u_take_gate (
+        .clk         (clk),
+        .enable      (reset || (taken && here[l])),
+        .test_enable (test_mode),
+        .gated_clk   (take_clk[l])
+      );
+
+      always_ff @(posedge take_clk[l]) begin
+        valid_q  <= remain_valid;
+        index_q  <= remain_index;
+        term_q   <= remain_term;
+        symbol_q <= pick;
+      end
+
+      // A partner descent writes an imaginary level in a decision cycle, and
+      // no set-up or refill ends in one, so deciding selects the source.
+      sd_clock_gate u_enumerator_gate (
+        .clk         (clk),
+        .enable      (reset
+                   || (start && l == 0)
+                   || ((setup_end || refill_end) && here[l])
+                   || (l % 2 == 1 && taken && next_level == 4'(l))),
+        .test_enable (test_mode),
+        .gated_clk   (enumerator_clk)
+      );
+
+      always_ff @(posedge enumerator_clk) begin
         if (start && l == 0) begin
           up_q     <= root_real_up;
           down_q   <= root_real_down;
           prefer_q <= root_real_prefer;
-        end else if ((setup_end || refill_end) && here) begin
-          up_q     <= setup_real_up;
-          down_q   <= setup_real_down;
-          prefer_q <= setup_real_prefer;
-        end else if (l % 2 == 1 && taken && next_level == 4'(l)) begin
+        end else if (l % 2 == 1 && deciding) begin
           up_q     <= initial_up[l];
           down_q   <= initial_down[l];
           prefer_q <= initial_prefer[l];
+        end else begin
+          up_q     <= setup_real_up;
+          down_q   <= setup_real_down;
+          prefer_q <= setup_real_prefer;
         end
+      end
 
-        if (start && l == 0) begin
+      always_ff @(posedge target_clk) begin
+        if (l == 0) begin
           target_q <= root_real_target;
-        end else if (start && l == 1) begin
+        end else if (l == 1) begin
           target_q <= root_imag_target;
-        end else if (setup_end && here) begin
+        end else if (l % 2 == 0) begin
           target_q <= setup_real_target;
-        end else if (setup_end && next_level == 4'(l)) begin
+        end else begin
           target_q <= setup_imag_target;
         end
       end
@@ -304,10 +324,8 @@ module sd_search import sd_pkg::*; #(
     if (l < LEVELS - 2) begin : path
       logic [PD_WIDTH-1:0] pd_q;
 
-      always_ff @(posedge level_clk) begin
-        if (taken && here) begin
-          pd_q <= distance;
-        end
+      always_ff @(posedge take_clk[l]) begin
+        pd_q <= distance;
       end
 
       assign stored_pd[l] = pd_q;
@@ -321,12 +339,12 @@ module sd_search import sd_pkg::*; #(
       logic [CHILDREN-1:0][4:0]            index_q;
       logic [CHILDREN-1:0][TERM_WIDTH-1:0] term_q;
 
-      always_ff @(posedge level_clk) begin
-        if (start && l == 1) begin
+      always_ff @(posedge target_clk) begin
+        if (l == 1) begin
           valid_q <= root_imag_valid;
           index_q <= root_imag_index;
           term_q  <= root_imag_term;
-        end else if (setup_end && next_level == 4'(l)) begin
+        end else begin
           valid_q <= setup_imag_valid;
           index_q <= setup_imag_index;
           term_q  <= setup_imag_term;
@@ -347,12 +365,12 @@ module sd_search import sd_pkg::*; #(
       logic [5:0] down_q;
       logic       prefer_q;
 
-      always_ff @(posedge level_clk) begin
-        if (start && l == 1) begin
+      always_ff @(posedge target_clk) begin
+        if (l == 1) begin
           up_q     <= root_imag_up;
           down_q   <= root_imag_down;
           prefer_q <= root_imag_prefer;
-        end else if (setup_end && next_level == 4'(l)) begin
+        end else begin
           up_q     <= setup_imag_up;
           down_q   <= setup_imag_down;
           prefer_q <= setup_imag_prefer;
