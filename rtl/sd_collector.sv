@@ -115,6 +115,7 @@ module sd_collector import sd_pkg::*; (
 
   sd_sram_256x64 u_reorder (
     .clk        (clk),
+    .test_mode  (test_mode),
     .enable     (enable),
     .write      (write),
     .address    (address),

@@ -235,6 +235,7 @@ module sd_factor_store import sd_pkg::*; (
 
   sd_sram_128x64 u_store (
     .clk        (clk),
+    .test_mode  (test_mode),
     .enable     (enable),
     .write      (write),
     .address    (address),

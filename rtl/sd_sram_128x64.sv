@@ -4,6 +4,7 @@
 
 module sd_sram_128x64 (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        enable,
   input  logic        write,
   input  logic [6:0]  address,
@@ -11,8 +12,19 @@ module sd_sram_128x64 (
   output logic [63:0] read_data
 );
 
+  logic macro_clk;
+
+  // The macro's clock pin draws its full energy at every edge, enabled or
+  // not, so its clock runs only in cycles that access it.
+  sd_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_mode),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_128x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -129,6 +129,7 @@ module sd_top import sd_pkg::*; (
   sd_vector_buffer u_vector_buffer (
     .clk          (clk),
     .reset        (reset),
+    .test_mode    (test_mode),
     .write_valid  (vector_write),
     .write_vector (beat_data),
     .write_tag    (block_tag),

@@ -5,6 +5,7 @@
 module sd_vector_buffer import sd_pkg::*; (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  test_mode,
 
   input  logic                  write_valid,
   input  logic [BEAT_WIDTH-1:0] write_vector,
@@ -49,6 +50,7 @@ module sd_vector_buffer import sd_pkg::*; (
   // ---------------------------------------------------------------------
   sd_sram_256x64 u_low (
     .clk        (clk),
+    .test_mode  (test_mode),
     .enable     (enable),
     .write      (write_valid),
     .address    (address),
@@ -58,6 +60,7 @@ module sd_vector_buffer import sd_pkg::*; (
 
   sd_sram_256x64 u_high (
     .clk        (clk),
+    .test_mode  (test_mode),
     .enable     (enable),
     .write      (write_valid),
     .address    (address),
