@@ -52,3 +52,21 @@ odb::dbBox_create $bpin $layer [expr {$strip_x - $half_x}] [expr {$strip_y - $ha
   [expr {$strip_x + $half_x}] [expr {$strip_y + $half_y}]
 
 utl::info FLW 961 "clock tree: $tiles tiles and $turns turn registers held, pin at the strip centre"
+
+# ----------------------------------------------------------------------
+# SRAM clock gates
+# ----------------------------------------------------------------------
+# Each SRAM's gate drives the macro's 25 fF clock pin alone, which the
+# tree builder leaves unbuffered, so the gate takes the x4 cell.
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set sram_gates 0
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set gate [[[$inst findITerm clk] getNet] getFirstOutput]
+  if {$gate eq "NULL" || ![string match ICGx1_* [[[$gate getInst] getMaster] getName]]} {
+    utl::error FLW 973 "SRAM [$inst getName] is not clocked by its own gate"
+  }
+  [$gate getInst] swapMaster $strong_gate
+  incr sram_gates
+}
+utl::info FLW 974 "clock tree: $sram_gates SRAM clock gates take ICGx4"
