@@ -3,21 +3,18 @@
 // ----------------------------------------------------------------------
 
 module sd_factor_bank import sd_pkg::*; (
-  input  logic                   clk,
-  input  logic                   reset,
-  input  logic                   test_mode,
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    test_mode,
 
-  input  logic                   write,
-  input  logic                   bank,
-  input  logic [2:0]             index,
-  input  logic [BEAT_WIDTH-1:0]  data,
+  input  logic                    write,
+  input  logic                    bank,
+  input  logic [2:0]              index,
+  input  logic [BEAT_WIDTH-1:0]   data,
 
-  output logic [IMAGE_WIDTH-1:0] bank0_image,
-  output logic [IMAGE_WIDTH-1:0] bank1_image
+  output logic [IMAGE_STORED-1:0] bank0_image,
+  output logic [IMAGE_STORED-1:0] bank1_image
 );
-
-  // Bits from IMAGE_STORED up are zero in every image and are not kept.
-  localparam int IMAGE_STORED = IMAGE_CAP + 7;
 
   logic [IMAGE_STORED-1:0] image [2];
 
@@ -50,7 +47,7 @@ module sd_factor_bank import sd_pkg::*; (
     end
   end
 
-  assign bank0_image = {{(IMAGE_WIDTH - IMAGE_STORED){1'b0}}, image[0]};
-  assign bank1_image = {{(IMAGE_WIDTH - IMAGE_STORED){1'b0}}, image[1]};
+  assign bank0_image = image[0];
+  assign bank1_image = image[1];
 
 endmodule

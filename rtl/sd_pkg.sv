@@ -62,6 +62,9 @@ package sd_pkg;
   localparam int IMAGE_RADIUS  = 624;
   localparam int IMAGE_CAP     = 648;
 
+  // Bits from IMAGE_STORED up are zero in every image and are not kept
+  localparam int IMAGE_STORED  = IMAGE_CAP + 7;
+
   // ---------------------------------------------------------------------
   // Arithmetic widths
   // ---------------------------------------------------------------------

@@ -5,22 +5,22 @@
 module sd_search import sd_pkg::*; #(
   parameter int CHILDREN = CHILDREN_PER_CYCLE
 ) (
-  input  logic                   clk,
-  input  logic                   reset,
-  input  logic                   test_mode,
-  input  logic [IMAGE_WIDTH-1:0] bank0_image,
-  input  logic [IMAGE_WIDTH-1:0] bank1_image,
-  input  logic                   vec_valid,
-  output logic                   vec_ready,
-  input  logic [159:0]           vec_z,
-  input  logic                   vec_bank,
-  input  logic [7:0]             vec_seq,
-  output logic                   res_valid,
-  input  logic                   res_ready,
-  output logic [39:0]            res_decisions,
-  output logic                   res_cap_hit,
-  output logic                   res_bank,
-  output logic [7:0]             res_seq
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    test_mode,
+  input  logic [IMAGE_STORED-1:0] bank0_image,
+  input  logic [IMAGE_STORED-1:0] bank1_image,
+  input  logic                    vec_valid,
+  output logic                    vec_ready,
+  input  logic [159:0]            vec_z,
+  input  logic                    vec_bank,
+  input  logic [7:0]              vec_seq,
+  output logic                    res_valid,
+  input  logic                    res_ready,
+  output logic [39:0]             res_decisions,
+  output logic                    res_cap_hit,
+  output logic                    res_bank,
+  output logic [7:0]              res_seq
 );
 
   // ---------------------------------------------------------------------
@@ -394,6 +394,8 @@ module sd_search import sd_pkg::*; #(
 
   // Cancellation operands, decoded straight from the level register. A
   // decision at an odd level fetches for the set-up that may follow it.
+  // From level 4 on, partial_10 stays selected outside the first set-up
+  // step of symbol 1, so that the fold sums keep their inputs there.
   assign prefetch        = deciding && level[0];
   assign prefetch_symbol = level[2] ? 2'd0 : {!level[1], level[1]};
   assign fetch_select[0] = prefetch && level[2:1] == 2'd0;
@@ -401,7 +403,7 @@ module sd_search import sd_pkg::*; #(
   assign fetch_select[2] = setup_step[1] && level[2:1] == 2'd1;
   assign fetch_select[3] = prefetch && level[2:1] == 2'd1;
   assign fetch_select[4] = setup_step[0] && level[2:1] == 2'd2;
-  assign fetch_select[5] = prefetch && level[2];
+  assign fetch_select[5] = level[2] && !fetch_select[4];
 
   // A refill always follows a decision cycle, so its operands and its
   // candidates are taken from the level store there and registered, away
@@ -410,7 +412,7 @@ module sd_search import sd_pkg::*; #(
   logic                         refill_clk;
   logic [1:0]                   back_symbol;
   logic [11:0]                  back_diagonal;
-  logic [23:0]                  back_base;
+  logic [23:1]                  back_base;
   logic [CHILDREN-1:0]          back_valid;
   logic [CHILDREN-1:0][4:0]     back_index;
   logic [2*CHILDREN-2:0][4:0]   back_unit_index;
@@ -418,7 +420,7 @@ module sd_search import sd_pkg::*; #(
   logic [5:0]                   back_up;
   logic [5:0]                   back_down;
   logic                         back_prefer;
-  logic [23:0]                  refill_base;
+  logic [23:1]                  refill_base;
   logic [11:0]                  refill_diagonal;
   logic [CHILDREN-1:0]          refill_valid;
   logic [CHILDREN-1:0][4:0]     refill_index;
@@ -431,14 +433,15 @@ module sd_search import sd_pkg::*; #(
   assign back_symbol   = 2'd3 - back_level[2:1];
   assign back_diagonal = diagonal[back_symbol*12 +: 12];
 
-  // Residual base t + 2 - 31 r
+  // Residual base t + 2 - 31 r, whose bit 0 no residual unit reads
   sd_search_sum #(
     .ROWS     (3),
     .WIDTH    (24),
-    .CONSTANT (24'd3)
+    .CONSTANT (24'd3),
+    .LOW      (1)
   ) u_refill_base (
-    .rows ({24'(signed'(stored_target[back_level])), 24'(back_diagonal), ~(24'(back_diagonal) << 5)}),
-    .sum  (back_base)
+    .row_bits ({24'(signed'(stored_target[back_level])), 24'(back_diagonal), ~(24'(back_diagonal) << 5)}),
+    .sum      (back_base)
   );
 
   sd_search_zigzag #(.CHILDREN(CHILDREN)) u_refill_zigzag (

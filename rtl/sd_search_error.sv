@@ -5,7 +5,7 @@
 module sd_search_error import sd_pkg::*; #(
   parameter int STEP = 0
 ) (
-  input  logic        [23:0] base,
+  input  logic        [23:1] base,
   input  logic        [11:0] diagonal,
   input  logic        [4:0]  index,
   output logic               sign,
@@ -16,7 +16,8 @@ module sd_search_error import sd_pkg::*; #(
   // The symbol of this unit is 2 (index + STEP) - 31, and base holds
   // t + 2 - 31 r. The residual t - r s + 2 is then base + 2 r (31 - index)
   // - 2 r STEP, so every product row is positive and the rounding constant
-  // is already in base.
+  // is already in base. Every other row and the constant are even, so bit 0
+  // of base never carries into the bits that are read and is not taken.
   localparam int SHIFT    = STEP < 0 ? -STEP : STEP;
   localparam bit NEGATIVE = STEP > 0;
   localparam int ROWS     = STEP == 0 ? 6 : 7;
@@ -31,38 +32,48 @@ module sd_search_error import sd_pkg::*; #(
     for (int k = 0; k < 5; k++) begin
       live[k] = 24'hFFF << (k + 1);
     end
-    live[5] = '1;
+    live[5] = '1 << 1;
     if (ROWS > 6) begin
       live[ROWS-1] = FIELD;
     end
     return live;
   endfunction
 
-  logic [ROWS-1:0][23:0] rows;
-  logic [23:2]           residual;
-  logic signed [21:0]    rounded;
+  localparam logic [ROWS-1:0][23:0] LIVE      = live_bits();
+  localparam logic [ROWS*24-1:0]    LIVE_FLAT = LIVE;
+
+  logic [ROWS-1:0][23:0]       rows;
+  logic [$countones(LIVE)-1:0] row_bits;
+  logic [23:2]                 residual;
+  logic signed [21:0]          rounded;
 
   // Product rows
   for (genvar k = 0; k < 5; k++) begin : product
     assign rows[k] = index[k] ? '0 : 24'(diagonal) << (k + 1);
   end
 
-  assign rows[5] = base;
+  assign rows[5] = {base, 1'b0};
 
   // Neighbour offset
   if (STEP != 0) begin : neighbour
     assign rows[6] = NEGATIVE ? 24'(~diagonal) << SHIFT : 24'(diagonal) << SHIFT;
   end
 
+  for (genvar n = 0; n < ROWS * 24; n++) begin : pack
+    if (LIVE_FLAT[n]) begin : live
+      assign row_bits[$countones(LIVE_FLAT[n:0]) - 1] = rows[n / 24][n % 24];
+    end
+  end
+
   sd_search_sum #(
     .ROWS     (ROWS),
     .WIDTH    (24),
     .CONSTANT (CONSTANT),
-    .LIVE     (live_bits()),
+    .LIVE     (LIVE),
     .LOW      (2)
   ) u_sum (
-    .rows (rows),
-    .sum  (residual)
+    .row_bits (row_bits),
+    .sum      (residual)
   );
 
   assign rounded = residual[23:2];

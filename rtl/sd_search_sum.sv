@@ -9,18 +9,21 @@ module sd_search_sum #(
   parameter logic [ROWS-1:0][WIDTH-1:0]  LIVE     = '1,
   parameter int                          LOW      = 0
 ) (
-  input  logic [ROWS-1:0][WIDTH-1:0] rows,
-  output logic [WIDTH-1:LOW]         sum
+  input  logic [$countones(LIVE)-1:0] row_bits,
+  output logic [WIDTH-1:LOW]          sum
 );
 
   // Products are written out as rows and reduced here by 3:2 compressors,
   // because the synthesis flow maps a Verilog multiply into a chain of
-  // adders that ripples through the full-adder cells. LIVE marks the bits
-  // that a row can set, so that synthesis, which keeps this module apart
-  // from its user, still drops the compressors of bits that are always 0.
-  // For the same reason a user that reads only the upper bits sets LOW, and
-  // the sum bits below it are left out.
-  localparam int TOTAL = ROWS + (CONSTANT != '0 ? 1 : 0);
+  // adders that ripples through the full-adder cells. Synthesis keeps this
+  // module apart from its user, so LIVE marks the bits that a row can set,
+  // and row_bits carries only those, row 0 and bit 0 first. The compressors
+  // of bits that are always 0 are then dropped here, and no tie cell of the
+  // user drives an input that this module ignores. For the same reason a
+  // user that reads only the upper bits sets LOW, and the sum bits below it
+  // are left out.
+  localparam int                    TOTAL     = ROWS + (CONSTANT != '0 ? 1 : 0);
+  localparam logic [ROWS*WIDTH-1:0] LIVE_FLAT = LIVE;
 
   function automatic int rows_after(int levels);
     int count;
@@ -50,8 +53,12 @@ module sd_search_sum #(
   logic [WIDTH-1:0] tree [LEVELS+1][TOTAL];
 
   // Inputs
-  for (genvar i = 0; i < ROWS; i++) begin : load
-    assign tree[0][i] = rows[i] & LIVE[i];
+  for (genvar n = 0; n < ROWS * WIDTH; n++) begin : load
+    if (LIVE_FLAT[n]) begin : live
+      assign tree[0][n / WIDTH][n % WIDTH] = row_bits[$countones(LIVE_FLAT[n:0]) - 1];
+    end else begin : zero
+      assign tree[0][n / WIDTH][n % WIDTH] = 1'b0;
+    end
   end
 
   if (TOTAL > ROWS) begin : offset

@@ -53,7 +53,7 @@ module sd_symbol_setup import sd_pkg::*; #(
   input  logic [143:0]                        off_diagonal,
   input  logic [47:0]                         inverse,
 
-  input  logic [23:0]                         refill_base,
+  input  logic [23:1]                         refill_base,
   input  logic [11:0]                         refill_diagonal,
   input  logic [CHILDREN-1:0]                 refill_valid,
   input  logic [CHILDREN-1:0][4:0]            refill_index,
@@ -186,18 +186,20 @@ module sd_symbol_setup import sd_pkg::*; #(
   // Operands are fetched one cycle ahead: in the decision cycle that can
   // start a set-up, then in its first two cycles. The level and bank
   // multiplexers are then kept out of the multiplier stages.
-  logic                      operand_clk;
-  logic [TARGET_WIDTH*2-1:0] fetch_partial;
-  logic [23:0]               fetch_coefficient;
-  logic [1:0][23:0]          fetch_source;
-  logic [1:0][23:0]          source;
-  logic [23:0]               coefficient;
-  logic [4:0]                symbol_real_index;
-  logic [4:0]                symbol_imag_index;
-  logic [11:0]               setup_diagonal;
+  logic                         operand_clk;
+  logic [TARGET_WIDTH*2-1:0]    fetch_partial;
+  logic [23:0]                  fetch_coefficient;
+  logic [1:0][TARGET_WIDTH-1:0] fetch_source;
+  logic [1:0][TARGET_WIDTH-1:0] source;
+  logic [23:0]                  coefficient;
+  logic [4:0]                   symbol_real_index;
+  logic [4:0]                   symbol_imag_index;
+  logic [11:0]                  setup_diagonal;
 
   // One-hot operand select: z_w[2], z_w[1] and z_w[0] for symbol 2, then
-  // partial_21 and partial_20 for symbol 1, then partial_10 for symbol 0
+  // partial_21 and partial_20 for symbol 1, then partial_10 for symbol 0.
+  // From level 4 on, partial_10 also stays selected in the cycles that
+  // fetch nothing, so the fold sums stand still through those decisions.
   always_comb begin
     fetch_partial     = '0;
     fetch_coefficient = '0;
@@ -228,29 +230,32 @@ module sd_symbol_setup import sd_pkg::*; #(
   end
 
   // With s = 2u - 31, the terms -31 (r_re + r_im) of both parts do not
-  // depend on the symbol and are added here, a cycle ahead.
+  // depend on the symbol and are added here, a cycle ahead. Only the low
+  // TARGET_WIDTH bits are formed, because the cancellation keeps no more.
   for (genvar p = 0; p < 2; p++) begin : fold
-    logic [4:0][23:0] rows;
+    logic [4:0][TARGET_WIDTH-1:0] rows;
 
-    assign rows[0] = 24'(signed'(fetch_partial[TARGET_WIDTH*p +: TARGET_WIDTH]));
-    assign rows[1] = 24'(signed'(fetch_coefficient[11:0]));
-    assign rows[2] = 24'(signed'(fetch_coefficient[23:12]));
-    assign rows[3] = ~(24'(signed'(fetch_coefficient[11:0])) << 5);
-    assign rows[4] = ~(24'(signed'(fetch_coefficient[23:12])) << 5);
+    assign rows[0] = fetch_partial[TARGET_WIDTH*p +: TARGET_WIDTH];
+    assign rows[1] = TARGET_WIDTH'(signed'(fetch_coefficient[11:0]));
+    assign rows[2] = TARGET_WIDTH'(signed'(fetch_coefficient[23:12]));
+    assign rows[3] = ~(TARGET_WIDTH'(signed'(fetch_coefficient[11:0])) << 5);
+    assign rows[4] = ~(TARGET_WIDTH'(signed'(fetch_coefficient[23:12])) << 5);
 
     sd_search_sum #(
       .ROWS     (5),
-      .WIDTH    (24),
-      .CONSTANT (24'd2)
+      .WIDTH    (TARGET_WIDTH),
+      .CONSTANT (TARGET_WIDTH'(2))
     ) u_sum (
-      .rows (rows),
-      .sum  (fetch_source[p])
+      .row_bits (rows),
+      .sum      (fetch_source[p])
     );
   end
 
+  // Loads that no set-up reads are skipped: the prefetch of the last
+  // level, which never sets up, and the set-up steps that fetch nothing.
   sd_clock_gate u_operand_gate (
     .clk         (clk),
-    .enable      (prefetch || setup_step[0] || setup_step[1] || reset),
+    .enable      ((prefetch && symbol != 2'd0) || fetch_select[1] || fetch_select[2] || fetch_select[4] || reset),
     .test_enable (test_mode),
     .gated_clk   (operand_clk)
   );
@@ -270,17 +275,15 @@ module sd_symbol_setup import sd_pkg::*; #(
   // ---------------------------------------------------------------------
   // Real part: source + 2 r_re (31 - u_re) + 2 r_im u_im.
   // Imaginary part: source + 2 r_re (31 - u_im) + 2 r_im (31 - u_re).
-  logic [10:0][23:0]              real_rows;
-  logic [10:0][23:0]              imag_rows;
-  logic [23:0]                    real_sum;
-  logic [23:0]                    imag_sum;
-  logic [23:0]                    coefficient_real;
-  logic [23:0]                    coefficient_imag;
+  logic [10:0][TARGET_WIDTH-1:0]  real_rows;
+  logic [10:0][TARGET_WIDTH-1:0]  imag_rows;
+  logic [TARGET_WIDTH-1:0]        coefficient_real;
+  logic [TARGET_WIDTH-1:0]        coefficient_imag;
   logic signed [TARGET_WIDTH-1:0] cancelled_real;
   logic signed [TARGET_WIDTH-1:0] cancelled_imag;
 
-  assign coefficient_real = 24'(signed'(coefficient[11:0]));
-  assign coefficient_imag = 24'(signed'(coefficient[23:12]));
+  assign coefficient_real = TARGET_WIDTH'(signed'(coefficient[11:0]));
+  assign coefficient_imag = TARGET_WIDTH'(signed'(coefficient[23:12]));
 
   for (genvar k = 0; k < 5; k++) begin : cancel_rows
     assign real_rows[k]     = symbol_real_index[k] ? '0 : coefficient_real << (k + 1);
@@ -292,8 +295,8 @@ module sd_symbol_setup import sd_pkg::*; #(
   assign real_rows[10] = source[0];
   assign imag_rows[10] = source[1];
 
-  function automatic logic [10:0][23:0] cancel_live();
-    logic [10:0][23:0] live;
+  function automatic logic [10:0][TARGET_WIDTH-1:0] cancel_live();
+    logic [10:0][TARGET_WIDTH-1:0] live;
     for (int k = 0; k < 5; k++) begin
       live[k]     = '1 << (k + 1);
       live[k + 5] = '1 << (k + 1);
@@ -302,26 +305,36 @@ module sd_symbol_setup import sd_pkg::*; #(
     return live;
   endfunction
 
+  localparam logic [10:0][TARGET_WIDTH-1:0] CANCEL_LIVE      = cancel_live();
+  localparam logic [11*TARGET_WIDTH-1:0]    CANCEL_LIVE_FLAT = CANCEL_LIVE;
+
+  logic [$countones(CANCEL_LIVE)-1:0] real_bits;
+  logic [$countones(CANCEL_LIVE)-1:0] imag_bits;
+
+  for (genvar n = 0; n < 11 * TARGET_WIDTH; n++) begin : cancel_pack
+    if (CANCEL_LIVE_FLAT[n]) begin : live
+      assign real_bits[$countones(CANCEL_LIVE_FLAT[n:0]) - 1] = real_rows[n / TARGET_WIDTH][n % TARGET_WIDTH];
+      assign imag_bits[$countones(CANCEL_LIVE_FLAT[n:0]) - 1] = imag_rows[n / TARGET_WIDTH][n % TARGET_WIDTH];
+    end
+  end
+
   sd_search_sum #(
     .ROWS  (11),
-    .WIDTH (24),
-    .LIVE  (cancel_live())
+    .WIDTH (TARGET_WIDTH),
+    .LIVE  (CANCEL_LIVE)
   ) u_real_cancel (
-    .rows (real_rows),
-    .sum  (real_sum)
+    .row_bits (real_bits),
+    .sum      (cancelled_real)
   );
 
   sd_search_sum #(
     .ROWS  (11),
-    .WIDTH (24),
-    .LIVE  (cancel_live())
+    .WIDTH (TARGET_WIDTH),
+    .LIVE  (CANCEL_LIVE)
   ) u_imag_cancel (
-    .rows (imag_rows),
-    .sum  (imag_sum)
+    .row_bits (imag_bits),
+    .sum      (cancelled_imag)
   );
-
-  assign cancelled_real = real_sum[TARGET_WIDTH-1:0];
-  assign cancelled_imag = imag_sum[TARGET_WIDTH-1:0];
 
   logic target_clk;
 
@@ -382,11 +395,13 @@ module sd_symbol_setup import sd_pkg::*; #(
   logic                    root_imag_prefer;
 
   // The centre units read their own operand register. It holds the set-up
-  // operands in the cycle after a cancellation and the root operands in
-  // every other cycle, so it is reloaded after each set-up and on accept.
+  // operands in the cycle after a cancellation. The root operands are
+  // loaded on accept, and again after a set-up while the root waits for
+  // its centre. Otherwise the register keeps the set-up operands, so that
+  // the centre units do not swing back and forth.
   sd_clock_gate u_centre_operand_gate (
     .clk         (clk),
-    .enable      (centre_next || setup_step[1] || accept || reset),
+    .enable      (centre_next || accept || (setup_step[1] && stage == CAPTURED) || reset),
     .test_enable (test_mode),
     .gated_clk   (centre_operand_clk)
   );
@@ -424,13 +439,14 @@ module sd_symbol_setup import sd_pkg::*; #(
     .prefer_up (imag_prefer)
   );
 
-  // Residual bases t + 2 - 31 r, formed beside the centre
+  // Residual bases t + 2 - 31 r, formed beside the centre. Bit 0 is not
+  // kept, because no residual unit reads it.
   logic [23:0]             real_base;
   logic [23:0]             imag_base;
-  logic [23:0]             setup_real_base;
-  logic [23:0]             setup_imag_base;
-  logic [23:0]             root_real_base;
-  logic [23:0]             root_imag_base;
+  logic [23:1]             setup_real_base;
+  logic [23:1]             setup_imag_base;
+  logic [23:1]             root_real_base;
+  logic [23:1]             root_imag_base;
 
   // These adders have most of the cycle, so they are left to synthesis
   assign real_base = 24'(signed'(centre_real_target)) + 24'(centre_diagonal) + 24'd2 - (24'(centre_diagonal) << 5);
@@ -448,8 +464,8 @@ module sd_symbol_setup import sd_pkg::*; #(
     imag_centre_q   <= imag_centre;
     real_prefer_q   <= real_prefer;
     imag_prefer_q   <= imag_prefer;
-    setup_real_base <= real_base;
-    setup_imag_base <= imag_base;
+    setup_real_base <= real_base[23:1];
+    setup_imag_base <= imag_base[23:1];
   end
 
   sd_clock_gate u_root_centre_gate (
@@ -464,8 +480,8 @@ module sd_symbol_setup import sd_pkg::*; #(
     root_imag_centre <= imag_centre;
     root_real_prefer <= real_prefer;
     root_imag_prefer <= imag_prefer;
-    root_real_base   <= real_base;
-    root_imag_base   <= imag_base;
+    root_real_base   <= real_base[23:1];
+    root_imag_base   <= imag_base[23:1];
   end
 
   // ---------------------------------------------------------------------
@@ -480,8 +496,10 @@ module sd_symbol_setup import sd_pkg::*; #(
 
   logic                             refill;
   logic                             setup;
-  logic [23:0]                      list_real_base;
-  logic [23:0]                      list_imag_base;
+  logic                             root_select;
+  logic                             setup_select;
+  logic [23:1]                      list_real_base;
+  logic [23:1]                      list_imag_base;
   logic [11:0]                      list_real_diagonal;
   logic [11:0]                      list_imag_diagonal;
   logic [4:0]                       list_real_centre;
@@ -515,16 +533,22 @@ module sd_symbol_setup import sd_pkg::*; #(
   assign refill = refill_step;
   assign setup  = setup_step[2];
 
-  // The three operand sources are selected one-hot, with root_list set
-  // in every cycle that is neither a set-up listing nor a refill.
-  assign list_real_base     = ({24{setup}} & setup_real_base) | ({24{root_list}} & root_real_base) | ({24{refill}} & refill_base);
-  assign list_real_diagonal = ({12{setup}} & setup_diagonal) | ({12{root_list}} & root_diagonal) | ({12{refill}} & refill_diagonal);
-  assign list_imag_base     = ({24{setup}} & setup_imag_base) | ({24{!setup}} & root_imag_base);
-  assign list_imag_diagonal = ({12{setup}} & setup_diagonal) | ({12{!setup}} & root_diagonal);
-  assign list_real_centre   = setup ? real_centre_q : root_real_centre;
-  assign list_real_prefer   = setup ? real_prefer_q : root_real_prefer;
-  assign list_imag_centre   = setup ? imag_centre_q : root_imag_centre;
-  assign list_imag_prefer   = setup ? imag_prefer_q : root_imag_prefer;
+  // The three operand sources are selected one-hot, and root_list is set
+  // in every cycle that is neither a set-up listing nor a refill. The root
+  // operands are taken only while the root list is formed, and the set-up
+  // operands stay on the units in the other free cycles, so the units
+  // switch once for each set-up instead of twice.
+  assign root_select  = root_list && stage == CENTRED;
+  assign setup_select = setup || (root_list && stage != CENTRED);
+
+  assign list_real_base     = ({23{setup_select}} & setup_real_base) | ({23{root_select}} & root_real_base) | ({23{refill}} & refill_base);
+  assign list_real_diagonal = ({12{setup_select}} & setup_diagonal) | ({12{root_select}} & root_diagonal) | ({12{refill}} & refill_diagonal);
+  assign list_imag_base     = root_select ? root_imag_base : setup_imag_base;
+  assign list_imag_diagonal = root_select ? root_diagonal : setup_diagonal;
+  assign list_real_centre   = root_select ? root_real_centre : real_centre_q;
+  assign list_real_prefer   = root_select ? root_real_prefer : real_prefer_q;
+  assign list_imag_centre   = root_select ? root_imag_centre : imag_centre_q;
+  assign list_imag_prefer   = root_select ? root_imag_prefer : imag_prefer_q;
 
   // First windows
   sd_search_zigzag #(.CHILDREN(CHILDREN)) u_real_zigzag (
@@ -565,7 +589,7 @@ module sd_symbol_setup import sd_pkg::*; #(
 
     logic [4:0] unit_index;
 
-    assign unit_index = ({5{refill}} & refill_unit_index[v]) | ({5{setup}} & real_centre_q) | ({5{root_list}} & root_real_centre);
+    assign unit_index = ({5{refill}} & refill_unit_index[v]) | ({5{setup_select}} & real_centre_q) | ({5{root_select}} & root_real_centre);
 
     sd_search_error #(.STEP(STEP)) u_real_error (
       .base      (list_real_base),
@@ -667,26 +691,30 @@ module sd_symbol_setup import sd_pkg::*; #(
   // e^2 = m^2 + s (2 m + 1). Each cross product m_i m_j (i < j) appears
   // once, doubled, so the square needs about half the rows of a multiply.
   // A saturated error has m = 2047 for both signs.
-  function automatic logic [11:0][23:0] square_live();
-    logic [11:0][23:0] live;
+  function automatic logic [11:0][TERM_WIDTH-1:0] square_live();
+    logic [11:0][TERM_WIDTH-1:0] live;
     live[0] = '0;
     for (int i = 0; i < 11; i++) begin
       live[0][2*i] = 1'b1;
     end
-    live[1] = 24'hFFF;
+    live[1] = TERM_WIDTH'(12'hFFF);
     for (int i = 0; i < 10; i++) begin
-      live[i + 2] = (24'h7FF >> (i + 1)) << (2 * i + 2);
+      live[i + 2] = (TERM_WIDTH'(11'h7FF) >> (i + 1)) << (2 * i + 2);
     end
     return live;
   endfunction
 
+  localparam logic [11:0][TERM_WIDTH-1:0] SQUARE_LIVE      = square_live();
+  localparam logic [12*TERM_WIDTH-1:0]    SQUARE_LIVE_FLAT = SQUARE_LIVE;
+
   for (genvar i = 0; i < CHILDREN; i++) begin : square
     for (genvar h = 0; h < 2; h++) begin : half
-      logic [12:0]       error;
-      logic [10:0]       magnitude;
-      logic              sign;
-      logic [11:0][23:0] rows;
-      logic [23:0]       value;
+      logic [12:0]                        error;
+      logic [10:0]                        magnitude;
+      logic                               sign;
+      logic [11:0][TERM_WIDTH-1:0]        rows;
+      logic [$countones(SQUARE_LIVE)-1:0] row_bits;
+      logic [TERM_WIDTH-1:0]              value;
 
       // Slot 0 always holds the centre, or the first refill candidate, so
       // it comes from the middle unit without a multiplexer.
@@ -713,24 +741,30 @@ module sd_symbol_setup import sd_pkg::*; #(
         end
       end
 
-      assign rows[1] = sign ? 24'({magnitude, 1'b1}) : '0;
+      assign rows[1] = sign ? TERM_WIDTH'({magnitude, 1'b1}) : '0;
 
       for (genvar b = 0; b < 10; b++) begin : pair
-        assign rows[b + 2] = magnitude[b] ? (24'(magnitude) >> (b + 1)) << (2 * b + 2) : '0;
+        assign rows[b + 2] = magnitude[b] ? (TERM_WIDTH'(magnitude) >> (b + 1)) << (2 * b + 2) : '0;
+      end
+
+      for (genvar n = 0; n < 12 * TERM_WIDTH; n++) begin : pack
+        if (SQUARE_LIVE_FLAT[n]) begin : live
+          assign row_bits[$countones(SQUARE_LIVE_FLAT[n:0]) - 1] = rows[n / TERM_WIDTH][n % TERM_WIDTH];
+        end
       end
 
       sd_search_sum #(
         .ROWS  (12),
-        .WIDTH (24),
-        .LIVE  (square_live())
+        .WIDTH (TERM_WIDTH),
+        .LIVE  (SQUARE_LIVE)
       ) u_square (
-        .rows (rows),
-        .sum  (value)
+        .row_bits (row_bits),
+        .sum      (value)
       );
     end
 
-    assign real_term[i] = half[0].value[TERM_WIDTH-1:0];
-    assign imag_term[i] = half[1].value[TERM_WIDTH-1:0];
+    assign real_term[i] = half[0].value;
+    assign imag_term[i] = half[1].value;
   end
 
   logic root_term_clk;

@@ -30,16 +30,16 @@ module sd_tile import sd_pkg::*; (
   // ---------------------------------------------------------------------
   // Forward ring and factor banks
   // ---------------------------------------------------------------------
-  logic                   vector_take;
-  logic [BEAT_WIDTH-1:0]  vector_y;
-  logic                   vector_bank;
-  logic [SEQ_WIDTH-1:0]   vector_seq;
-  logic                   factor_write;
-  logic                   factor_bank;
-  logic [2:0]             factor_index;
-  logic [BEAT_WIDTH-1:0]  factor_data;
-  logic [IMAGE_WIDTH-1:0] bank0_image;
-  logic [IMAGE_WIDTH-1:0] bank1_image;
+  logic                    vector_take;
+  logic [BEAT_WIDTH-1:0]   vector_y;
+  logic                    vector_bank;
+  logic [SEQ_WIDTH-1:0]    vector_seq;
+  logic                    factor_write;
+  logic                    factor_bank;
+  logic [2:0]              factor_index;
+  logic [BEAT_WIDTH-1:0]   factor_data;
+  logic [IMAGE_STORED-1:0] bank0_image;
+  logic [IMAGE_STORED-1:0] bank1_image;
 
   sd_fwd_stage u_fwd (
     .clk          (clk),

@@ -38,6 +38,13 @@ moved to `scripts/readback/`, and the ECO's gate-level self-test cases to
 `tests/gate/self_test.sh`. The figures in the table under Status are
 release 1.2.1's until the first build of this base is signed off.
 
+The tile's set-up unit now holds its operands where no result is read. The
+centre operand register takes the root's operands only while a root waits
+for its centre, the cancellation operands are not reloaded where no set-up
+reads them and the fold sums keep their inputs from level 4 on, and the
+residual units take the root's operands only while its list is formed. The
+sums and the factor banks pass only the bits that are read.
+
 ## Release 1.2.1
 
 Release 1.2.1 is commit `12a487c`. It is the scan output ECO of release
@@ -327,8 +334,10 @@ What stays open:
 - The block's worst hold is +5.7 ps at FF, on a scan hop of the QR unit
   (`u_qr/g_off_diagonal[5].entry[22]`), in the top's sign-off, as in
   release 1.1.
-- 48 tile cells still drive nothing at synthesis, in constant padding of
-  the factor banks and narrow users of two set-up sums (run signoff_03).
+- Release 1.2.1's tile holds 48 cells that drive nothing at synthesis, in
+  constant padding of the factor banks and at unread ends of set-up sums
+  (run signoff_03). The RTL since then passes only the bits that are read,
+  and its synthesized tile holds none.
 - The hand-off views match sign-off at the read-back's driving cell and
   5 fF load. Their tables are moved by one figure an arc, so at other slews
   and loads they follow the written model's slope, and output transitions
