@@ -11,7 +11,7 @@ export TMPDIR := /tmp
 
 .PHONY: ci model-test cases cases-check unit bench-tile bench-top ci-flow ci-views early-tile early-top \
         signoff flat-timing clock-skew gate-scan gate-reset gate-self-test pictures power-sources \
-        own-checks own-checks-selftest handoff handoff-selftest scan-in-proof scan-in-selftest \
+        own-checks own-checks-selftest dead-cells handoff handoff-selftest scan-in-proof scan-in-selftest \
         flat-selftest clean
 
 # ----------------------------------------------------------------------
@@ -146,6 +146,20 @@ own-checks:
 own-checks-selftest:
 	$(PYTHON) scripts/test_own_checks.py --jobs 4 --out $(BUILD)/checks/selftest \
 	  --tile $(BUILD)/sd_tile/ci/results/asap7/sd_tile/base/3_3_place_gp.def
+
+# ----------------------------------------------------------------------
+# Cells that drive nothing
+# ----------------------------------------------------------------------
+# The tile is checked as synthesized and both levels as routed. Clock
+# tree dummy loads are listed apart and pass.
+DEAD_CELLS = openroad -no_init -no_splash -exit -threads 1 scripts/dead_cells.tcl
+
+dead-cells:
+	status=0; \
+	DEAD_CELLS_NETLIST=$(TILE_RESULTS)/1_2_yosys.v $(DEAD_CELLS) || status=1; \
+	DEAD_CELLS_NETLIST=$(TILE_RESULTS)/6_final.odb $(DEAD_CELLS) || status=1; \
+	DEAD_CELLS_NETLIST=$(TOP_RESULTS)/6_final.odb $(DEAD_CELLS) || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------
 # Hand-off views

@@ -44,6 +44,18 @@ else
 fi
 
 # ----------------------------------------------------------------------
+# Cells that drive nothing
+# ----------------------------------------------------------------------
+if DEAD_CELLS_NETLIST=$results/1_2_yosys.v openroad -no_init -no_splash -exit -threads 1 \
+     "$root/scripts/dead_cells.tcl" > "$work/dead_cells.log" 2>&1; then
+  echo "ok    no cell drives nothing at synthesis"
+else
+  grep -E '^(dead|ERROR) ' "$work/dead_cells.log" || true
+  echo "MISS  cells that drive nothing at synthesis"
+  status=1
+fi
+
+# ----------------------------------------------------------------------
 # Floorplan and scan
 # ----------------------------------------------------------------------
 "${flow[@]}" tile-check CHECK_SOURCE=3_3_place_gp > "$work/check_floorplan.log" 2>&1 || status=1

@@ -90,6 +90,7 @@ flat=(--scan-out held)
 step flat_timing    bash scripts/flat_timing.sh "${flat[@]}" --checks timing --out build/flat/timing || status=1
 step clock_skew     bash scripts/flat_timing.sh "${flat[@]}" --checks skew --out build/flat/skew || status=1
 step layout_checks  make own-checks TOP_RESULTS="$PWD/$top_final" || status=1
+step dead_cells     make dead-cells TOP_RESULTS="$PWD/$top_final" || status=1
 step scan_shift     bash -c "bash tests/gate/run.sh scan tile && bash tests/gate/run.sh scan top" || status=1
 step reset_x        bash -c "bash tests/gate/run.sh reset tile && bash tests/gate/run.sh reset top" || status=1
 step gate_selftest  bash tests/gate/self_test.sh || status=1

@@ -110,5 +110,32 @@ expect reset_good pass "^PASS reset sd_tile, rst_n low for 4 cycles" \
 expect reset_never fail "^FAIL reset sd_tile, rst_n low for 0 cycles" \
   bash tests/gate/run.sh --out "$out/reset_never" --reset-cycles 0 reset tile "$reset_netlist"
 
+# ----------------------------------------------------------------------
+# Cells that drive nothing
+# ----------------------------------------------------------------------
+# The synthesized tile must pass, and the routed tile with its clock tree
+# dummy loads counted apart. The copy adds a buffer whose output is left
+# open, which the check must name.
+dead_cells() {
+  env DEAD_CELLS_NETLIST="$1" openroad -no_init -no_splash -exit -threads 1 scripts/dead_cells.tcl
+}
+
+expect dead_synth pass "^PASS dead cells" dead_cells "$reset_netlist"
+expect dead_final pass "^clock tree dummy loads: [1-9]" dead_cells "$scan_netlist"
+
+dead_copy=$out/dead_buffer.v
+if [[ $(tail -1 "$reset_netlist") == endmodule ]]; then
+  {
+    head -n -1 "$reset_netlist"
+    echo "  wire selftest_open;"
+    echo "  BUFx2_ASAP7_75t_L selftest_buffer (.A(rst_n), .Y(selftest_open));"
+    echo "endmodule"
+  } > "$dead_copy"
+  expect dead_buffer fail "^dead +selftest_buffer +BUFx2_ASAP7_75t_L" dead_cells "$dead_copy"
+else
+  echo "FAIL dead_buffer: $reset_netlist does not end with its top module"
+  failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

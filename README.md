@@ -361,8 +361,9 @@ and QR units, runs `signoff run --only lock,design,bench,coverage` on both
 levels with mutants at the top (the tile's own draw runs with the full
 sign-off), takes
 the tile through global placement with the floorplan and
-scan check, breaks that placement in each way that the own layout checks
-look for and expects each check to fail, and runs `signoff run --early` on
+scan check, checks its synthesized netlist for cells that drive nothing
+(`scripts/dead_cells.tcl`), breaks that placement in each way that the own
+layout checks look for and expects each check to fail, and runs `signoff run --early` on
 the placed tile and on the top's synthesized netlist. The tile's design
 bench is its own testbench, and the top's is the top testbench. It took
 20 minutes in a clean clone of commit `12a487c` with an empty HOME and 5
@@ -378,7 +379,9 @@ views one corner a session, builds the top with eight tile instances to GDS,
 and runs `signoff run --record` on the tile and on the top
 (`signoff/sd_top.toml`). On the top it runs the flat timing and the clock
 check over the nine partitions (`scripts/flat_timing.sh`), the layout checks
-(`make own-checks`), the scan shift and four-state reset simulations
+(`make own-checks`), the check for cells that drive nothing on the
+synthesized tile and both routed levels (`make dead-cells`), the scan shift
+and four-state reset simulations
 (`tests/gate/run.sh`), the proof of the func-mode scan_in exception, the
 self-tests of those checks and the table of the top's hold buffers by
 endpoint (`scripts/hold_buffers.py`), and fails where any of them fails. A
@@ -425,7 +428,7 @@ picture), and ImageMagick (`make pictures`).
 | `tests/` | generated cases, the unit benches and the gate-level scan and reset runs |
 | `constraints/` | SDC of both levels, both modes |
 | `flow/` | ORFS configurations and Tcl hooks of both levels |
-| `scripts/` | sign-off script, layout checks and their self-test, flat timing and clock check, bump points, CI flow script, router read-back of a routed database (`scripts/readback/`) |
+| `scripts/` | sign-off script, layout checks and their self-test, check for cells that drive nothing, flat timing and clock check, bump points, CI flow script, router read-back of a routed database (`scripts/readback/`) |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions read by `signoff` |
 | `runs/` | run table and run records |
