@@ -38,6 +38,13 @@ moved to `scripts/readback/`, and the ECO's gate-level self-test cases to
 `tests/gate/self_test.sh`. The figures in the table under Status are
 release 1.2.1's until the first build of this base is signed off.
 
+The tile's set-up unit now holds its operands where no result is read. The
+centre operand register takes the root's operands only while a root waits
+for its centre, the cancellation operands are not reloaded where no set-up
+reads them and the fold sums keep their inputs from level 4 on, and the
+residual units take the root's operands only while its list is formed. The
+sums and the factor banks pass only the bits that are read.
+
 ## Release 1.2.1
 
 Release 1.2.1 is commit `12a487c`. It is the scan output ECO of release
@@ -327,8 +334,10 @@ What stays open:
 - The block's worst hold is +5.7 ps at FF, on a scan hop of the QR unit
   (`u_qr/g_off_diagonal[5].entry[22]`), in the top's sign-off, as in
   release 1.1.
-- 48 tile cells still drive nothing at synthesis, in constant padding of
-  the factor banks and narrow users of two set-up sums (run signoff_03).
+- Release 1.2.1's tile holds 48 cells that drive nothing at synthesis, in
+  constant padding of the factor banks and at unread ends of set-up sums
+  (run signoff_03). The RTL since then passes only the bits that are read,
+  and its synthesized tile holds none.
 - The hand-off views match sign-off at the read-back's driving cell and
   5 fF load. Their tables are moved by one figure an arc, so at other slews
   and loads they follow the written model's slope, and output transitions
@@ -352,8 +361,9 @@ and QR units, runs `signoff run --only lock,design,bench,coverage` on both
 levels with mutants at the top (the tile's own draw runs with the full
 sign-off), takes
 the tile through global placement with the floorplan and
-scan check, breaks that placement in each way that the own layout checks
-look for and expects each check to fail, and runs `signoff run --early` on
+scan check, checks its synthesized netlist for cells that drive nothing
+(`scripts/dead_cells.tcl`), breaks that placement in each way that the own
+layout checks look for and expects each check to fail, and runs `signoff run --early` on
 the placed tile and on the top's synthesized netlist. The tile's design
 bench is its own testbench, and the top's is the top testbench. It took
 20 minutes in a clean clone of commit `12a487c` with an empty HOME and 5
@@ -369,7 +379,9 @@ views one corner a session, builds the top with eight tile instances to GDS,
 and runs `signoff run --record` on the tile and on the top
 (`signoff/sd_top.toml`). On the top it runs the flat timing and the clock
 check over the nine partitions (`scripts/flat_timing.sh`), the layout checks
-(`make own-checks`), the scan shift and four-state reset simulations
+(`make own-checks`), the check for cells that drive nothing on the
+synthesized tile and both routed levels (`make dead-cells`), the scan shift
+and four-state reset simulations
 (`tests/gate/run.sh`), the proof of the func-mode scan_in exception, the
 self-tests of those checks and the table of the top's hold buffers by
 endpoint (`scripts/hold_buffers.py`), and fails where any of them fails. A
@@ -416,7 +428,7 @@ picture), and ImageMagick (`make pictures`).
 | `tests/` | generated cases, the unit benches and the gate-level scan and reset runs |
 | `constraints/` | SDC of both levels, both modes |
 | `flow/` | ORFS configurations and Tcl hooks of both levels |
-| `scripts/` | sign-off script, layout checks and their self-test, flat timing and clock check, bump points, CI flow script, router read-back of a routed database (`scripts/readback/`) |
+| `scripts/` | sign-off script, layout checks and their self-test, check for cells that drive nothing, flat timing and clock check, bump points, CI flow script, router read-back of a routed database (`scripts/readback/`) |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions read by `signoff` |
 | `runs/` | run table and run records |
