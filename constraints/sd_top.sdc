@@ -56,6 +56,15 @@ if {[info exists ::env(SCAN_CONTROLS_FREE)] && $::env(SCAN_CONTROLS_FREE)} {
   # launch edge.
   set_multicycle_path -setup 8 -from [get_ports {scan_en test_mode}]
   set_multicycle_path -hold  7 -from [get_ports {scan_en test_mode}]
+
+  # With scan_en free, the half-cycle path from each chain's last lockup
+  # latch through its scan_en gate would be timed to scan_out at the
+  # functional rate. Sign-off holds scan_en low in func mode, where the
+  # gates hold the ports at 0 (the top testbench checks this in every
+  # cycle), and times the ports in shift mode.
+  if {$mode eq "func"} {
+    set_false_path -setup -to [get_ports {scan_out[*]}]
+  }
 } else {
   if {$mode eq "func"} {
     # Functional mode: scan shift off and clock gates under enable control.

@@ -41,6 +41,7 @@ module sd_collector import sd_pkg::*; (
   logic                      read_go;
   logic                      in_flight;
   logic                      enable;
+  logic                      clock_enable;
   logic [7:0]                address;
   logic [63:0]               read_data;
 
@@ -113,10 +114,16 @@ module sd_collector import sd_pkg::*; (
   assign enable  = write | read_go;
   assign address = write ? ret_seq : read_pointer[7:0];
 
+  // The macro's clock gate opens for every returned result and every
+  // possible read. This covers enable without the output handshake, which
+  // comes from m_axis_tready too late for the gate.
+  assign clock_enable = ret_valid | (valid_map[read_pointer[7:0]] & ~in_flight & ~skid_valid);
+
   sd_sram_256x64 u_reorder (
     .clk        (clk),
-    .test_mode  (test_mode),
-    .enable     (enable),
+    .test_mode    (test_mode),
+    .clock_enable (clock_enable),
+    .enable       (enable),
     .write      (write),
     .address    (address),
     .write_data ({16'd0, entry}),

@@ -235,8 +235,9 @@ module sd_factor_store import sd_pkg::*; (
 
   sd_sram_128x64 u_store (
     .clk        (clk),
-    .test_mode  (test_mode),
-    .enable     (enable),
+    .test_mode    (test_mode),
+    .clock_enable (enable),
+    .enable       (enable),
     .write      (write),
     .address    (address),
     .write_data (write_data),

@@ -5,6 +5,7 @@
 module sd_sram_256x64 (
   input  logic        clk,
   input  logic        test_mode,
+  input  logic        clock_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -15,10 +16,11 @@ module sd_sram_256x64 (
   logic macro_clk;
 
   // The macro's clock pin draws its full energy at every edge, enabled or
-  // not, so its clock runs only in cycles that access it.
+  // not, so its clock runs only in cycles that may access it. clock_enable
+  // must be high whenever enable is.
   sd_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (enable),
+    .enable      (clock_enable),
     .test_enable (test_mode),
     .gated_clk   (macro_clk)
   );

@@ -50,8 +50,9 @@ module sd_vector_buffer import sd_pkg::*; (
   // ---------------------------------------------------------------------
   sd_sram_256x64 u_low (
     .clk        (clk),
-    .test_mode  (test_mode),
-    .enable     (enable),
+    .test_mode    (test_mode),
+    .clock_enable (enable),
+    .enable       (enable),
     .write      (write_valid),
     .address    (address),
     .write_data (low_write),
@@ -60,8 +61,9 @@ module sd_vector_buffer import sd_pkg::*; (
 
   sd_sram_256x64 u_high (
     .clk        (clk),
-    .test_mode  (test_mode),
-    .enable     (enable),
+    .test_mode    (test_mode),
+    .clock_enable (enable),
+    .enable       (enable),
     .write      (write_valid),
     .address    (address),
     .write_data (high_write),
