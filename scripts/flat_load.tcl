@@ -60,6 +60,24 @@ foreach path $inputs {
 set process [dict get {slow SS fast FF} $corner]
 set library $platform/lib/NLDM
 
+# OpenSTA passes no clock through a clock gate whose SE is held at 1 while
+# its falling clock arc carries a when condition, so in shift mode every
+# gated register would lose its clock. The SEQ libraries are read from a
+# copy without that condition, as sign-off reads them.
+proc ungated_copy {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set pattern {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+  if {![regsub -all $pattern $text {\1} text]} {
+    input_error "no clock gate condition found in $path"
+  }
+  set channel [file tempfile copy]
+  puts -nonewline $channel $text
+  close $channel
+  return $copy
+}
+
 foreach threshold {LVT SLVT} {
   foreach group {AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz
                  OA_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib
@@ -68,7 +86,13 @@ foreach threshold {LVT SLVT} {
     if {![file readable $path]} {
       input_error "cannot read $path"
     }
-    read_liberty $path
+    if {[string match SEQ_* $group]} {
+      set copy [ungated_copy $path]
+      read_liberty $copy
+      file delete $copy
+    } else {
+      read_liberty $path
+    }
   }
 }
 
@@ -173,19 +197,39 @@ if {!$top_parasitics} {
 # ----------------------------------------------------------------------
 # Scan controls must be held by case analysis in each mode, so the flow
 # settings that free them and add hold margins are dropped.
-unset -nocomplain ::env(SCAN_CONTROLS_FREE) ::env(SRAM_HOLD_MARGIN) ::env(PORT_HOLD_MARGIN)
+unset -nocomplain ::env(SCAN_CONTROLS_FREE) ::env(SRAM_HOLD_MARGIN)
 set ::SIGNOFF_MODE     $mode
 set ::clock_tree_built 1
 
+# Sign-off times the top with the tiles and SRAMs as Liberty blocks, and
+# at_mean_arrival leaves blocks out, so the port budgets count from the
+# mean over the top's own registers. The clock pins of the tiles and SRAMs
+# are disabled while the SDC is read, so that it picks the same register
+# here rather than one among the tiles.
+set block_clock_pins [get_pins [lmap tile $tiles { string cat $tile/clk }]]
+set sram_cells [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+lappend block_clock_pins {*}[get_pins -of_objects $sram_cells -filter "direction == input && is_clock"]
+if {[llength $block_clock_pins] != [llength $tiles] + 4} {
+  input_error "expected the clock pins of [llength $tiles] tiles and four SRAMs, found [llength $block_clock_pins]"
+}
+
+set_disable_timing $block_clock_pins
 read_sdc [setting FLAT_SDC $repository/constraints/sd_top.sdc]
+unset_disable_timing $block_clock_pins
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no clock edge through an ASAP7 clock gate whose test
-# enable is held at 1, which leaves the first flop of seven chains in every
-# tile untimed in shift. test_mode is freed here, so the gates time as
-# gates and the shift hops into them are checked.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports test_mode]
+# Reference register of the port budgets
+set references [array names ::clock_arrival::chosen clk,*]
+if {[llength $references] != 1} {
+  input_error "the SDC chose [llength $references] reference registers for the port budgets, expected one"
 }
+set reference [string range [lindex $references 0] 4 end]
+set reference_pin [get_pins $reference]
+set reference_cell [get_cells -of_objects $reference_pin]
+if {[regexp {^u_tile[0-7]/} $reference] || [string match fakeram* [get_property $reference_cell ref_name]]} {
+  input_error "the port budgets refer to $reference, which is not a register of the top"
+}
+puts [format "reference   %s %s %s, clock at %.1f ps" $corner $mode $reference \
+        [expr {([get_property $reference_pin arrival_min_rise] + [get_property $reference_pin arrival_max_rise]) / 2}]]
 
 puts [format "loaded      %s %s in %d s" $corner $mode [expr {[clock seconds] - $started}]]

@@ -108,7 +108,7 @@ for session in "${sessions[@]}"; do
   set -- $session
   name=${1}_${2}_${3}
   result=$(cat "$out/$name.rc")
-  grep -E '^(ok|MISS|NONE|ODD|PART|ERROR|note:|annotation|loaded|flat timing|clock skew|sram inputs|corner|status) |^(slow|fast) ' \
+  grep -E '^(ok|MISS|NONE|ODD|PART|ERROR|note:|annotation|loaded|reference|flat timing|clock skew|sram inputs|corner|status) |^(slow|fast) ' \
     "$out/$name.log" >> "$out/summary.txt"
   # A session that ends without its closing line has crashed.
   if ! grep -qE '^(flat timing|clock skew) ' "$out/$name.log"; then

@@ -72,7 +72,7 @@ foreach check {setup hold} {
   foreach tile $tiles {
     lappend groups "reset strip>[string range $tile 2 end]"
   }
-  lappend groups "worst all" "worst tile"
+  lappend groups "worst all" "worst tile" "stream inputs"
   if {$check eq "hold"} {
     lappend groups "sram inputs"
   }
@@ -131,6 +131,19 @@ foreach check {setup hold} {
     foreach end [find_timing_paths -path_delay $delay -from $cells -to $cells -group_path_count 1] {
       keep $check "worst tile" $end
     }
+  }
+}
+
+# ----------------------------------------------------------------------
+# Stream inputs
+# ----------------------------------------------------------------------
+# The port budgets count from the register that sign-off picks, so these
+# figures must equal the top's own sign-off at the stream ports.
+set stream_ports [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tvalid m_axis_tready}]
+foreach check {setup hold} {
+  set delay [dict get {setup max hold min} $check]
+  foreach end [find_timing_paths -path_delay $delay -from $stream_ports -group_path_count 1] {
+    keep $check "stream inputs" $end
   }
 }
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------
-# flat_timing_selftest.sh    Flat timing against a slowed ring net
+# flat_timing_selftest.sh    Flat timing on a slowed net and early inputs
 # ----------------------------------------------------------------------
 
 set -uo pipefail
@@ -82,27 +82,41 @@ cat "$out/slow.log"
 [ $status -eq 0 ] || fail "the ring net was not found in $top_spef"
 
 # ----------------------------------------------------------------------
-# Flat timing on the slowed copy
+# Early stream inputs
 # ----------------------------------------------------------------------
-# The slow corner alone shows a setup miss, so the fast corner is not run.
+# A copy of the SDC lets the stream inputs change 400 ps before the
+# reference register's clock, against about 90 ps of hold slack at SS.
+early=$out/sd_top_early.sdc
+sed 's/^\(set_input_delay  {\*}\$outside -min\) 0 \( *\$stream_inputs\)$/\1 -400\2/' \
+  "$repository/constraints/sd_top.sdc" > "$early"
+[ "$(grep -c -- '-min -400 *\$stream_inputs$' "$early")" -eq 1 ] || fail "the stream inputs' hold budget was not found in the SDC"
+
+# ----------------------------------------------------------------------
+# Flat timing on the broken copies
+# ----------------------------------------------------------------------
+# The slow corner alone shows both misses, so the fast corner is not run.
 began=$SECONDS
 bash "$repository/scripts/flat_timing.sh" --checks timing --corners slow --jobs "$jobs" \
   --top-netlist "$top_netlist" --top-spef "$slowed" \
   --tile-netlist "$tile_netlist" --tile-spef "$tile_spef" \
-  --out "$out/flat" > "$out/flat.log" 2>&1
+  --sdc "$early" --out "$out/flat" > "$out/flat.log" 2>&1
 status=$?
 rm -f "$slowed"
 
 # ----------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------
-# The run must end in a timing miss, not in an input error, and every
-# group that failed must end in u_tile2 through the slowed net.
+# The run must end in timing misses, not in an input error. Every setup
+# miss must end in u_tile2 through the slowed net, in func mode alone, and
+# the stream inputs must miss hold in both modes. They reach the reorder
+# SRAM's write enable through logic alone, so the SRAM group may miss too.
 grep -E '^(MISS|NONE|ODD|PART|ERROR|FAIL) ' "$out/flat.log"
-expected='^MISS +slow +func +setup +fwd +tile1>tile2 +-[0-9.]+ +u_tile2/'
-allowed='^MISS +slow +func +setup +(fwd +tile1>tile2|worst +all) +-[0-9.]+ +u_tile2/'
+ring='^MISS +slow +func +setup +fwd +tile1>tile2 +-[0-9.]+ +u_tile2/'
+stream='^MISS +slow +(func|shift) +hold +stream +inputs +-[0-9.]+ +u_(stream_in|collector)/'
+allowed='^MISS +slow +(func +setup +(fwd +tile1>tile2|worst +all) +-[0-9.]+ +u_tile2/|(func|shift) +hold +((stream +inputs|worst +all) +-[0-9.]+ +u_(stream_in|collector)/|sram +inputs +-[0-9.]+ +u_collector/u_reorder/u_macro/))'
 [ $status -eq 1 ] || fail "flat timing ended with status $status, expected 1, see $out/flat.log"
-grep -qE "$expected" "$out/flat.log" || fail "no setup miss from tile1 to tile2, see $out/flat.log"
-others=$(grep -E '^(MISS|NONE|ODD|PART|ERROR|FAIL) ' "$out/flat.log" | grep -vE "$allowed" | grep -vE '^FAIL +flat_timing_slow_func ')
+grep -qE "$ring" "$out/flat.log" || fail "no setup miss from tile1 to tile2, see $out/flat.log"
+[ "$(grep -cE "$stream" "$out/flat.log")" -eq 2 ] || fail "no hold miss at the stream inputs in each mode, see $out/flat.log"
+others=$(grep -E '^(MISS|NONE|ODD|PART|ERROR|FAIL) ' "$out/flat.log" | grep -vE "$allowed" | grep -vE '^FAIL +flat_timing_slow_(func|shift) ')
 [ -z "$others" ] || fail "other groups failed as well, see $out/flat.log"
-echo "PASS  flat timing self-test: the slowed net fails setup from tile1 to tile2, in $((SECONDS - began)) s"
+echo "PASS  flat timing self-test: the slowed net fails setup from tile1 to tile2, the early stream inputs fail hold, in $((SECONDS - began)) s"
