@@ -99,14 +99,6 @@ set_input_delay  {*}$outside -min 0              $test_inputs
 set_output_delay {*}$outside -max $output_budget $test_outputs
 set_output_delay {*}$outside -min 0              $test_outputs
 
-# Flat timing picks its reference register among the tiles' registers too,
-# and it read 18 ps less hold than sign-off on m_axis_tready at FF (-10.1
-# against +7.9 ps). The flow sets PORT_HOLD_MARGIN, so that hold repair
-# holds the stream inputs that much before the mean arrival.
-if {[info exists ::env(PORT_HOLD_MARGIN)]} {
-  set_input_delay {*}$outside -min [expr {-$::env(PORT_HOLD_MARGIN)}] $stream_inputs
-}
-
 # scan_in feeds the QR unit's first scan flops, which hang two levels deep
 # under clock gates. Routing moved their clock 32 ps later against the port
 # reference, so the flow repairs these inputs with 40 ps of extra hold.

@@ -152,13 +152,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 # Hold at the SRAM inputs, over the clock's 10 ps (constraints/sd_top.sdc).
-# Release 1.0 left 1.9 ps at FF on a reorder-buffer data pin, against the
-# 15 ps wanted for SRAMs modelled by a typical view alone. With 20 ps the
-# worst SRAM input held 20.8 ps in flat timing.
-export SRAM_HOLD_MARGIN       = 20
-# Hold at the stream inputs before the mean arrival (constraints/sd_top.sdc),
-# for flat timing, whose reference register read 18 ps less hold there.
-export PORT_HOLD_MARGIN       = 20
+# SRAMs modelled by a typical view alone must hold 15 ps at FF. A margin of
+# 20 gave 20.8 ps at the worst SRAM input in flat timing (release 1.2.1),
+# so flat timing reads at least the margin there, and 15 meets the rule.
+export SRAM_HOLD_MARGIN       = 15
 export SETUP_SLACK_MARGIN     = 0
 # A scan lockup latch's net to u_tile0 reached 0.327 ns of slew after
 # routing against 0.32 ns, so repair aims 20% below the limit. The repair

@@ -70,7 +70,7 @@ proc clock_arrival {pin transition side} {
 # ----------------------------------------------------------------------
 set sdc $::env(MEASURE_SDC)
 set ::SIGNOFF_MODE $::env(SIGNOFF_MODE)
-unset -nocomplain ::env(SCAN_CONTROLS_FREE) ::env(SKIP_DRIVING_CELL) ::env(SRAM_HOLD_MARGIN) ::env(PORT_HOLD_MARGIN)
+unset -nocomplain ::env(SCAN_CONTROLS_FREE) ::env(SKIP_DRIVING_CELL) ::env(SRAM_HOLD_MARGIN)
 
 if {$::env(MEASURE_SOURCE) eq "routed"} {
   read_db   $::env(MEASURE_ODB)

@@ -76,7 +76,7 @@ proc comment_block {line} {
 # ----------------------------------------------------------------------
 set sandbox [interp create]
 foreach name [array names env] {
-  if {[string match SIGNOFF_* $name] || $name in {SCAN_CONTROLS_FREE SKIP_DRIVING_CELL SRAM_HOLD_MARGIN PORT_HOLD_MARGIN}} {
+  if {[string match SIGNOFF_* $name] || $name in {SCAN_CONTROLS_FREE SKIP_DRIVING_CELL SRAM_HOLD_MARGIN}} {
     unset env($name)
   }
 }
