@@ -3,7 +3,7 @@
 # hold_buffers.py    Top hold buffers counted by endpoint class
 # ----------------------------------------------------------------------
 """Classify the hold buffers (instances named holdN) of a routed top
-netlist by the endpoint that each chain of them protects."""
+netlist by the port or endpoint that each chain of them serves."""
 
 import argparse
 import collections
@@ -15,6 +15,10 @@ INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+ |\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(\{[^{}]*\}|\\\S+ |[^()\s]+)\s*\)")
 MACRO_OUTPUT = re.compile(r"^(rd_out|fwd_out|ret_out|scan_out)")
 PORT_DIRECTION = re.compile(r"^\s*(input|output)\s+(?:\[[^\]]*\]\s*)?(\\\S+ |\w+)", re.M)
+
+STREAM_INPUTS = {"s_axis_tdata", "s_axis_tuser", "s_axis_tvalid", "m_axis_tready"}
+RING_PINS = ("fwd_in", "fwd_out", "ret_in", "ret_out")
+CLASSES = ("input stream", "SRAM inputs", "ring ports", "scan hops", "other")
 
 
 def bits(pin, net):
@@ -45,12 +49,16 @@ def load(path):
                 drivers[net] = (name, pin)
             else:
                 loads[net].append((name, pin))
-    inputs = {name.strip() for kind, name in PORT_DIRECTION.findall(text) if kind == "input"}
+    inputs = {name.strip().lstrip("\\") for kind, name in PORT_DIRECTION.findall(text) if kind == "input"}
     return instances, loads, drivers, inputs
 
 
 def is_buffer(instances, name):
     return name in instances and re.match(r"(BUF|HB)\w*_ASAP7", instances[name][0]) is not None
+
+
+def input_net(instances, name):
+    return [net for pin, net in instances[name][1] if pin == "A"][0]
 
 
 def output_net(instances, name):
@@ -60,42 +68,48 @@ def output_net(instances, name):
     return None
 
 
-def module_of(name):
-    return name.lstrip("\\").split("/")[0]
+def chain_start(instances, drivers, inputs, hold):
+    """The input port that a chain of buffers starts at, or the pin that drives it."""
+    net = input_net(instances, hold)
+    while net in drivers and is_buffer(instances, drivers[net][0]):
+        net = input_net(instances, drivers[net][0])
+    port = net.split("[")[0].lstrip("\\")
+    if net not in drivers and port in inputs:
+        return port, None
+    return None, drivers.get(net)
 
 
-def endpoint_class(instances, name, pin, from_port):
+def endpoint_class(instances, name, pin):
     master = instances[name][0] if name in instances else "port"
     if master.startswith("sd_tile"):
-        kind = "tile scan and test pin" if pin.startswith(("scan", "test")) else "tile ring pin"
-        return kind
+        if pin.startswith(RING_PINS):
+            return "ring ports"
+        return "scan hops" if pin.startswith("scan") else "other"
     if master.startswith("fakeram"):
-        return "SRAM input pin"
+        return "SRAM inputs"
     if master.startswith("SDFH") and pin == "SI":
-        return "scan_in port to first scan flop" if from_port else "scan hop (SI), " + module_of(name)
+        return "scan hops"
+    if name.startswith("scan_lockup") and pin == "D":
+        return "scan hops"
     if master.startswith("SDFH") and pin == "SE":
-        return "scan enable"
-    if pin in ("D",) or master.startswith("DLL"):
-        if name.startswith("scan_lockup"):
-            return "scan hop to lockup latch"
-        return ("input port to register, " if from_port else "functional register, ") + module_of(name)
+        return "other"
+    if pin == "D" or master.startswith("DLL"):
+        return "other"
     return None
 
 
 def classify(instances, loads, drivers, inputs):
     classes = collections.Counter()
     endpoints = collections.defaultdict(set)
-    holds = [name for name in instances if re.match(r"hold\d+$", name)]
+    # With a hierarchical netlist, repair names a buffer inside a module
+    # after that module (u_stream_in/hold123).
+    holds = [name for name in instances if re.search(r"(^|/)hold\d+$", name.lstrip("\\"))]
     for hold in holds:
-        # A chain is followed back to its start to see whether a port
-        # feeds it.
-        net = [n for p, n in instances[hold][1] if p == "A"][0]
-        while net in drivers and is_buffer(instances, drivers[net][0]):
-            net = [n for p, n in instances[drivers[net][0]][1] if p == "A"][0]
-        from_port = net.split("[")[0].lstrip("\\") in {i.lstrip("\\") for i in inputs} or net in inputs
+        port, driver = chain_start(instances, drivers, inputs, hold)
 
         # Forward through buffers and logic to the endpoints
         found = collections.Counter()
+        reached = collections.defaultdict(set)
         stack = list(loads.get(output_net(instances, hold), []))
         seen = set()
         while stack and len(seen) < 2000:
@@ -103,20 +117,32 @@ def classify(instances, loads, drivers, inputs):
             if (name, pin) in seen:
                 continue
             seen.add((name, pin))
-            kind = endpoint_class(instances, name, pin, from_port)
+            kind = endpoint_class(instances, name, pin)
             if kind is not None:
                 found[kind] += 1
-                endpoints[kind].add((name, pin))
+                reached[kind].add((name, pin))
                 continue
             if name in instances:
                 out = output_net(instances, name)
                 if out is not None:
                     stack.extend(loads.get(out, []))
-        if not found:
-            kind = "no register endpoint"
-        else:
+
+        # The port budgets decide the buffers behind a stream input, and the
+        # tile's ring timing those behind a ring output, whatever they reach.
+        if port in STREAM_INPUTS:
+            kind = "input stream"
+        elif driver is not None and instances[driver[0]][0].startswith("sd_tile") and driver[1].startswith(RING_PINS):
+            kind = "ring ports"
+        elif port == "scan_in" or (driver is not None and instances[driver[0]][0].startswith("sd_tile")
+                                   and driver[1].startswith("scan_out")):
+            kind = "scan hops"
+        elif found:
             kind = found.most_common(1)[0][0]
+        else:
+            kind = "other"
         classes[kind] += 1
+        for items in reached.values():
+            endpoints[kind].update(items)
     return len(holds), classes, endpoints
 
 
@@ -129,10 +155,10 @@ def main():
     if total == 0:
         print("no hold buffers found", file=sys.stderr)
         sys.exit(2)
-    print(f"{'hold buffers':44s} {total:6d}")
-    print(f"{'class':44s} {'buffers':>7s} {'endpoints':>9s}")
-    for kind, count in classes.most_common():
-        print(f"{kind:44s} {count:7d} {len(endpoints[kind]):9d}")
+    print(f"{'class':14s} {'buffers':>7s} {'endpoints':>9s}")
+    for kind in CLASSES:
+        print(f"{kind:14s} {classes[kind]:7d} {len(endpoints[kind]):9d}")
+    print(f"{'total':14s} {total:7d}")
 
 
 if __name__ == "__main__":
