@@ -18,8 +18,9 @@ implementation, row 14 in the tile's route trial (run tile_route_01), rows
 signoff_02), and rows 22 to 27 in the hand-off and release runs of release
 1.0 (handoff_02 and release_1_0) and the trials and first sign-off of
 release 1.1 (top_hold_01 and signoff_05). Row 28 was found in the scan
-ports of release 1.1 (run eco_01), and rows 29 and 30 in the ECO of release
-1.2 (run eco_02). Rows 8, 9 and 13 were found from delay and drop estimates and
+ports of release 1.1 (run eco_01), rows 29 and 30 in the ECO of release
+1.2 (run eco_02), and rows 31 and 32 in the flat timing of release 1.2.1
+(run top_hold_02). Rows 8, 9 and 13 were found from delay and drop estimates and
 have since been shown at layout.
 
 2. Findings
@@ -316,3 +317,27 @@ specification and the test or run that must show it.
        The moved hold is traced to one rerouted clock net. Listed as
        ``eco_clock_reroute`` for the next base or ECO.
      - Run eco_02 (the router on the unchanged base, the hold trace).
+   * - 31
+     - Flat timing took the port budgets' reference register among all
+       38,381 registers of the detector, and in shift mode among those that
+       the clock gates' Liberty condition left clocked, while sign-off takes
+       it among the top's 3,545. At the stream inputs flat timing read 18 ps
+       less hold than sign-off in trial 2 of run top_hold_01, and 4.3 to
+       15.5 ps more on release 1.2.1. The flow's 20 ps stream margin served
+       flat timing alone, and flat timing was optimistic there in release
+       1.2.1.
+     - medium
+     - Flat timing disables the clock pins of the tiles and SRAMs while the
+       SDC is read, reads the clock gates as sign-off does, and stops when
+       the reference is not a top register. The stream margin is removed
+       and the SRAM margin set to 15 ps.
+     - Flat timing's stream input group and its self-test case, and the
+       port by port comparison with sign-off (run top_hold_02).
+   * - 32
+     - The hold buffer table matched only buffers named at the top level,
+       so the 1,205 that repair names inside a module were left out. It
+       gave 206 buffers at SRAM inputs where there were 1,141.
+     - medium
+     - The table reads names inside modules and files every buffer under
+       input stream, SRAM inputs, ring ports, scan hops or other.
+     - The hold buffer table of make signoff (run top_hold_02).

@@ -174,20 +174,18 @@ Hand-off Views). In run handoff_05 this made every port's slack at most
 4.25 ps in release 1.1), and none larger.
 
 The budgets take the modem's launching registers to change their outputs at
-the mean arrival with no clock-to-output delay. The top's flow repairs hold
-at the stream inputs (``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tvalid``
-and ``m_axis_tready``) 20 ps before that arrival, because flat timing counts
-the budgets from a reference register among the tiles, and without the
-margin it read 18 ps less hold than sign-off on ``m_axis_tready`` at FF. The
-margin is the flow setting
-``PORT_HOLD_MARGIN`` in ``flow/sd_top/config.mk``, read in
-``constraints/sd_top.sdc``. Sign-off and the hand-off leave it unset, so the
-port figures, the views and the stand-alone SDC count from the mean arrival
+the mean arrival with no clock-to-output delay. A modem register with its
+own clock-to-output delay has that much more hold margin. The flow of this
+build repaired hold at the stream inputs (``s_axis_tdata``,
+``s_axis_tuser``, ``s_axis_tvalid`` and ``m_axis_tready``) 20 ps before
+that arrival, because flat timing then took its reference register among
+the tiles. Sign-off and the hand-off never set that margin, so the port
+figures, the views and the stand-alone SDC count from the mean arrival
 itself, and the modem sees the margin only as hold time to spare at those
-pins. The input registers carry 604 hold buffers on the paths from the
-stream ports into ``u_stream_in`` (run signoff_06, hold buffer table), against
-390 in release 1.0. A modem register with its own clock-to-output delay has
-that much more hold margin.
+pins. The input stream carries 613 hold buffers (run top_hold_02, hold
+buffer table). Flat timing now takes sign-off's reference register and
+reads the same hold at every stream input, and later builds drop the
+margin (run top_hold_02).
 
 Port figures
 ------------
@@ -385,8 +383,9 @@ Instance                            Macro                Origin (um)       Orien
 ``u_collector/u_reorder/u_macro``   ``fakeram_256x64``   (1.080, 1.104)    FN
 ==================================  ===================  ================  ======
 
-Because the SRAM views are typical only, the top's flow repairs hold at
-every SRAM input 20 ps beyond the clock's 10 ps hold uncertainty. The margin
+Because the SRAM views are typical only, the top's flow of this build
+repaired hold at every SRAM input 20 ps beyond the clock's 10 ps hold
+uncertainty (15 ps in later builds, run top_hold_02). The margin
 is the flow setting ``SRAM_HOLD_MARGIN`` in ``flow/sd_top/config.mk``, read in
 ``constraints/sd_top.sdc``, and sign-off and the hand-off leave it unset. In
 the flat timing of run signoff_08 every one of the 253 SRAM inputs holds at
@@ -396,9 +395,8 @@ signoff_06 gave the same figure on the same pin, in flat timing and in a
 session on sign-off's own layout and FF parasitics of the top with the
 project SDC in each mode. In release 1.0 the worst SRAM input held only
 1.9 ps. A production memory whose hold time exceeds the fakeram's 50 ps by
-more than about 20 ps needs more delay on its inputs. The repair placed 206
-hold buffers on 187 SRAM inputs (run signoff_06, hold buffer table), against
-127 in release 1.0.
+more than about 20 ps needs more delay on its inputs. The repair placed
+1,141 hold buffers at SRAM inputs (run top_hold_02, hold buffer table).
 
 Hand-off Views
 ==============
@@ -568,10 +566,10 @@ again.
   gates. The gates are shown by sign-off's comparison with the ECO's RTL,
   the four-state reset simulation and the scan shift simulation of the
   routed netlists.
-* The input stream's registers carry 604 hold buffers, because the port
+* The input stream's registers carry 613 hold buffers, because the port
   budgets take the modem to launch at the mean arrival with no
-  clock-to-output delay, and because the flow holds these inputs 20 ps more
-  for flat timing (section Port budgets).
+  clock-to-output delay, and because the flow of this build held these
+  inputs 20 ps more for flat timing (section Port budgets).
 * The hand-off SDC of the top gives each port up to 1.87 ps less slack than
   the project SDC, because no single reference register matches the
   sign-off picks at both corners (section Port budgets).

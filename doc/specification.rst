@@ -680,11 +680,10 @@ neighbour path.
 The SRAM views are typical only. The SDC derates their delay arcs by 10%,
 but not their setup and hold checks, so every SRAM input must hold at least
 15 ps at FF, and flat timing fails where one does not. The top's flow
-repairs hold at the SRAM clock pins 20 ps beyond the clock's uncertainty.
-Flat timing takes the port budgets' reference register among every register
-of the detector, the tiles' included, while the top's sign-off takes it
-among the top's own, so the flow also repairs hold at the stream inputs
-20 ps before the mean arrival. Both margins are set in the flow alone.
+repairs hold at the SRAM clock pins 15 ps beyond the clock's uncertainty,
+a margin that is set in the flow alone. Flat timing refers the port budgets
+to the same register as the top's sign-off, one of the top's own registers,
+so both read the same slack at the ports.
 
 Power
 =====

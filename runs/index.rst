@@ -96,5 +96,6 @@ handoff_02 (the same on the signoff_04 build, for release 1.0) and
 handoff_03 (early and late views, stand-alone SDC and the read-back of both
 levels on the signoff_06 build, for release 1.1) and handoff_04 (the same
 on the signoff_07 build, from the ECO's top, for release 1.2) and
-handoff_05 (the same on the signoff_08 build, for release 1.2.1) have
-records but no row above.
+handoff_05 (the same on the signoff_08 build, for release 1.2.1) and
+top_hold_02 (flat timing with sign-off's port reference, on the signoff_08
+build) have records but no row above.

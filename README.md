@@ -38,6 +38,17 @@ moved to `scripts/readback/`, and the ECO's gate-level self-test cases to
 `tests/gate/self_test.sh`. The figures in the table under Status are
 release 1.2.1's until the first build of this base is signed off.
 
+Flat timing now refers the top's port budgets to the register that
+sign-off picks, and on release 1.2.1's build it reads the same hold at every
+stream input as sign-off, within 0.001 ps (run top_hold_02). Before, it
+picked a tile register and read 4.3 to 15.5 ps more. The flow therefore
+drops its 20 ps hold margin at the stream inputs, and holds the SRAM inputs
+15 ps beyond the clock's uncertainty instead of 20. These settings take
+effect at the next top build, which is expected to carry about 180 fewer
+hold buffers at the input stream and about 90 fewer at SRAM inputs. The
+hold buffer table now also counts the buffers that repair names inside a
+module, and sorts them into five classes.
+
 ## Release 1.2.1
 
 Release 1.2.1 is commit `12a487c`. It is the scan output ECO of release
@@ -262,7 +273,7 @@ another run.
 | Target | Limit | Measured | State |
 |---|---|---|---|
 | Clock, 5% OCV, 35 ps uncertainty | 1.176 ns | tile setup +27.1 ps (SS), hold +8.1 ps (FF); top setup +27.5 ps, hold +5.7 ps | met |
-| Flat timing, every path | 0 | worst setup +18.6 ps (SS), worst hold +5.7 ps (FF), both modes | met |
+| Flat timing, every path | 0 | worst setup +27.5 ps (SS), worst hold +5.7 ps (FF), both modes, with sign-off's port reference (run top_hold_02; +18.6 ps setup before) | met |
 | Hold at every SRAM input, FF | 15 ps | 20.8 ps in flat timing (1.9 ps in release 1.0) | met |
 | Clock insertion, flat | 600 ps | 513.8 ps SS, 326.0 ps FF | met |
 | Clock skew over nine partitions | 100 ps | 67.8 ps SS, 41.7 ps FF | met |
@@ -290,7 +301,7 @@ another run.
 | Mutants | 85% and 70% | tile 29 of 30 and 14 of 20 by its own design bench, 16 of 20 with the extra bench; top 26 of 30 and 16 of 20 | met, also at a release |
 | Coverage | 90% lines and branches | tile 99.6% and 99.1% by its design bench, top 99.8% and 99.2% | met |
 | Hand-off views against sign-off | not optimistic, at most 25 ps pessimistic | no figure optimistic, every one within +0.001 to +0.013 ps at SS and FF, both levels; the hand-off SDC gives at most 1.87 ps less slack than the project SDC and never more (run handoff_05) | met |
-| Top hold buffers | . | 1,465 in the final netlist, 206 at SRAM inputs and 604 at the input stream (1,074, 127 and 390 in release 1.0) | . |
+| Top hold buffers | . | 2,670 in the final netlist: 613 at the input stream, 1,141 at SRAM inputs, 77 at ring ports, 411 on scan hops, 428 other (run top_hold_02) | . |
 
 The top's power counts each tile at the power of the tile's own sign-off
 run, which now comes from the tile's workload run (4.25 mW against 3.49 mW
@@ -320,10 +331,10 @@ What stays open:
   sign-off's comparison with the ECO's RTL, the four-state reset and the
   scan shift. The func-mode false path into `u_tile*/scan_in` is proved on
   the routed tile by `scripts/scan_in_proof.sh` in `make signoff`.
-- The input stream's registers take 604 hold buffers, because the port
+- The input stream's registers take 613 hold buffers, because the port
   budgets assume that the modem launches at the mean arrival with no
-  clock-to-output delay, and because the flow holds them 20 ps more for
-  flat timing, whose reference register lies among the tiles.
+  clock-to-output delay, and because the release's flow held them 20 ps
+  more for flat timing. Later builds drop that margin (run top_hold_02).
 - The block's worst hold is +5.7 ps at FF, on a scan hop of the QR unit
   (`u_qr/g_off_diagonal[5].entry[22]`), in the top's sign-off, as in
   release 1.1.
