@@ -136,3 +136,12 @@ plusargs = ["+test=pass +depth=4"]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "each scan chain ends in a lockup latch that holds its last bit for the next partition"
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+# A tenth under release 1.2.1 (4.248 mW), at TT from the tile's own
+# workload run
+[[goal]]
+figure = "power_mw"
+max    = 3.82

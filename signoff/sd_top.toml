@@ -67,3 +67,12 @@ reason = "the asynchronous reset pin feeds only the two-flop synchronizer, and e
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "each scan chain leaves the strip and the turn column through a lockup latch that holds its last bit for the next tile"
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+# A tenth under release 1.2.1 (55.32 mW), with the tiles at their own
+# figure and 2 mW added for each SRAM
+[[goal]]
+figure = "power_mw"
+max    = 49.8

@@ -88,7 +88,15 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 # ----------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------
-export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+# Register leaves take BUFx4f and the H-tree levels BUFx6f. The tree
+# builder puts its root buffer at the root and first fan-out of every gated
+# branch, so those stay BUFx12f, which keeps the insertion delay within
+# 10 ps of an all-BUFx12f tree (BUFx6f there added 25 ps). The builder's
+# own wiring rule is off, and clock_rule.tcl sets one before global routing.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                  -root_buf BUFx12f_ASAP7_75t_L \
+                  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
+                  -sink_clustering_buffer BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
@@ -100,6 +108,14 @@ export SLEW_MARGIN            = 20
 # An ECO's router found no access to this pin (DRT-1231), so its net is
 # routed afresh there.
 export ECO_REROUTE_PINS = u_banks/g_bank[1].g_beat[4].beat_q[46]$$_DFF_P_/SI
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/clock_rule.tcl
+# Runs after the last repair, so no buffer that repair leaves without a
+# load is routed.
+export PRE_DETAIL_ROUTE_TCL = $(COMMON_DIR)/dead_buffers.tcl
 
 # ----------------------------------------------------------------------
 # Reports

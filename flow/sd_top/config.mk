@@ -129,13 +129,15 @@ export PLACE_DENSITY                = 0.60
 # ----------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------
-export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/clock_hold.tcl
 # With clusters sized by buffer load, leaves under the configuration
 # registers' gates drove up to 24 pins over 55 um, and their clock slew
-# reached 64 ps at TT against 60 ps.
-export CTS_CLUSTER_SIZE       = 12
-export CTS_CLUSTER_DIAMETER   = 25
+# reached 64 ps at TT against 60 ps, so clusters hold at most 12 sinks
+# within 25 um. The builder's own wiring rule is off, and clock_rule.tcl
+# sets one before global routing.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                  -buf_list BUFx12f_ASAP7_75t_L \
+                  -sink_clustering_size 12 -sink_clustering_max_diameter 25
 # Delay stages ahead of the column taps and the turn tap. A trial tree
 # without them clocked the tiles' registers 39 ps (SS) and 27 ps (FF)
 # before the strip's, counting the tiles' own insertion of 157 to 222 ps
@@ -165,7 +167,10 @@ export SLEW_MARGIN            = 20
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/tile_pin_drivers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+# Runs after the last repair, so no buffer that repair leaves without a
+# load is routed.
+export PRE_DETAIL_ROUTE_TCL = $(COMMON_DIR)/dead_buffers.tcl
 
 # ----------------------------------------------------------------------
 # Reports
