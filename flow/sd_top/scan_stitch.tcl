@@ -272,18 +272,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # The last tile's chain leaves at the top's scan_out, whose RTL tie is
-  # dropped.
+  # The last tile's chain reaches scan_out through the RTL's scan_en gate,
+  # which stays as synthesized. Rewiring the port here would bypass it.
   set last [output_net [lindex $tiles 7] "scan_out\[$chain\]"]
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set end  [port_side_net $port]
-  if {[lindex $end 0] eq "buffer"} {
-    chain_into [lindex $end 1] $last
-  } elseif {[$port getNet] ne $last} {
-    set old [$port getNet]
-    $port disconnect
-    drop_if_unloaded $old
-    $port connect $last
+  set gates 0
+  foreach iterm [$last getITerms] {
+    if {[$iterm isInputSignal] && [string match "AND2*" [[[$iterm getInst] getMaster] getName]]} {
+      incr gates
+    }
+  }
+  if {$gates != 1} {
+    utl::error FLW 945 "scan chain $chain: u_tile7's scan_out drives $gates scan_en gates"
   }
 
   utl::info FLW 944 "scan chain $chain: $strip_count strip flops, 8 tiles, $turn_count turn flops"
