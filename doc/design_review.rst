@@ -11,7 +11,8 @@ Jackstay-SD detector: design review
 
 Each fault below was shown with a concrete failing case. Severity is high where
 decisions are lost or wrong without any sign, and medium where the design hangs,
-misses a target or holds only under one reading of a rule. Rows 1 to 10 were
+misses a target or holds only under one reading of a rule. Rows rated low
+are risks named in a review without a failing case. Rows 1 to 10 were
 found in the plan before design started, rows 11 to 13 during the first
 implementation, row 14 in the tile's route trial (run tile_route_01), rows
 15 to 21 in the reports of the first two sign-off runs (signoff_01 and
@@ -20,7 +21,9 @@ signoff_02), and rows 22 to 27 in the hand-off and release runs of release
 release 1.1 (top_hold_01 and signoff_05). Row 28 was found in the scan
 ports of release 1.1 (run eco_01), rows 29 and 30 in the ECO of release
 1.2 (run eco_02), and rows 31 and 32 in the flat timing of release 1.2.1
-(run top_hold_02). Rows 8, 9 and 13 were found from delay and drop estimates and
+(run top_hold_02). Rows 33 to 41 were found in the review of the power
+recovery plan of release 1.3 and its trials (run power_01), and row 42 in
+the first build of that base (run signoff_09). Rows 8, 9 and 13 were found from delay and drop estimates and
 have since been shown at layout.
 
 2. Findings
@@ -329,8 +332,8 @@ specification and the test or run that must show it.
      - medium
      - Flat timing disables the clock pins of the tiles and SRAMs while the
        SDC is read, reads the clock gates as sign-off does, and stops when
-       the reference is not a top register. The stream margin is removed
-       and the SRAM margin set to 15 ps.
+       the reference is not a top register. The stream margin is removed.
+       The SRAM margin stays at 20 ps (row 34).
      - Flat timing's stream input group and its self-test case, and the
        port by port comparison with sign-off (run top_hold_02).
    * - 32
@@ -341,3 +344,91 @@ specification and the test or run that must show it.
      - The table reads names inside modules and files every buffer under
        input stream, SRAM inputs, ring ports, scan hops or other.
      - The hold buffer table of make signoff (run top_hold_02).
+   * - 33
+     - Each SRAM's new clock gate drives the macro's 25 fF clock pin alone,
+       which the tree builder leaves unbuffered. An ICGx1 there gives about
+       130 ps of delay and 270 ps of slew at SS, beyond the macro view's
+       clock slew range.
+     - medium
+     - The top's flow swaps the four SRAM gates to ICGx4 before the tree
+       (``clock_hold.tcl``). In the trial tree the SRAM clock pins arrived
+       at 534 to 556 ps with 64 to 79 ps of slew at SS.
+     - Sign-off's clock and electrical checks, the SRAM group of flat
+       timing at FF (run signoff_10).
+   * - 34
+     - Setting the SRAM hold margin to the 15 ps rule itself leaves about
+       6 ps of the rule in flat timing, because routing took about 9 ps of
+       the flow's estimate at the SRAM inputs in release 1.2.1.
+     - medium
+     - The margin stays at 20 ps over the clock's uncertainty.
+     - The SRAM group of flat timing at FF (run signoff_10).
+   * - 35
+     - The reorder SRAM's gate enable followed its chip enable, which comes
+       from ``m_axis_tready`` through the output handshake. The gate's clock
+       arrives about 117 ps before the registers', and the trial tree left
+       the enable -24.8 ps at SS.
+     - medium
+     - The SRAM wrappers take a clock enable apart from the chip enable.
+       The collector opens its gate for every returned result and every
+       possible read, which covers the chip enable without the handshake
+       (+449 ps at the trial tree).
+     - The top testbench, bit-exact; top sign-off slack at SS (run
+       signoff_10).
+   * - 36
+     - The SRAM gates leave ``reset`` out of their enable, against the rule
+       that every clock gate's enable includes it.
+     - low
+     - The SRAMs hold no reset state, and the specification names them as
+       the exception to the rule.
+     - The four-state reset simulation of the top (run signoff_10).
+   * - 37
+     - The level store's new gates take the decision outcome in their
+       enables, where it drove only multiplexer selects before. At
+       synthesis with ideal clocks they hold +499 ps, against +816 ps for
+       the old per-level gates, and each gate's clock arrives ahead of its
+       registers'.
+     - low
+     - None needed at synthesis. The enables are sign-off endpoints.
+     - Tile sign-off slack at SS (run signoff_10).
+   * - 38
+     - The level store's write-select logic was observed through the data
+       pins of scan flops. Its replacement drives clock gate enables only,
+       which ``test_mode`` holds open, so no scan pattern sees it.
+     - low
+     - Not fixed. No project check measures stuck-at coverage.
+     - None; listed as open in the README.
+   * - 39
+     - Holding the set-up unit's operands with the decision outcome would
+       put that one-cycle step in series with the fold sums, on the tile's
+       tightest paths.
+     - medium
+     - The holds use registered step and stage signals only.
+     - Tile sign-off slack at SS (run signoff_10).
+   * - 40
+     - Smaller clock buffers in the tile change its insertion delay, which
+       the top's tree balances against with fixed pad stages.
+     - medium
+     - The tile's tree keeps BUFx12f at the root of every branch, which
+       kept its insertion within 10 ps of the all-BUFx12f tree in the
+       trial.
+     - The project's clock check over the nine partitions and flat timing
+       (run signoff_10).
+   * - 41
+     - The check for cells that drive nothing finds only the last cell of
+       a chain of such cells, because a cell that drives only a dead cell
+       has a load.
+     - low
+     - The flow's removal repeats until none is left, so a final netlist
+       holds no such chain. The check itself is not changed.
+     - ``scripts/dead_cells.tcl`` in make signoff (run signoff_10).
+   * - 42
+     - The top's scan stitch connected ``u_tile7``'s chain outputs to the
+       ``scan_out`` port buffers, as it had to when the RTL tied the ports.
+       With the ``scan_en`` gate in the RTL this bypassed the gate: the
+       first build of the base lost all eight gates, and ``equiv``, ``rtl``
+       and flat timing's held group failed on ``scan_out``.
+     - high
+     - The stitch leaves the port side as synthesized and stops unless each
+       chain output drives exactly one AND2 gate.
+     - Sign-off's ``equiv`` and ``rtl``, flat timing's held group and the
+       gate-level self-test's ``scan_out`` cases (run signoff_10).
