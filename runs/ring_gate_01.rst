@@ -140,7 +140,7 @@ ring stage unit bench fails on all five.
 Decision
 ========
 
-The change was made in a branch and not merged. The tile's goal is met by
-the other items of run power_01, and the input gates would need flow work
-at the ring inputs, where the tile's hold budget is tightest. The branch
-keeps its RTL and unit bench.
+The change was made on a side branch and not merged, so its RTL and unit
+bench are not in the repository. The tile's goal is met by the other items
+of run power_01, and the input gates would need flow work at the ring
+inputs, where the tile's hold budget is tightest.
