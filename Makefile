@@ -12,7 +12,7 @@ export TMPDIR := /tmp
 .PHONY: ci model-test cases cases-check unit bench-tile bench-top ci-flow ci-views early-tile early-top \
         signoff flat-timing clock-skew gate-scan gate-reset gate-self-test pictures power-sources \
         own-checks own-checks-selftest dead-cells handoff handoff-selftest scan-in-proof scan-in-selftest \
-        flat-selftest clean
+        flat-selftest readback clean
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -160,6 +160,17 @@ dead-cells:
 	DEAD_CELLS_NETLIST=$(TILE_RESULTS)/6_final.odb $(DEAD_CELLS) || status=1; \
 	DEAD_CELLS_NETLIST=$(TOP_RESULTS)/6_final.odb $(DEAD_CELLS) || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------
+# Router read-back
+# ----------------------------------------------------------------------
+# The router's first pass on each level's routed database, with the route
+# stage's arguments and no edit, must find nothing, so that a later metal
+# ECO reroutes only what it touches.
+readback:
+	bash scripts/readback/readback.sh \
+	  tile=$(BUILD)/sd_tile/results/asap7/sd_tile/base/5_2_route.odb \
+	  top=$(BUILD)/sd_top/results/asap7/sd_top/base/5_2_route.odb
 
 # ----------------------------------------------------------------------
 # Hand-off views
