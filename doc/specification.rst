@@ -2,14 +2,14 @@
 Jackstay-SD Sphere Detector Specification
 ==========================================
 
-Revision 1.2.1. It describes release 1.2.1: the RTL of commit ``834efac``
-with the top's ``scan_out`` gated by ``scan_en`` (``eco/sd_top_rtl.patch``),
-the tile layout of release 1.0 (run signoff_04), and the top layout of
-release 1.1 with one gate in front of each ``scan_out`` port, added as an
-ECO on the routed top (run eco_02). Revision 1.2 described release 1.2
-(commit ``f4da4ef``), whose layout had the same gates without the RTL
-change, revision 1.1 release 1.1 (commit ``d24c177``) and revision 1.0
-release 1.0 (commit ``af7e5a0``).
+Revision 1.3. It describes release 1.3, commit ``a10086c``: the RTL with
+the ``scan_out`` gate and the power recovery of run power_01 (SRAM clock
+gates, the level store's field gates, the set-up unit's operand holds),
+and both levels built and signed off from it (run signoff_10). Revision
+1.2.1 described release 1.2.1 (commit ``12a487c``), whose top carried the
+gate as an ECO on the routed top of release 1.1, revision 1.2 release 1.2
+(commit ``f4da4ef``), revision 1.1 release 1.1 (commit ``d24c177``) and
+revision 1.0 release 1.0 (commit ``af7e5a0``).
 
 .. sectnum::
 
@@ -34,15 +34,15 @@ returns the best leaf.
 The block runs on one clock (``clk``) at 850 MHz (1.176 ns) on ASAP7. The
 plan sized it at about 240,000 placed cells, 28,000 in each tile and 16,000
 in the top, and those figures were estimates made before any synthesis. The
-measured sizes below replace them. They come from run signoff_03, and run
-size_02 accounts them by group.
+measured sizes below replace them. They come from run signoff_10, and run
+size_02 accounts the groups of an earlier RTL.
 
 =========  ====================  ==============  ==========================
 Level      Cells at synthesis    Cells placed    Largest part, synthesis
 =========  ====================  ==============  ==========================
-tile       32,232                33,731          search engine, 21,100
-top        26,843                29,009          QR unit, 19,100
-all        .                     267,334         eight tiles and the top
+tile       30,005                32,066          search engine
+top        26,793                29,602          QR unit
+all        .                     251,754         eight tiles and the top
 =========  ====================  ==============  ==========================
 
 The main size parameter is ``CHILDREN_PER_CYCLE`` (C) in package ``sd_pkg``,
@@ -52,9 +52,10 @@ first synthesis the tile had 33,418 cells at C = 1 and 40,422 at C = 2.
 Every result of the design is bit-exact against the reference model
 (``model/sd_model.py``) for the C in use.
 
-The RTL is frozen at commit ``834efac``, the source of both routed levels.
-It differs from the first freeze (``37d21dd``) only in the search adders,
-which no longer build bits that nobody reads. A later change to ``rtl/``
+The RTL is frozen at commit ``a10086c``, the source of both routed levels.
+It differs from release 1.2.1's (``834efac`` with the ECO's patch) in the
+power recovery of run power_01 and in the sums and factor banks, which no
+longer pass bits that nobody reads. A later change to ``rtl/``
 must give its reason from a report, a review or a failing test, and it
 reopens every layout check of the levels that it touches.
 
@@ -558,7 +559,8 @@ first transfer can complete                     p + 5
 ``rst_n`` must be low for at least 4 rising edges of ``clk``. Control state,
 valid bits, credits, pointers and the valid map of the reorder buffer are
 reset. SRAM contents and data registers are not. Every clock gate's enable
-includes ``reset``, so gated registers clear like the others. A transfer
+includes ``reset``, so gated registers clear like the others. The SRAMs'
+own clock gates are the exception, because an SRAM holds no reset state. A transfer
 accepted before the reset takes effect is lost, and nothing from before a
 reset appears after it. After a reset the configuration takes its reset
 values, the block tag restarts from 0 and vectors are dropped until a matrix
@@ -579,6 +581,14 @@ factor store           1 x ``fakeram7_128x64``   16.72 x 21.6    current block, 
 =====================  ========================  ==============  ======================================
 
 Each macro has one port, so its controller arbitrates reads against writes.
+Each macro's clock passes its own clock gate, because the clock pin draws
+1.345 pJ at every edge whether the macro is enabled or not. The gate opens
+in every cycle that may access the macro and whenever ``test_mode`` is
+high. The vector buffer and the factor store open it with the chip enable.
+The reorder buffer opens it for every returned result and every possible
+read, which covers its chip enable without the output handshake, whose
+``m_axis_tready`` arrives too late for the gate. The flow gives these four
+gates the x4 cell, because each drives its macro's 25 fF clock pin alone.
 Flop arrays remain beside them. The reorder buffer keeps a 256-bit valid
 map, each tile keeps two factor banks and a 775-bit level store, and the QR
 unit keeps its working matrix (592 bits) and its results (624 bits). The
@@ -647,6 +657,15 @@ delay. The turn registers take their clock from the column-3 tap through a
 branch padded to the same insertion, because the passing trunk would clock
 them about 0.45 ns early and break hold into ``u_tile4``.
 
+Inside a tile the tree takes BUFx4f at the register leaves and BUFx6f at its
+inner levels, with BUFx12f at the root of every gated branch, which keeps
+the tile's insertion delay within 10 ps of a tree of BUFx12f alone. The
+top's tree keeps BUFx12f. At both levels the trunk and branch nets carry
+their own wiring rule, with default spacing on M1 to M3 and double spacing
+from M4 up, and the leaf nets the default rule. The router then needs no
+taper at the clock pins and reads its own wiring back clean, so a later
+metal ECO reroutes only the nets that it touches.
+
 The clock targets are given below at the slow corner.
 
 ===================================================  ==========
@@ -680,7 +699,7 @@ neighbour path.
 The SRAM views are typical only. The SDC derates their delay arcs by 10%,
 but not their setup and hold checks, so every SRAM input must hold at least
 15 ps at FF, and flat timing fails where one does not. The top's flow
-repairs hold at the SRAM clock pins 15 ps beyond the clock's uncertainty,
+repairs hold at the SRAM clock pins 20 ps beyond the clock's uncertainty,
 a margin that is set in the flow alone. Flat timing refers the port budgets
 to the same register as the top's sign-off, one of the top's own registers,
 so both read the same slack at the ports.
@@ -696,7 +715,30 @@ bump pad on the M9 straps.
 
 The static IR drop limit of 3% a rail is shared out between the levels,
 because their drops add. The top is allowed 2.2% and the tile 0.8%. Each SRAM
-is taken at 2 mW.
+is taken at 2 mW on top of its own Liberty power.
+
+Power is sign-off's, at TT, from each level's own workload run at the cap.
+The top counts each tile at the tile's figure. The table below gives it by
+level and class (run signoff_10). Leakage is within the classes.
+
+=====================  =========  =========
+Class (mW)             Tile       Top
+=====================  =========  =========
+clock network          0.854      1.641
+sequential             0.951      1.119
+combinational          1.776      0.585
+eight tiles            .          28.644
+SRAMs, Liberty         .          1.625
+SRAMs, 2 mW each       .          8.000
+total                  3.581      41.613
+  of which leakage     0.092      0.598
+=====================  =========  =========
+
+The project's goals are at most 3.82 mW for the tile and 49.8 mW for the
+top, a tenth under release 1.2.1. Most of the recovery comes from the SRAM
+clock gates (section 15) and, in the tile, from the level store's field
+gates, the set-up unit's operand holds (section 19) and the tile's smaller
+clock tree buffers (section 17).
 
 Test
 ====
@@ -707,8 +749,12 @@ pins to its east scan pins, each ending in a lockup latch, so the eight top
 chains pass the strip and then every tile in ring order. Clock gates are
 instantiated through ``sd_clock_gate`` over the ASAP7 integrated clock gate,
 with the test enable tied to ``test_mode`` or ``scan_en``. They gate the
-factor banks, the slot queue, the rotation unit, the search state and the
-QR working matrix.
+factor banks, the slot queue, the rotation unit, the search state, the
+set-up unit's operand and result registers, the QR working matrix and the
+four SRAM clocks. The level store has one gate for each group of fields
+that loads under one condition (the window left after a take, the
+enumerator, and the target with the first window of an imaginary level),
+so no store register keeps a hold multiplexer.
 
 In ``func`` the top's constraints drop the setup checks into the tiles'
 ``scan_in`` pins and keep their hold checks. The exception is proved on the routed tile netlist by
@@ -725,10 +771,12 @@ Each chain leaves ``u_tile7`` through a lockup latch and reaches its
 ``scan_out`` port through an AND gate with ``scan_en`` and the port's output
 buffer. In ``func`` the case analysis on ``scan_en`` holds every port at 0,
 so the ports need no exception. In ``shift`` they are timed for setup and
-hold. The ECO's RTL, the top with ``eco/sd_top_rtl.patch`` applied, drives
-``scan_out`` as ``u_tile7``'s ``scan_out`` AND ``scan_en``, so sign-off's
-comparison of the routed top with that RTL and with its synthesized
-netlist covers the ports in functional mode. The four-state reset
+hold. The RTL drives ``scan_out`` as ``u_tile7``'s ``scan_out`` AND
+``scan_en``, and the flow's scan stitch keeps that gate, so sign-off's
+comparison of the routed top with the RTL and with its synthesized netlist
+covers the ports in functional mode. The flow, which leaves ``scan_en``
+free, drops the setup check to ``scan_out`` in ``func``, because there the
+chains' half-cycle path through the gate is not a functional path. The four-state reset
 simulation of the routed netlists requires ``scan_out`` to be 0 after
 reset.
 
@@ -827,58 +875,32 @@ Mutant Survivors
 ----------------
 
 By the tile testbench alone, which a release judges, the tile's mutants
-stand at 29 of 30 and 14 of 20 in control logic, against bars of 26 and 14
-(``signoff run signoff/sd_tile.toml --release``, run release_1_1). The table below lists each
-survivor with the reason that no input within the ring protocol exposes it.
-None of them is proved equivalent.
+stand at 29 of 30 and 18 of 20 in control logic, against bars of 26 and 14
+(run signoff_10). With the four-vector run the control draw catches all 20,
+and four more control mutants are proved equivalent. The survivor of the
+whole draw, and the two control mutants that the tile testbench alone
+misses, are listed below with the reason that no input within the ring
+protocol exposes them.
 
 ==========  ===============================================  =================================================
 Mutant      Change                                           Why no input within the protocol exposes it
 ==========  ===============================================  =================================================
-96, 106     slot-queue symbol write enables                  they act only while a rotated vector waits
+20          bit 10 of ``term_q`` of level 6 stuck at 0       at one child per cycle the window after a take is
+                                                             empty, so ``term_q`` is never read while valid
+95, 101     slot-queue symbol write enables                  they act only while a rotated vector waits
                                                              unread, and with two credits the root set-up is
                                                              free when the second vector finishes rotation.
                                                              The ``+depth=4`` run catches both
-100, 101    ``term_q`` of levels 1 and 2                     at one child per cycle the window after a take is
-                                                             empty, so ``term_q`` is never read while valid
-104         ``index_q`` of level 3                           the level-3 gate opens only when a set-up at level
-                                                             2 ends, where the compare already holds, or in
-                                                             the first reset cycle, whose value is overwritten
-111         root list clock-gate enable                      outside the centred stage the recomputed list
-                                                             equals the stored one
-19          centre operand clock-gate enable stuck at 1      the extra loads write the root operands, which
-                                                             the register already holds or which nothing
-                                                             reads before the next accept loads it, and every
-                                                             cancellation cycle is followed by set-up step 1,
-                                                             which reloads it in both designs
 ==========  ===============================================  =================================================
 
-Mutant 18 inverts bit 3 of the value of the partner-descent branch of
-``up_q`` of level 3, so each cycle that writes level 3 through none of its
-branches flips that bit. It shows only at a second refill of level 3 within
-one visit, and the refill run catches it. The top testbench catches it on
-one vector of its ``reset_matrix`` run.
-
-Mutant 108 (bit 1 of ``step + 1`` stuck at 0 in the branch where a search
+Mutant 103 (bit 1 of ``step + 1`` stuck at 0 in the branch where a search
 ends or holds) is proved equivalent by the sign-off's spread proof, an ABC
-``pdr`` run on a model of the tile with 2,725 registers and 60,484 AND
-nodes. The tool limits that proof to 11 s of processor time, 8 s and 1 s for
-each MB of the model. The ``patience`` key scales wall-clock time-outs only
-and leaves this limit at 11 s. The proof needs about 8 s, almost all of it
-in ``pdr``, and more when other jobs load the memory system. It took 8.1 s
-in the tile's release run of release 1.0, and runs in which it needed more
-than 11 s kept 108 as a survivor, which takes the control count below the
-bar.
-
-With the tile testbench the runs of one mutant take 0.7 s of simulation in
-all, against 6.7 s with the top testbench. The tile's mutant check took 98 s
-in a function run and 450 s within the whole release run, against 647 s in
-the release run of release 1.0, so the proofs share the machine with much
-less work. In the function and release runs of this draw with 6 jobs the
-proof took 7.1 to 8.8 s, 2 to 4 s below the limit, and 7.2 s in run
-release_1_1. The tile's draw still
-runs only with the full sign-off, because that margin does not rule out a
-flip on a loaded machine.
+``pdr`` run that the tool limits to 11 s of processor time. The ``patience``
+key scales wall-clock time-outs only and leaves this limit. The proof has
+taken 7 to 10.5 s in the runs of this release and the last, and a run in
+which it needs more than 11 s keeps the mutant as a survivor. With 18 of 20
+caught, such a run still meets the control bar. The tile's draw runs only
+with the full sign-off.
 
 Reference Model
 ===============

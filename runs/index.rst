@@ -44,6 +44,12 @@ top 1.2          top    1      routed      +27.5     0          +4.8       0    
 top ECO 2        top    1      routed      +27.5     0          +5.7       0         0    29,915   eco_02
 tile 1.2.1       tile   1      routed      +27.1     0          +8.1       0         0    32,232   signoff_08
 top 1.2.1        top    1      routed      +27.5     0          +5.7       0         0    29,915   signoff_08
+tile 1.3 base    tile   1      routed      +27.1     0          +8.1       0         0    32,232   signoff_09
+top 1.3 base     top    1      routed      -198.7    .          +3.6       0         0    26,851   signoff_09
+tile power       tile   1      routed      +23.8     0          +7.1       0         0    32,232   tile_power_01
+ring gates       tile   1      clock tree  -20.3     .          .          .         .    32,787   ring_gate_01
+tile 1.3         tile   1      routed      +16.4     0          +7.6       0         0    30,005   signoff_10
+top 1.3          top    1      routed      +29.9     0          +4.3       0         0    26,793   signoff_10
 ===============  =====  =====  ==========  ========  =========  =========  ========  ===  =======  ==============
 
 Cell counts are at synthesis for the tile and placed for top 4. Tile D is
@@ -99,3 +105,15 @@ on the signoff_07 build, from the ECO's top, for release 1.2) and
 handoff_05 (the same on the signoff_08 build, for release 1.2.1) and
 top_hold_02 (flat timing with sign-off's port reference, on the signoff_08
 build) have records but no row above.
+
+Run top 1.3 base is the first build of release 1.3's base, whose scan
+stitch bypassed the ``scan_out`` gates; its WNS is that of the ``scan_out``
+ports in func mode. Run tile power rebuilt the tile of release 1.2.1 from
+its placement with smaller clock tree buffers and the clock rule
+``clock_trunk``, judged by sign-off's power, timing, routing and clock
+groups. Run ring gates took the tile with change-gated ring registers to
+the clock tree on 4 threads; its WNS is that of the worst ring input gate.
+Cell counts of the 1.3 rows are at synthesis. Runs power_01 (power
+breakdown, recovery plan and its review), readback_01 (the router's
+read-back of both levels of release 1.3) and handoff_06 (views and
+stand-alone SDC of release 1.3) have records but no row above.
