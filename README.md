@@ -12,48 +12,116 @@ in `doc/interface.rst` and the review of its plan in `doc/design_review.rst`.
 
 ![Routed top level](doc/images/sd_top_routed.png)
 
-The top level routed with its scan output gates (run signoff_08 in
-`runs/index.rst`): the SRAM column and the strip at the west end, u_tile0
-to u_tile3 in the north row (R0), u_tile4 to u_tile7 in the south row
-(R180) and the turn column at the east end. The eight gates sit at the
-strip's north edge, beside the scan ports. The clock trunk runs from the northeast pin down the turn column and
+The top level of release 1.3 routed (run signoff_10 in `runs/index.rst`):
+the SRAM column and the strip at the west end, u_tile0 to u_tile3 in the
+north row (R0), u_tile4 to u_tile7 in the south row (R180) and the turn
+column at the east end. The clock trunk runs from the northeast pin down the turn column and
 west along the channel between the rows (`doc/images/sd_top_clock.png`). The
 routed tile alone is shown in `doc/images/sd_tile_routed.png`.
 
-## After release 1.2.1: the scan output gate in the RTL
+## Release 1.3
 
-Release 1.2.1 builds from its own commit, `12a487c` (check it out and run
-`make signoff` there): its top is the scan output ECO on the routed top of
-release 1.1, with the ECO stage, patches and configuration of that commit.
+Release 1.3 is commit `a10086c`. It is a new base, built from the sources
+with the scan output gate of release 1.2.1 in the RTL, and its power at the
+capped workload is 16% lower in the tile and 25% lower at the top, with the
+function, outline, port budgets and clock targets unchanged. Run signoff_10
+(`runs/signoff_10.rst`) ran `make signoff` in a clean clone of that commit,
+with an empty build folder and an empty HOME, on 8 flow threads, in 96
+minutes, and ended with both levels at **SIGNOFF PASS** (27 and 29 checks)
+with every own check of the script passed. The commits after `a10086c` add
+records, documents, pictures and `make readback`, and change no build input
+or configuration. Release 1.2.1 builds from its own commit, `12a487c`, with
+the ECO stage of that commit.
 
-Since then the gate is part of the sources, as the first step of release
-1.3: `rtl/sd_top.sv` gates `scan_out` with `scan_en`,
-`constraints/sd_top.sdc` has no false path to `scan_out`, `tb/sd_top_tb.sv`
-is the locked testbench with the `scan_out` check, and `signoff/sd_top.toml`
-is the top of record again, with only `scan_in*` under `[[inserted]]`, so
-sign-off's `equiv` and `rtl` compare the `scan_out` ports. The ECO stage,
-its patches, `signoff/sd_top_eco.toml` and `designs/sd_top_eco.json` are
-gone from `make signoff`, CI and the tree; the router read-back scripts
-moved to `scripts/readback/`, and the ECO's gate-level self-test cases to
-`tests/gate/self_test.sh`. The figures in the table under Status are
-release 1.2.1's until the first build of this base is signed off.
+`signoff run --release` on that build (`runs/release_1_3.rst`):
 
-The tile's set-up unit now holds its operands where no result is read. The
-centre operand register takes the root's operands only while a root waits
-for its centre, the cancellation operands are not reloaded where no set-up
-reads them and the fold sums keep their inputs from level 4 on, and the
-residual units take the root's operands only while its list is formed. The
-sums and the factor banks pass only the bits that are read.
+- tile: **SIGNOFF PASS**, 28 checks passed, with its report in
+  `build/signoff/sd_tile`, where the top's `levels` check reads it. Its
+  draw caught 29 of 30 and 18 of 20 in control logic by its own testbench.
+- top (`signoff/sd_top.toml`): **SIGNOFF PASS**, 30 checks passed,
+  among them `equiv` and `rtl` with `scan_out` compared and all four goals
+  (41.61 mW against 49.8). Its draw caught 29 of 30 and 18 of 20 in
+  control logic, and its `levels` check read the tile's passing
+  `--release` report.
 
-Flat timing now refers the top's port budgets to the register that
-sign-off picks, and on release 1.2.1's build it reads the same hold at every
-stream input as sign-off, within 0.001 ps (run top_hold_02). Before, it
-picked a tile register and read 4.3 to 15.5 ps more. The flow therefore
-drops its 20 ps hold margin at the stream inputs. The SRAM inputs keep
-their 20 ps, because routing takes about 9 ps of the flow's estimate
-there. The
-hold buffer table now also counts the buffers that repair names inside a
-module, and sorts them into five classes.
+Power at TT from each level's workload run, by sign-off's class figures,
+before (run signoff_09, the first build of this base, whose tile is release
+1.2.1's) and after, in mW:
+
+| Level and class | Before | After |
+|---|---|---|
+| tile: clock network | 1.100 | 0.854 |
+| tile: sequential | 1.022 | 0.951 |
+| tile: combinational | 2.126 | 1.776 |
+| tile: total (goal 3.82) | 4.248 | **3.581** |
+| top: clock network | 1.967 | 1.641 |
+| top: sequential | 1.120 | 1.119 |
+| top: combinational | 0.604 | 0.585 |
+| top: eight tiles | 33.98 | 28.64 |
+| top: SRAMs, Liberty | 9.67 | 1.62 |
+| top: SRAMs, 2 mW each added | 8.00 | 8.00 |
+| top: total (goal 49.8) | 55.35 | **41.61** |
+
+Leakage is within these classes: 0.096 and 0.092 mW in the tile, 0.60 mW
+at the top. The top's hold and delay buffers by endpoint class, before and
+after: input stream 604 and 396, SRAM inputs 1,419 and 1,136, ring ports 25
+and 50, scan hops 349 and 347, other 476 and 363, in all 2,873 and 2,292.
+
+What changed (runs power_01, signoff_09, tile_power_01, top_hold_02,
+readback_01):
+
+- The ECO is folded into the sources. `rtl/sd_top.sv` gates `scan_out` with
+  `scan_en`, the SDC has no false path to `scan_out` in sign-off's view,
+  `signoff/sd_top.toml` is the top of record with only `scan_in*` under
+  `[[inserted]]`, and `equiv` and `rtl` compare the ports. The first build
+  (run signoff_09) showed that the top's scan stitch bypassed the gates,
+  and the stitch now keeps them.
+- Each SRAM's clock passes its own clock gate (x4 cell, opened by
+  `test_mode`), because the macro's clock pin draws 1.345 pJ at every edge
+  whether enabled or not. The reorder buffer's gate takes an enable
+  without the output handshake. The SRAMs' Liberty power fell from 9.67 to
+  1.62 mW.
+- The tile's level store has one clock gate for each group of fields that
+  loads under one condition, and no hold multiplexers (2,157 cells fewer at
+  synthesis). The set-up unit holds its operands where no result is read:
+  the centre operand register takes the root's operands only while a root
+  waits, and the cancellation operands and residual units are not reloaded
+  for results nobody reads. The sums and the factor banks pass only the
+  bits that are read, so the 48 cells that drove nothing are gone.
+- The tile's clock tree takes BUFx4f at the leaves and BUFx6f at inner
+  levels, with BUFx12f at each branch root (clock network 1.100 to 0.854 mW).
+- Both levels build the tree without the tree builder's wiring rule and give
+  trunk and branch nets the rule `clock_trunk` (default spacing on M1 to M3,
+  double from M4). The router's first pass on each routed level now reads
+  0 violations, against 256 on release 1.1's top (`make readback`, run
+  readback_01), so a metal ECO would reroute only what it touches.
+- Buffers and inverters without a load are removed before detailed routing
+  at both levels (none were left in this build), and
+  `scripts/dead_cells.tcl` checks the synthesized tile and both final
+  databases for cells that drive nothing, with the tree's dummy loads
+  named and counted (337 in the tile, 217 at the top).
+- Flat timing refers the port budgets to sign-off's register, and the
+  flow's 20 ps hold margin at the stream inputs is gone. The SRAM margin
+  stays at 20 ps. The hold buffer table counts buffers inside modules too.
+
+What stays open:
+
+- Tile setup margin fell from +27.1 to +16.4 ps on a ring output register
+  against its 80% budget. 3.3 ps of it came from the new tree in the
+  tile's trial; the rest was not traced. The worst hold is +4.3 ps at FF
+  (+5.7 in release 1.2.1), on a scan hop of the QR unit, not traced.
+- Skew over the nine partitions at FF rose from 41.7 to 52.5 ps (63.4 ps at
+  SS), within 100.
+- The top's mutant 104 survives: it restores, at levels 4 and 6, an operand
+  load that this release removed because no set-up reads it, and its proof
+  did not settle. It is named in `signoff/pending`.
+- The level store's write-select logic, now gone, was observed by scan;
+  the gate enables that replace it are held open in test mode, and no
+  project check measures stuck-at coverage (design review row 38).
+- Gating the ring pin registers on a changed value would save about
+  0.28 mW a tile, but its input gates missed setup by up to 20 ps after the
+  tree, and it was not taken (run ring_gate_01). The top's own clock tree
+  (buffers 1.16 mW) was left as it was.
 
 ## Release 1.2.1
 
@@ -265,99 +333,58 @@ states revision 1.0.
 
 ## Status
 
-The tile and the ECO's top are signed off by run signoff_08 (above). Flat
+Both levels of release 1.3 are signed off by run signoff_10 (above). Flat
 timing across the hierarchy meets every path at SS and FF in both modes,
-and clock skew over the nine partitions is 67.8 ps at SS against 100. The
-RTL is frozen at commit `834efac`, and the ECO's top carries the one-line
-patch `eco/sd_top_rtl.patch`.
+and clock skew over the nine partitions is 63.4 ps at SS against 100. The
+RTL of release 1.3 is that of commit `a10086c`.
 
 The table below gives each target against its measured figure. All figures
-come from run signoff_08 on the build of commit `12a487c`, whose tile and
-routed top before the ECO equal those of release 1.1, unless the row names
-another run.
+come from run signoff_10 on the build of commit `a10086c`, unless the row
+names another run.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Clock, 5% OCV, 35 ps uncertainty | 1.176 ns | tile setup +27.1 ps (SS), hold +8.1 ps (FF); top setup +27.5 ps, hold +5.7 ps | met |
-| Flat timing, every path | 0 | worst setup +27.5 ps (SS), worst hold +5.7 ps (FF), both modes, with sign-off's port reference (run top_hold_02; +18.6 ps setup before) | met |
-| Hold at every SRAM input, FF | 15 ps | 20.8 ps in flat timing (1.9 ps in release 1.0) | met |
-| Clock insertion, flat | 600 ps | 513.8 ps SS, 326.0 ps FF | met |
-| Clock skew over nine partitions | 100 ps | 67.8 ps SS, 41.7 ps FF | met |
-| `scan_out` with `scan_en` low | 0 | compared with the ECO's RTL by sign-off's `equiv` and `rtl`, constant in func timing, 0 after reset | met |
-| ECO on the routed top | at most 16 cells added, none moved or resized, only the 6 buffers that drive nothing removed | 8 added, 6 removed, 0 moved or resized | met |
-| Nets rerouted by the ECO | only touched nets and neighbours, no clock net with unchanged pins | 273 for 19 touched, 137 clock nets with unchanged pins (`eco_clock_reroute`) | open: the router reads the base's tapered clock wiring as breaking the clock rule |
-| Timing exceptions | . | 5 over 68 endpoints (6 over 76 in release 1.1) | . |
+| Clock, 5% OCV, 35 ps uncertainty | 1.176 ns | tile setup +16.4 ps (SS), hold +7.6 ps (FF); top setup +29.9 ps, hold +4.3 ps | met |
+| Flat timing, every path | 0 | worst setup +29.9 ps (SS), worst hold +4.3 ps (FF), both modes | met |
+| Hold at every SRAM input, FF | 15 ps | 26.0 ps in flat timing | met |
+| Clock insertion, flat | 600 ps | 501.1 ps SS, 326.5 ps FF | met |
+| Clock skew over nine partitions | 100 ps | 63.4 ps SS, 52.5 ps FF | met |
+| Power at TT, capped workload (project goals) | tile 3.82 mW, top 49.8 mW | tile 3.581 mW, top 41.61 mW (4.248 and 55.32 in release 1.2.1) | met |
+| `scan_out` with `scan_en` low | 0 | compared with the RTL by sign-off's `equiv` and `rtl`, constant in func flat timing, 0 after reset | met |
+| Router read-back of the routed levels | 0 | 0 on the tile and the top (run readback_01; 256 on release 1.1's top) | met |
+| Cells that drive nothing | none but the tree's dummy loads | none; dummy loads 337 in the tile and 217 at the top | met |
+| Timing exceptions | . | 5 over 68 endpoints | . |
 | Throughput at the cap | 8 cycles a vector | 8.00 at the top, 64.00 a tile (`FIGURE vector_interval_cycles`) | met |
 | Latency, uncontended | 150 cycles | 111 at the top (`FIGURE latency_cycles`), 89 across a tile | met |
 | Decisions against the model | bit-exact | every bench run at both levels, RTL and gate level | met |
-| Cells over all levels | about 240,000 (estimate) | 267,334 (run signoff_04, with the release 1.0 top) | over the estimate by 11% |
-| Tile size | about 28,000 cells (estimate) | 32,232 at synthesis, 33,731 placed, `CHILDREN_PER_CYCLE` = 1 | over the estimate by 20%; the specification states the measured size |
-| Top size | about 16,000 cells (estimate) | 26,851 at synthesis of the ECO's RTL (26,843 in release 1.1), 29,915 placed with the 8 ECO gates and without the 6 dead buffers (QR unit 19,100 at synthesis) | over the estimate by 87%; the specification states the measured size |
-| Tile utilization | 58% | 60.1% routed, cell area over core area (sign-off's `utilisation_pct` 60.6%) | met within 54 to 62% |
-| Top utilization (strip) | 52% | 53.3% routed | met within 48 to 56% |
+| Cells over all levels | about 240,000 (estimate) | 251,754 | over the estimate by 5% |
+| Tile size | about 28,000 cells (estimate) | 30,005 at synthesis, 32,066 placed, `CHILDREN_PER_CYCLE` = 1 | over the estimate by 7% |
+| Top size | about 16,000 cells (estimate) | 26,793 at synthesis, 29,602 placed (QR unit about 19,100 at synthesis) | over the estimate by 67%; the specification states the measured size |
+| Tile utilization | 58% | 57.9% routed, cell area over core area (sign-off's `utilisation_pct` 58.4%) | met within 54 to 62% |
+| Top utilization (strip) | 52% | 53.1% routed | met within 48 to 56% |
 | Die | about 2.2:1, at most 85,968 um2 (top) and 8,065 um2 (tile) | 434.376 x 197.910 um (85,967 um2, 2.19:1); tile 86.832 x 92.880 um (8,065 um2) | met |
 | Channels between tiles | at most 10 um | 4.944 to 4.992 um, 9.960 um between rows | met |
 | Facing ring pin offsets | 0 | 0.000 um over 1,056 pairs | met |
-| SLVT share | at most 35% | tile 15.6%, top 10.6% | met |
-| Static IR drop | 3% (2.2% top, 0.8% tile) | top 1.97% with bumps over the SRAM column, tile 0.20% | met |
-| Power at TT, capped workload | . | tile 4.25 mW from its own workload run, top 55.3 mW with its tiles and SRAMs | . |
+| SLVT share | at most 35% | tile 16.2%, top 10.7% | met |
+| Static IR drop | 3% (2.2% top, 0.8% tile) | top 1.21%, tile 0.14% | met |
 | DRC, LVS, routing | clean | both levels clean, no router violations | met |
-| Scan shift, every chain | pass | tile 8 chains of 543 and 544, top 8 chains of 4,785 to 4,794 through the gates | met |
-| Four-state reset | no X on control outputs | tile and top, 4 and 16 cycles, and the ECO's routed top with `scan_out` at 0 | met |
-| Mutants | 85% and 70% | tile 29 of 30 and 14 of 20 by its own design bench, 16 of 20 with the extra bench; top 26 of 30 and 16 of 20 | met, also at a release |
-| Coverage | 90% lines and branches | tile 99.6% and 99.1% by its design bench, top 99.8% and 99.2% | met |
-| Hand-off views against sign-off | not optimistic, at most 25 ps pessimistic | no figure optimistic, every one within +0.001 to +0.013 ps at SS and FF, both levels; the hand-off SDC gives at most 1.87 ps less slack than the project SDC and never more (run handoff_05) | met |
-| Top hold buffers | . | 2,670 in the final netlist: 613 at the input stream, 1,141 at SRAM inputs, 77 at ring ports, 411 on scan hops, 428 other (run top_hold_02) | . |
+| Scan shift, every chain | pass | 8 chains of the tile and of the top, each top chain through one `scan_en` gate | met |
+| Four-state reset | no X on control outputs | tile and top, 4 and 16 cycles, `scan_out` at 0 | met |
+| Mutants | 85% and 70% | tile 29 of 30 and 18 of 20 by its own testbench; top 29 of 30 and 18 of 20 | met, also at a release |
+| Coverage | 90% lines and branches | tile 99.6% and 99.1% by its own testbench, top 99.8% and 99.2% | met |
+| Hand-off views against sign-off | not optimistic, at most 25 ps pessimistic | no figure optimistic, every one within +0.002 to +0.013 ps at SS and FF, both levels; the hand-off SDC gives at most 1.65 ps less slack than the project SDC and never more (run handoff_06) | met |
+| Top hold and delay buffers | . | 2,292: input stream 396, SRAM inputs 1,136, ring ports 50, scan hops 347, other 363 | . |
 
 The top's power counts each tile at the power of the tile's own sign-off
-run, which now comes from the tile's workload run (4.25 mW against 3.49 mW
-from the top testbench before), so eight tiles add 6.1 mW to the 49.2 mW of
-release 1.0.
+run and each SRAM with 2 mW added to its Liberty power.
 
-What stays open:
-
-- The tile's control mutants meet the release bar at exactly 14 of 20. One
-  of the three that are proved equivalent, mutant 108, needs 7 to 9 s of the
-  fixed 11 s processor limit of its proof, and a machine that runs it slower
-  leaves it a survivor and the bar missed. The tile's own draw therefore
-  runs only in `make signoff`, not in CI.
-- The ECO rerouted 273 nets where 19 were touched, 137 of them clock nets
-  whose pins did not change (`eco_clock_reroute` in `signoff/pending`).
-  The detailed router reads the base's clock wiring back without the
-  tapers at the clock pins and then reads 247 spacing violations of the
-  tree's double-spacing rule there, on the base alone as after the ECO
-  (run eco_02). No argument of the router changes this, and the rule is
-  kept. A next base whose clock rule needs no taper, or an ECO that routes
-  only its own nets against the rest held as fixed shapes, would avoid it.
-  The clock arrival at the top's registers moved by at most 1.5 ps against
-  release 1.1.
-- The top testbench's `scan_out` assertion also runs in sign-off's
-  gate-level simulation, but there the tiles are simulated from their RTL,
-  whose `scan_out` is 0, so it cannot see the gates. The gates are shown by
-  sign-off's comparison with the ECO's RTL, the four-state reset and the
-  scan shift. The func-mode false path into `u_tile*/scan_in` is proved on
-  the routed tile by `scripts/scan_in_proof.sh` in `make signoff`.
-- The input stream's registers take 613 hold buffers, because the port
-  budgets assume that the modem launches at the mean arrival with no
-  clock-to-output delay, and because the release's flow held them 20 ps
-  more for flat timing. Later builds drop that margin (run top_hold_02).
-- The block's worst hold is +5.7 ps at FF, on a scan hop of the QR unit
-  (`u_qr/g_off_diagonal[5].entry[22]`), in the top's sign-off, as in
-  release 1.1.
-- Release 1.2.1's tile holds 48 cells that drive nothing at synthesis, in
-  constant padding of the factor banks and at unread ends of set-up sums
-  (run signoff_03). The RTL since then passes only the bits that are read,
-  and its synthesized tile holds none.
-- The hand-off views match sign-off at the read-back's driving cell and
-  5 fF load. Their tables are moved by one figure an arc, so at other slews
-  and loads they follow the written model's slope, and output transitions
-  are not corrected. The top's latest latency in the views is 17.3 ps later
-  than flat timing's, which is pessimistic, and the cause was not traced.
-  Only OpenSTA has read the views.
-- The repair stage on a routed database (`make tile-eco`, `make top-eco`)
-  was never needed and has not run. The scan output ECO has its own script.
-- The base holds no spare cells, so any later ECO also places new cells in
-  fill.
+What stays open is listed under Release 1.3 above. The tile's mutant 103
+(bit 1 of `step + 1` in the branch where a search ends) is proved
+equivalent against an 11 s processor limit that its proof has come within
+0.5 s of exceeding on a loaded machine; with 18 of 20 caught, a run that
+loses it still meets the control bar. The tile's own draw runs only with
+the full sign-off. The hand-off views carry no derates. The base holds no
+spare cells, so a later ECO places new cells in fill.
 
 ## Using it
 
@@ -376,9 +403,8 @@ scan check, checks its synthesized netlist for cells that drive nothing
 layout checks look for and expects each check to fail, and runs `signoff run --early` on
 the placed tile and on the top's synthesized netlist. The tile's design
 bench is its own testbench, and the top's is the top testbench. It took
-20 minutes in a clean clone of commit `12a487c` with an empty HOME and 5
-mutant jobs (`MUTANT_CORES`, 12 by default), beside run signoff_08's tile
-build.
+17 minutes in a clean clone of commit `3b80f53` with an empty HOME and 4
+mutant jobs (`MUTANT_CORES`, 12 by default), beside the top's release run.
 
 The full sign-off is
 
@@ -397,9 +423,8 @@ self-tests of those checks and the table of the top's hold buffers by
 endpoint (`scripts/hold_buffers.py`), and fails where any of them fails. A
 level is rebuilt from an empty folder when the content of its inputs
 changed. The tile's sign-off runs beside the top's build, and the top's
-beside the flat timing and gate-level runs. Release 1.2.1's build, with the
-ECO, took 136 minutes from a clean clone on 8 flow threads (run
-signoff_08).
+beside the flat timing and gate-level runs. From a clean clone with an
+empty build it took 96 minutes on 8 flow threads (run signoff_10).
 
 The release bars are checked after `make signoff` on its build, the tile
 first, with
@@ -414,11 +439,14 @@ would fail the top (run signoff_03).
 Other targets are `make tile-final`, `make tile-views`, `make top-final`,
 `make tile-eco` and `make top-eco`
 (a repair stage on a copy of the routed database, never needed), `make
+readback` (the router's first pass on both routed levels, which must read no
+violation), `make
 handoff` (early and late views of both levels at SS and FF, stand-alone SDC of each mode, a manifest, the ring pin report and a read-back of both levels' views and SDC, with its self-test), `make flat-timing`, `make
 clock-skew`, `make gate-scan`, `make gate-reset`, `make pictures` and `make
 power-sources` (see `Makefile`, `flow/flow.mk` and `flow/top.mk`). Builds go
-to `build/`. The sign-off configurations are `signoff/sd_tile.toml`,
-and `signoff/sd_top.toml`, which include the locked limits.
+to `build/`. The sign-off configurations are `signoff/sd_tile.toml` and
+`signoff/sd_top.toml`, which include the locked limits and hold the power
+goals of release 1.3.
 
 ## Tools
 
