@@ -127,7 +127,11 @@ Margin lost
   tile_power_01). The rest was not traced.
 - Top and flat hold, -1.4 ps, on a scan hop of the QR unit
   (``u_qr/g_q_row[3].g_q_column[3].entry[10]``, pin SI), against
-  ``u_qr/g_off_diagonal[5].entry[22]`` in release 1.2.1. Not traced.
+  ``u_qr/g_off_diagonal[5].entry[22]`` in release 1.2.1. The hop runs from
+  ``u_qr/u_rsqrt/seed[12]``, clocked by an ungated leaf at 264 ps at FF,
+  straight to a Q entry register behind its own gate at 315 ps, with no
+  buffer between them. The flow's hold repair found it above its 10 ps
+  margin on placement parasitics, and routing took 5.7 ps of that.
 - Skew at FF, +10.8 ps. The earliest register is now a tile's set-up
   register under its own gate (``partial_21``), which the new tile tree
   clocks earlier than the strip. It stays within the 100 ps limit.
