@@ -110,8 +110,9 @@ What stays open:
   against its 80% budget. 3.3 ps of it came from the new tree in the
   tile's trial; the rest was not traced. The worst hold is +4.3 ps at FF
   (+5.7 in release 1.2.1), on a scan hop of the QR unit between branches
-  50 ps apart, which the flow repaired to its 10 ps margin on placement
-  parasitics and routing then took 5.7 ps from (run signoff_10).
+  50 ps apart, which the flow's repair left above its 10 ps margin on
+  placement parasitics and from which routing took 5.7 ps (run
+  signoff_10).
 - Skew over the nine partitions at FF rose from 41.7 to 52.5 ps (63.4 ps at
   SS), within 100.
 - The top's mutant 104 survives: it restores, at levels 4 and 6, an operand
