@@ -506,8 +506,9 @@ handoff_06).
   28,000 and 16,000. The specification states the measured sizes.
 * The worst hold of the block is +4.3 ps at FF, on a scan hop of the QR
   unit (``u_qr/g_q_row[3].g_q_column[3].entry[10]``, pin SI), in sign-off
-  and in flat timing (+5.7 ps in release 1.2.1). Routing took 5.7 ps of
-  the 10 ps that the flow's repair left on that hop (run signoff_10).
+  and in flat timing (+5.7 ps in release 1.2.1). The flow's last hold
+  repair, on global-route parasitics, left that hop above its 10 ps margin
+  (run signoff_10).
   The tile's worst setup is +16.4 ps, on a ring output register against its
   80% output budget (+27.1 ps in release 1.2.1).
 * The top's mutant 104 survives without a proof of equivalence (see

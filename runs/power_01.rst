@@ -46,12 +46,12 @@ Tile module                            Cells    mW
 =====================================  =======  ========
 u_search/u_setup (set-up unit)         12,021   1.193
 tile's own cells                       3,049    1.136
-u_rotation                             6,404    0.649
-u_search, outside the set-up unit      6,794    0.709
+u_search, outside the set-up unit      6,926    0.744
+u_rotation                             6,408    0.658
 u_fwd (forward ring stage)             475      0.262
 u_ret (return ring stage)              290      0.128
-u_slots                                1,892    0.060
-u_banks                                2,645    0.053
+u_banks                                2,660    0.064
+u_slots                                1,902    0.063
 =====================================  =======  ========
 
 =====================================  =======  ========
@@ -81,7 +81,7 @@ clock gates          50, 0.026          62, 0.023
 ===================  =================  =================
 
 The top's hold and delay buffers are filed by the endpoints they serve
-(2,873 in all, 0.15 mW).
+(2,873 in all, 0.11 mW).
 
 =================  =========  ===========
 Endpoint class     Buffers    Endpoints
@@ -99,7 +99,7 @@ is clocked every cycle takes 2.29 mW, and the four give the whole 9.67 mW
 of SRAM Liberty power. In the tile, the set-up unit's arithmetic and the
 clock tree's BUFx12f cells (about 5 uW of internal power each) are the
 largest items. The 336 ring pin registers, clocked every cycle, take
-0.36 mW.
+0.37 mW.
 
 Plan
 ====
@@ -112,7 +112,7 @@ Item  Change                                              Reason                
 ====  ==================================================  ===================================================  ===============
 S1    A clock gate on each SRAM's clock, opened in every  SRAMs 9.67 mW from their Liberty, 1.345 pJ at       -6 to -7
       cycle that may access it and by ``test_mode``       each clock edge whatever the enable
-T1    The level store's fields gated at the grain of      u_search outside the set-up 0.709 mW; 2,192 write    -0.10 to -0.20
+T1    The level store's fields gated at the grain of      u_search outside the set-up 0.744 mW; 2,192 write    -0.10 to -0.20
       their load conditions, with no hold multiplexers    select cells (run size_02); 124 store* buffers
 T2    The centre operand register takes the root's        centre units 0.236 mW, swung to the root's           -0.08 to -0.12
       operands only while the root waits for its centre   operands and back at every set-up
@@ -163,9 +163,9 @@ Not taken
 Review
 ======
 
-The plan was read against the requirements and the specification by a
-reviewer who did not write it, before the RTL changes were merged. The
-reviewer ran cycle-by-cycle comparisons of the release search unit against
+The plan was read against the requirements and the specification in a
+review kept apart from its writing, before the RTL changes were merged. The
+review ran cycle-by-cycle comparisons of the release search unit against
 the changed level store and two readings of T2 (Verilator, random traffic,
 200,000 cycles a seed), OpenSTA at SS on synthesized tile netlists with
 ideal clocks, and Liberty look-ups. No layout, sign-off or gate-level run

@@ -54,8 +54,11 @@ each port from ``u_tile7`` through buffers alone.
    MISS  slow   func  held   scan  port       -  0 of 8 scan_out ports at constant 0
    FAIL scan_out_copies: no AND gate behind scan_out[5] (found None)
 
-Flat timing's self-test failed for the same reason: its bad case also found
-the ports not held. ``rtl`` also read 430 registers' next states as
+Flat timing also missed setup at ``scan_out[1]`` in func mode (-194.9 ps
+at SS, -115.5 ps at FF), and ``rtl`` also reported one SRAM input
+(``u_collector/u_reorder/u_macro/ce_in``) undecided. Flat timing's
+self-test failed for the same reason: its bad case also found the ports
+not held. ``rtl`` also read 430 registers' next states as
 different, mostly in the dispatcher, which the undecided outputs left
 unpaired; they were not traced further, and run signoff_10 shows whether
 they remain. The stitch now leaves the port side as synthesized and stops
@@ -65,7 +68,8 @@ unless each chain output drives exactly one AND2 gate (design review row
 A second effect was seen at the tree: with ``scan_en`` free in the flow, the
 flow timed the half-cycle path from each chain's last lockup latch to
 ``scan_out`` at the functional rate and spent its setup repair on it
-(-211 ps). The flow's SDC now drops that setup check in func mode in the
+(-216.6 ps at the tree, -182.1 ps after global routing, -198.7 ps in
+sign-off). The flow's SDC now drops that setup check in func mode in the
 flow's view only; sign-off holds ``scan_en`` low in func mode.
 
 Figures

@@ -50,7 +50,8 @@ Both power goals are met, and ``equiv`` and ``rtl`` compare the
 The tile's draw caught 29 of 30 and 18 of 20 in control logic by its own
 testbench (all 20 with the four-vector run, and four more proved
 equivalent). The top's draw caught 29 of 30 and 18 of 20. Its control
-survivor 104 (``level[2:1] == 2'd1`` stuck at 1 in ``fetch_select[2]``)
+survivor 104 (``level[2:1] == 2'd1`` stuck at 1 at line 421 of
+``rtl/sd_search.sv``, the term of ``fetch_select[2]``)
 comes from this release's change: at levels 4 and 6 it reloads the set-up's
 cancellation operand in set-up step 1, a load that the change removed
 because no set-up reads it there, so no output moves. The proof did not
@@ -130,8 +131,9 @@ Margin lost
   ``u_qr/g_off_diagonal[5].entry[22]`` in release 1.2.1. The hop runs from
   ``u_qr/u_rsqrt/seed[12]``, clocked by an ungated leaf at 264 ps at FF,
   straight to a Q entry register behind its own gate at 315 ps, with no
-  buffer between them. The flow's hold repair found it above its 10 ps
-  margin on placement parasitics, and routing took 5.7 ps of that.
+  buffer between them. The flow's last hold repair, on global-route
+  parasitics, left it above its 10 ps margin, and detailed routing took it
+  to 4.3 ps.
 - Skew at FF, +10.8 ps. The earliest register is now a tile's set-up
   register under its own gate (``partial_21``), which the new tile tree
   clocks earlier than the strip. It stays within the 100 ps limit.

@@ -110,9 +110,8 @@ What stays open:
   against its 80% budget. 3.3 ps of it came from the new tree in the
   tile's trial; the rest was not traced. The worst hold is +4.3 ps at FF
   (+5.7 in release 1.2.1), on a scan hop of the QR unit between branches
-  50 ps apart, which the flow's repair left above its 10 ps margin on
-  placement parasitics and from which routing took 5.7 ps (run
-  signoff_10).
+  50 ps apart, which the flow's last hold repair, on global-route
+  parasitics, left above its 10 ps margin (run signoff_10).
 - Skew over the nine partitions at FF rose from 41.7 to 52.5 ps (63.4 ps at
   SS), within 100.
 - The top's mutant 104 survives: it restores, at levels 4 and 6, an operand
@@ -383,9 +382,10 @@ run and each SRAM with 2 mW added to its Liberty power.
 
 What stays open is listed under Release 1.3 above. The tile's mutant 103
 (bit 1 of `step + 1` in the branch where a search ends) is proved
-equivalent against an 11 s processor limit that its proof has come within
-0.5 s of exceeding on a loaded machine; with 18 of 20 caught, a run that
-loses it still meets the control bar. The tile's own draw runs only with
+equivalent against an 11 s processor limit. Its proof took 8.2 s in run
+signoff_10 and up to 10.5 s in a trial draw of this release on a loaded
+machine; with 18 of 20 caught, a run that loses it still meets the
+control bar. The tile's own draw runs only with
 the full sign-off. The hand-off views carry no derates. The base holds no
 spare cells, so a later ECO places new cells in fill.
 
