@@ -28,17 +28,17 @@ set_timing_derate -late  -net_delay  1.05
 # ----------------------------------------------------------------------
 # Test controls
 # ----------------------------------------------------------------------
-# The implementation flow sets SCAN_CONTROLS_FREE, so that shift paths get
-# hold repair and gated registers stay timed. OpenSTA passes no edge
-# through a clock gate whose test enable is held at 1.
+# Every clock gate takes scan_en as its test enable, and test_mode drives
+# nothing. The implementation flow sets SCAN_CONTROLS_FREE and times both
+# at the functional rate.
 if {![info exists ::env(SCAN_CONTROLS_FREE)] || !$::env(SCAN_CONTROLS_FREE)} {
   if {$mode eq "func"} {
     # Functional mode: scan shift off and clock gates under enable control.
     set_case_analysis 0 [get_ports {scan_en test_mode}]
   } else {
-    # Shift mode: every scan flop takes its chain input and every clock
-    # gate is held open by its test enable.
-    set_case_analysis 1 [get_ports {scan_en test_mode}]
+    # Shift mode: scan_en is left free, so that its turn between the last
+    # shift edge and the capture edge is timed at every scan flop and gate.
+    set_case_analysis 1 [get_ports test_mode]
   }
 }
 

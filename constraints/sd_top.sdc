@@ -46,9 +46,9 @@ if {[info exists ::env(SRAM_HOLD_MARGIN)]} {
 # ----------------------------------------------------------------------
 # Test controls
 # ----------------------------------------------------------------------
-# The implementation flow sets SCAN_CONTROLS_FREE so that shift paths get
-# hold repair and gated registers stay timed, because OpenSTA passes no
-# edge through a clock gate whose test enable is held at 1.
+# Every clock gate takes scan_en as its test enable, and test_mode drives
+# nothing. The implementation flow sets SCAN_CONTROLS_FREE so that shift
+# paths and the scan_en tree get hold repair.
 if {[info exists ::env(SCAN_CONTROLS_FREE)] && $::env(SCAN_CONTROLS_FREE)} {
   # Free test controls reach every scan flop and clock gate, from the north
   # edge to the turn column. Shift runs at a tenth of the functional rate,
@@ -70,9 +70,9 @@ if {[info exists ::env(SCAN_CONTROLS_FREE)] && $::env(SCAN_CONTROLS_FREE)} {
     # Functional mode: scan shift off and clock gates under enable control.
     set_case_analysis 0 [get_ports {scan_en test_mode}]
   } else {
-    # Shift mode: every scan flop takes its chain input and every clock
-    # gate is held open by its test enable.
-    set_case_analysis 1 [get_ports {scan_en test_mode}]
+    # Shift mode: scan_en is left free, so that its turn between the last
+    # shift edge and the capture edge is timed at every scan flop and gate.
+    set_case_analysis 1 [get_ports test_mode]
   }
 }
 

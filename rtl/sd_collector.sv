@@ -5,7 +5,8 @@
 module sd_collector import sd_pkg::*; (
   input  logic                  clk,
   input  logic                  reset,
-  input  logic                  test_mode,
+  input  logic                  tile_rst_n,
+  input  logic                  scan_en,
 
   input  logic [RET_WIDTH-1:0]  ret_in,
 
@@ -69,7 +70,7 @@ module sd_collector import sd_pkg::*; (
   sd_clock_gate u_ret_gate (
     .clk         (clk),
     .enable      (ret_in[RET_VALID] | reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (ret_clk)
   );
 
@@ -121,7 +122,7 @@ module sd_collector import sd_pkg::*; (
 
   sd_sram_256x64 u_reorder (
     .clk        (clk),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .clock_enable (clock_enable),
     .enable       (enable),
     .write      (write),
@@ -173,17 +174,24 @@ module sd_collector import sd_pkg::*; (
     end
   end
 
+  // The valid register clears from the distribution stage, one edge ahead
+  // of the local reset, so that no decision leaves at the edge where the
+  // collector enters reset.
+  always_ff @(posedge clk) begin
+    if (reset || !tile_rst_n) begin
+      m_axis_tvalid <= 1'b0;
+    end else if (out_load) begin
+      m_axis_tvalid <= 1'b1;
+    end else if (drain) begin
+      m_axis_tvalid <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      m_axis_tvalid <= 1'b0;
-      skid_valid    <= 1'b0;
-      output_count  <= '0;
+      skid_valid   <= 1'b0;
+      output_count <= '0;
     end else begin
-      if (out_load) begin
-        m_axis_tvalid <= 1'b1;
-      end else if (drain) begin
-        m_axis_tvalid <= 1'b0;
-      end
       if (skid_load) begin
         skid_valid <= 1'b1;
       end else if (out_load) begin
@@ -198,7 +206,7 @@ module sd_collector import sd_pkg::*; (
   sd_clock_gate u_out_gate (
     .clk         (clk),
     .enable      (out_load | reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
@@ -209,7 +217,7 @@ module sd_collector import sd_pkg::*; (
   sd_clock_gate u_skid_gate (
     .clk         (clk),
     .enable      (skid_load | reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
 

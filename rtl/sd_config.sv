@@ -5,7 +5,7 @@
 module sd_config import sd_pkg::*; (
   input  logic                  clk,
   input  logic                  reset,
-  input  logic                  test_mode,
+  input  logic                  scan_en,
   input  logic                  config_write,
   input  logic [BEAT_WIDTH-1:0] config_data,
   input  logic                  matrix_start,
@@ -58,7 +58,7 @@ module sd_config import sd_pkg::*; (
   sd_clock_gate u_config_gate (
     .clk         (clk),
     .enable      (config_write | reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
 
@@ -80,7 +80,7 @@ module sd_config import sd_pkg::*; (
   sd_clock_gate u_matrix_gate (
     .clk         (clk),
     .enable      (matrix_start | reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (matrix_clk)
   );
 

@@ -5,7 +5,7 @@
 module sd_dispatcher import sd_pkg::*; (
   input  logic                  clk,
   input  logic                  reset,
-  input  logic                  test_mode,
+  input  logic                  scan_en,
 
   output logic                  read_request,
   input  logic                  read_valid,
@@ -87,7 +87,7 @@ module sd_dispatcher import sd_pkg::*; (
   sd_clock_gate u_head_gate (
     .clk         (clk),
     .enable      (read_valid | reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
@@ -237,7 +237,7 @@ module sd_dispatcher import sd_pkg::*; (
   sd_clock_gate u_fwd_gate (
     .clk         (clk),
     .enable      (beat_valid | send_vector | reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (fwd_clk)
   );
 

@@ -5,7 +5,7 @@
 module sd_factor_bank import sd_pkg::*; (
   input  logic                    clk,
   input  logic                    reset,
-  input  logic                    test_mode,
+  input  logic                    scan_en,
 
   input  logic                    write,
   input  logic                    bank,
@@ -35,7 +35,7 @@ module sd_factor_bank import sd_pkg::*; (
       sd_clock_gate u_gate (
         .clk         (clk),
         .enable      (beat_enable),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (beat_clk)
       );
 

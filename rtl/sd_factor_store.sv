@@ -5,7 +5,7 @@
 module sd_factor_store import sd_pkg::*; (
   input  logic                    clk,
   input  logic                    reset,
-  input  logic                    test_mode,
+  input  logic                    scan_en,
 
   input  logic                    row_write,
   input  logic [1:0]              row_index,
@@ -193,7 +193,7 @@ module sd_factor_store import sd_pkg::*; (
   sd_clock_gate u_job_gate (
     .clk         (clk),
     .enable      (qr_start | reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (job_clk)
   );
 
@@ -235,7 +235,7 @@ module sd_factor_store import sd_pkg::*; (
 
   sd_sram_128x64 u_store (
     .clk        (clk),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .clock_enable (enable),
     .enable       (enable),
     .write      (write),
@@ -248,7 +248,7 @@ module sd_factor_store import sd_pkg::*; (
   sd_clock_gate u_stage_gate (
     .clk         (clk),
     .enable      (row_write | reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (stage_clk)
   );
 
@@ -292,7 +292,7 @@ module sd_factor_store import sd_pkg::*; (
   sd_clock_gate u_load_gate (
     .clk         (clk),
     .enable      (land_load | reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (load_clk)
   );
 
@@ -313,7 +313,7 @@ module sd_factor_store import sd_pkg::*; (
   sd_clock_gate u_beat_gate (
     .clk         (clk),
     .enable      (land_broadcast | reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
 

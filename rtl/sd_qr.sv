@@ -5,7 +5,7 @@
 module sd_qr import sd_pkg::*; (
   input  logic         clk,
   input  logic         reset,
-  input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         load_valid,
   input  logic [1:0]   load_row,
   input  logic [95:0]  load_data,
@@ -332,7 +332,7 @@ module sd_qr import sd_pkg::*; (
       sd_clock_gate u_gate (
         .clk         (clk),
         .enable      (reset || entry_load || entry_update),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (entry_clock)
       );
 
@@ -451,7 +451,7 @@ module sd_qr import sd_pkg::*; (
   sd_clock_gate u_mac_gate (
     .clk         (clk),
     .enable      (reset || busy),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (mac_clock)
   );
 
@@ -534,7 +534,7 @@ module sd_qr import sd_pkg::*; (
       sd_clock_gate u_gate (
         .clk         (clk),
         .enable      (reset || entry_write),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (entry_clock)
       );
 
@@ -561,14 +561,14 @@ module sd_qr import sd_pkg::*; (
     sd_clock_gate u_rdiag_gate (
       .clk         (clk),
       .enable      (reset || rdiag_write),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (rdiag_clock)
     );
 
     sd_clock_gate u_inverse_gate (
       .clk         (clk),
       .enable      (reset || inverse_write),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (inverse_clock)
     );
 
@@ -598,7 +598,7 @@ module sd_qr import sd_pkg::*; (
     sd_clock_gate u_gate (
       .clk         (clk),
       .enable      (reset || entry_write),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
 
@@ -623,7 +623,7 @@ module sd_qr import sd_pkg::*; (
     sd_clock_gate u_gate (
       .clk         (clk),
       .enable      (reset || entry_write),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
 

@@ -5,7 +5,7 @@
 module sd_rotation import sd_pkg::*; (
   input  logic                  clk,
   input  logic                  reset,
-  input  logic                  test_mode,
+  input  logic                  scan_en,
 
   input  logic                  pending,
   input  logic                  pending_entry,
@@ -105,7 +105,7 @@ module sd_rotation import sd_pkg::*; (
   sd_clock_gate u_operand_gate (
     .clk         (clk),
     .enable      (operand_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (operand_clk)
   );
 
@@ -138,7 +138,7 @@ module sd_rotation import sd_pkg::*; (
   sd_clock_gate u_product_gate (
     .clk         (clk),
     .enable      (product_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
 
@@ -183,7 +183,7 @@ module sd_rotation import sd_pkg::*; (
   sd_clock_gate u_acc_gate (
     .clk         (clk),
     .enable      (acc_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (acc_clk)
   );
 

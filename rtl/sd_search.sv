@@ -7,7 +7,7 @@ module sd_search import sd_pkg::*; #(
 ) (
   input  logic                    clk,
   input  logic                    reset,
-  input  logic                    test_mode,
+  input  logic                    scan_en,
   input  logic [IMAGE_STORED-1:0] bank0_image,
   input  logic [IMAGE_STORED-1:0] bank1_image,
   input  logic                    vec_valid,
@@ -230,7 +230,7 @@ module sd_search import sd_pkg::*; #(
     sd_clock_gate u_target_gate (
       .clk         (clk),
       .enable      (reset || target_enable),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (target_clk)
     );
 
@@ -251,7 +251,7 @@ module sd_search import sd_pkg::*; #(
       sd_clock_gate u_take_gate (
         .clk         (clk),
         .enable      (reset || (taken && here[l])),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (take_clk[l])
       );
 
@@ -270,7 +270,7 @@ module sd_search import sd_pkg::*; #(
                    || (start && l == 0)
                    || ((setup_end || refill_end) && here[l])
                    || (l % 2 == 1 && taken && next_level == 4'(l))),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (enumerator_clk)
       );
 
@@ -489,7 +489,7 @@ module sd_search import sd_pkg::*; #(
   sd_clock_gate u_refill_gate (
     .clk         (clk),
     .enable      (deciding || reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (refill_clk)
   );
 
@@ -508,7 +508,7 @@ module sd_search import sd_pkg::*; #(
   sd_symbol_setup #(.CHILDREN(CHILDREN)) u_setup (
     .clk                 (clk),
     .reset               (reset),
-    .test_mode           (test_mode),
+    .scan_en             (scan_en),
     .vec_valid           (vec_valid),
     .vec_ready           (vec_ready),
     .vec_z               (vec_z),
@@ -581,7 +581,7 @@ module sd_search import sd_pkg::*; #(
   sd_clock_gate u_window_gate (
     .clk         (clk),
     .enable      (reset || deciding || setup_end || refill_end || start_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (window_clk)
   );
 
@@ -690,7 +690,7 @@ module sd_search import sd_pkg::*; #(
   sd_clock_gate u_vector_gate (
     .clk         (clk),
     .enable      (reset || start_enable || (deciding && level == 3'd7)),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (vector_clk)
   );
 
@@ -733,7 +733,7 @@ module sd_search import sd_pkg::*; #(
   sd_clock_gate u_result_gate (
     .clk         (clk),
     .enable      (reset || ((at_cap || (deciding && level == 3'd0) || phase == HOLD) && result_free)),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
 

@@ -5,7 +5,7 @@
 module sd_slot_queue import sd_pkg::*; (
   input  logic                  clk,
   input  logic                  reset,
-  input  logic                  test_mode,
+  input  logic                  scan_en,
 
   input  logic                  push,
   input  logic [BEAT_WIDTH-1:0] push_y,
@@ -95,7 +95,7 @@ module sd_slot_queue import sd_pkg::*; (
     sd_clock_gate u_arrival_gate (
       .clk         (clk),
       .enable      (arrival_enable),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (arrival_clk)
     );
 
@@ -119,7 +119,7 @@ module sd_slot_queue import sd_pkg::*; (
       sd_clock_gate u_z_gate (
         .clk         (clk),
         .enable      (z_enable),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (z_clk)
       );
 

@@ -4,7 +4,7 @@
 
 module sd_sram_128x64 (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        clock_enable,
   input  logic        enable,
   input  logic        write,
@@ -21,7 +21,7 @@ module sd_sram_128x64 (
   sd_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (clock_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (macro_clk)
   );
 

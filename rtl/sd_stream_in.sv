@@ -5,7 +5,8 @@
 module sd_stream_in import sd_pkg::*; (
   input  logic                  clk,
   input  logic                  reset,
-  input  logic                  test_mode,
+  input  logic                  tile_rst_n,
+  input  logic                  scan_en,
 
   input  logic [BEAT_WIDTH-1:0] s_axis_tdata,
   input  logic [1:0]            s_axis_tuser,
@@ -67,7 +68,7 @@ module sd_stream_in import sd_pkg::*; (
   sd_clock_gate u_beat_gate (
     .clk         (clk),
     .enable      (accept | reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
 
@@ -156,8 +157,11 @@ module sd_stream_in import sd_pkg::*; (
     end
   end
 
+  // The ready register clears from the distribution stage, one edge ahead
+  // of the local reset, so that no beat is taken at the edge where the
+  // logic behind it enters reset.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || !tile_rst_n) begin
       s_axis_tready <= 1'b0;
     end else begin
       s_axis_tready <= ready_next;

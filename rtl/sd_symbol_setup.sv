@@ -7,7 +7,7 @@ module sd_symbol_setup import sd_pkg::*; #(
 ) (
   input  logic                                clk,
   input  logic                                reset,
-  input  logic                                test_mode,
+  input  logic                                scan_en,
 
   input  logic                                vec_valid,
   output logic                                vec_ready,
@@ -134,7 +134,7 @@ module sd_symbol_setup import sd_pkg::*; #(
   sd_clock_gate u_capture_gate (
     .clk         (clk),
     .enable      (accept || reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
 
@@ -165,7 +165,7 @@ module sd_symbol_setup import sd_pkg::*; #(
   sd_clock_gate u_vector_gate (
     .clk         (clk),
     .enable      (start_enable || reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (vector_clk)
   );
 
@@ -256,7 +256,7 @@ module sd_symbol_setup import sd_pkg::*; #(
   sd_clock_gate u_operand_gate (
     .clk         (clk),
     .enable      ((prefetch && symbol != 2'd0) || fetch_select[1] || fetch_select[2] || fetch_select[4] || reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (operand_clk)
   );
 
@@ -341,7 +341,7 @@ module sd_symbol_setup import sd_pkg::*; #(
   sd_clock_gate u_target_gate (
     .clk         (clk),
     .enable      (setup_step[0] || reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (target_clk)
   );
 
@@ -353,7 +353,7 @@ module sd_symbol_setup import sd_pkg::*; #(
   sd_clock_gate u_partial_gate (
     .clk         (clk),
     .enable      (setup_step[1] || setup_step[2] || reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (partial_clk)
   );
 
@@ -402,7 +402,7 @@ module sd_symbol_setup import sd_pkg::*; #(
   sd_clock_gate u_centre_operand_gate (
     .clk         (clk),
     .enable      (centre_next || accept || (setup_step[1] && stage == CAPTURED) || reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (centre_operand_clk)
   );
 
@@ -455,7 +455,7 @@ module sd_symbol_setup import sd_pkg::*; #(
   sd_clock_gate u_centre_gate (
     .clk         (clk),
     .enable      (setup_step[1] || reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (centre_clk)
   );
 
@@ -471,7 +471,7 @@ module sd_symbol_setup import sd_pkg::*; #(
   sd_clock_gate u_root_centre_gate (
     .clk         (clk),
     .enable      ((stage == CAPTURED && centre_free) || reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (root_centre_clk)
   );
 
@@ -637,7 +637,7 @@ module sd_symbol_setup import sd_pkg::*; #(
   sd_clock_gate u_list_gate (
     .clk         (clk),
     .enable      (setup || refill || stage == CENTRED || reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (list_clk)
   );
 
@@ -664,7 +664,7 @@ module sd_symbol_setup import sd_pkg::*; #(
   sd_clock_gate u_root_list_gate (
     .clk         (clk),
     .enable      ((stage == CENTRED && list_free) || reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (root_list_clk)
   );
 
@@ -772,7 +772,7 @@ module sd_symbol_setup import sd_pkg::*; #(
   sd_clock_gate u_root_term_gate (
     .clk         (clk),
     .enable      (stage == LISTED || reset),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (root_term_clk)
   );
 

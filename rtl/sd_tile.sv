@@ -59,7 +59,7 @@ module sd_tile import sd_pkg::*; (
   sd_factor_bank u_banks (
     .clk         (clk),
     .reset       (reset),
-    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .write       (factor_write),
     .bank        (factor_bank),
     .index       (factor_index),
@@ -91,7 +91,7 @@ module sd_tile import sd_pkg::*; (
   sd_slot_queue u_slots (
     .clk           (clk),
     .reset         (reset),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .push          (vector_take),
     .push_y        (vector_y),
     .push_bank     (vector_bank),
@@ -117,7 +117,7 @@ module sd_tile import sd_pkg::*; (
   sd_rotation u_rotation (
     .clk           (clk),
     .reset         (reset),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .pending       (pending),
     .pending_entry (pending_entry),
     .claim         (claim),
@@ -146,7 +146,7 @@ module sd_tile import sd_pkg::*; (
   sd_search u_search (
     .clk           (clk),
     .reset         (reset),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .bank0_image   (bank0_image),
     .bank1_image   (bank1_image),
     .vec_valid     (vec_valid),

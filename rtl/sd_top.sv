@@ -92,7 +92,8 @@ module sd_top import sd_pkg::*; (
   sd_stream_in u_stream_in (
     .clk             (clk),
     .reset           (reset),
-    .test_mode       (test_mode),
+    .tile_rst_n      (tile_rst_n),
+    .scan_en         (scan_en),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tuser    (s_axis_tuser),
     .s_axis_tvalid   (s_axis_tvalid),
@@ -114,7 +115,7 @@ module sd_top import sd_pkg::*; (
   sd_config u_config (
     .clk           (clk),
     .reset         (reset),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .config_write  (config_write),
     .config_data   (beat_data),
     .matrix_start  (matrix_start),
@@ -129,7 +130,7 @@ module sd_top import sd_pkg::*; (
   sd_vector_buffer u_vector_buffer (
     .clk          (clk),
     .reset        (reset),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .write_valid  (vector_write),
     .write_vector (beat_data),
     .write_tag    (block_tag),
@@ -148,7 +149,7 @@ module sd_top import sd_pkg::*; (
   sd_factor_store u_factor_store (
     .clk               (clk),
     .reset             (reset),
-    .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .row_write         (row_write),
     .row_index         (row_index),
     .row_data          (beat_data),
@@ -175,7 +176,7 @@ module sd_top import sd_pkg::*; (
   sd_qr u_qr (
     .clk        (clk),
     .reset      (reset),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .load_valid (qr_load_valid),
     .load_row   (qr_load_row),
     .load_data  (qr_load_data),
@@ -191,7 +192,7 @@ module sd_top import sd_pkg::*; (
   sd_dispatcher u_dispatcher (
     .clk               (clk),
     .reset             (reset),
-    .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .read_request      (read_request),
     .read_valid        (read_valid),
     .read_vector       (read_vector),
@@ -219,7 +220,8 @@ module sd_top import sd_pkg::*; (
   sd_collector u_collector (
     .clk           (clk),
     .reset         (reset),
-    .test_mode     (test_mode),
+    .tile_rst_n    (tile_rst_n),
+    .scan_en       (scan_en),
     .ret_in        (ring_ret[TILES-1]),
     .map_write     (map_write),
     .map_bank      (map_bank),

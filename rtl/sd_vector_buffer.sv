@@ -5,7 +5,7 @@
 module sd_vector_buffer import sd_pkg::*; (
   input  logic                  clk,
   input  logic                  reset,
-  input  logic                  test_mode,
+  input  logic                  scan_en,
 
   input  logic                  write_valid,
   input  logic [BEAT_WIDTH-1:0] write_vector,
@@ -50,7 +50,7 @@ module sd_vector_buffer import sd_pkg::*; (
   // ---------------------------------------------------------------------
   sd_sram_256x64 u_low (
     .clk        (clk),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .clock_enable (enable),
     .enable       (enable),
     .write      (write_valid),
@@ -61,7 +61,7 @@ module sd_vector_buffer import sd_pkg::*; (
 
   sd_sram_256x64 u_high (
     .clk        (clk),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .clock_enable (enable),
     .enable       (enable),
     .write      (write_valid),
