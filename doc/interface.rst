@@ -21,7 +21,8 @@ Stream Ports
 Handshake
 ---------
 
-Both ports follow AXI4-Stream. A beat is transferred at a rising edge at which
+Both ports follow AXI4-Stream, except at reset, where ``rst_n`` takes effect
+after the synchronizer delay of section Reset. A beat is transferred at a rising edge at which
 valid and ready are both high. The detector drives ``s_axis_tready``,
 ``m_axis_tvalid`` and ``m_axis_tdata`` from registers, so no path runs from an
 input port to an output port within a cycle. Once ``m_axis_tvalid`` is high,
@@ -43,7 +44,8 @@ Condition                                              Beats held off
 reset in effect                                        every beat
 input vector buffer full (256 vectors)                 vector beats
 staged matrix area occupied, or a matrix completing    matrix first-row beats
-a dispatch read lost the buffer port this cycle        every beat, for one cycle
+a dispatch read lost the buffer port this cycle        every beat, for one cycle, and at most two cycles
+                                                       for each dispatch read
 =====================================================  ==========================
 
 While the staged area is occupied, beats other than a first row are accepted
@@ -59,7 +61,10 @@ Decisions leave in the order in which their vectors were accepted, skipping
 vectors that the specification drops. The output can be held off without limit.
 Dispatch stops while 256 decisions are unsent, so no decision is lost or
 reordered however long ``m_axis_tready`` stays low, and the input port fills
-and stops once the buffer is full. Sustained throughput is one decision every
+and stops once the buffer is full. With ``m_axis_tready`` held low the
+detector takes 513 vectors (256 with unsent decisions, one in the
+dispatcher's head register and 256 in the buffer) and then holds vector
+beats. Sustained throughput is one decision every
 8 cycles with every search at its cap.
 
 Latency
@@ -100,7 +105,8 @@ cycle, and no request is lost.
 ===============================  ==========================================  ==========================================================
 Resource                         Requests that can meet                      Outcome
 ===============================  ==========================================  ==========================================================
-input vector buffer (one port)   vector write, dispatch read                 write first, read in a later cycle, ready low one cycle
+input vector buffer (one port)   vector write, dispatch read                 write first, read in a later cycle, ready low one cycle,
+                                                                             and at most two cycles for each dispatch read
 factor store (one port)          staged-row write, QR load read, factor      staged-row write first; then one job at a time in the
                                  store write, broadcast read                 order load, store, broadcast
 reorder buffer (one port)        result write, output read                   write first, because the return ring cannot wait
@@ -157,6 +163,6 @@ chains at up to 100 MHz on ``clk``. The eight top-level chains run from
 ``scan_out``. The chains are inserted by the flow after synthesis, so in the
 RTL ``scan_out`` is driven low and ``scan_in`` is not read. Each
 ``scan_out`` port is driven through a gate that ``scan_en`` enables, in the
-layout and in the top's RTL as patched for the ECO, so ``scan_out`` is low
+layout and in the top's RTL, so ``scan_out`` is low
 whenever ``scan_en`` is low and follows its chain while ``scan_en`` is high. In functional operation ``scan_en`` and
 ``test_mode`` must be held low.

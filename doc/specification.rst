@@ -166,8 +166,8 @@ Flow control
 ``s_axis_tready`` is driven from a register. A first-row beat is accepted
 only when the staged matrix area of the factor store is free, which is when
 the QR unit has started on the previous matrix. A vector is accepted only when the
-input vector buffer has room. ``s_axis_tready`` may also be low for other
-beats for the same reasons, because head-of-line blocking is allowed. It is
+input vector buffer has room. ``s_axis_tready`` can also be low for one cycle
+for a beat of another kind, until the waiting beat's own kind decides. It is
 also low for one cycle after a dispatch read of the input vector buffer has
 lost the single port to a vector write, so that a burst of vectors cannot hold
 off dispatch. The outcome of every accepted beat is still as stated in this
@@ -777,7 +777,7 @@ comparison of the routed top with the RTL and with its synthesized netlist
 covers the ports in functional mode. The flow, which leaves ``scan_en``
 free, drops the setup check to ``scan_out`` in ``func``, because there the
 chains' half-cycle path through the gate is not a functional path. The four-state reset
-simulation of the routed netlists requires ``scan_out`` to be 0 after
+simulation of the synthesized netlists requires ``scan_out`` to be 0 after
 reset.
 
 Tile testbench
