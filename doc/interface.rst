@@ -141,8 +141,8 @@ edge p at which it is sampled high again.
 Event                                           Edge
 ==============================================  =============
 transfers still possible (and lost)             up to n + 3
-control state, ``s_axis_tready`` and            cleared at n + 4
-``m_axis_tvalid`` cleared
+``s_axis_tready`` and ``m_axis_tvalid`` low     just after n + 3
+control state cleared                           at n + 4
 ``s_axis_tready`` may rise                      just after p + 4
 first input transfer                            p + 5
 ==============================================  =============
@@ -157,12 +157,15 @@ before its vectors are dispatched.
 Test Ports
 ==========
 
-``test_mode`` high opens every clock gate. ``scan_en`` high shifts the scan
-chains at up to 100 MHz on ``clk``. The eight top-level chains run from
+``scan_en`` high shifts the scan chains at up to 100 MHz on ``clk`` and
+opens every clock gate. A capture cycle is a rising edge with ``scan_en``
+low, at which every clock gate follows its functional enable, so the
+enable logic is observed like any other logic. ``test_mode`` drives no
+logic. The eight top-level chains run from
 ``scan_in`` through the strip and then through every tile in ring order to
 ``scan_out``. The chains are inserted by the flow after synthesis, so in the
 RTL ``scan_out`` is driven low and ``scan_in`` is not read. Each
 ``scan_out`` port is driven through a gate that ``scan_en`` enables, in the
 layout and in the top's RTL, so ``scan_out`` is low
-whenever ``scan_en`` is low and follows its chain while ``scan_en`` is high. In functional operation ``scan_en`` and
-``test_mode`` must be held low.
+whenever ``scan_en`` is low and follows its chain while ``scan_en`` is high. In functional operation ``scan_en`` must be
+held low, and ``test_mode`` should be.

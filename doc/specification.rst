@@ -79,8 +79,8 @@ Port               Dir  Width  Edge                  Function
 ``m_axis_tdata``   out  48     south, within strip   decision beat, registered
 ``m_axis_tvalid``  out  1      south, within strip   output valid, registered
 ``m_axis_tready``  in   1      south, within strip   output ready
-``scan_en``        in   1      north, above strip    scan shift enable
-``test_mode``      in   1      north, above strip    test mode, opens every clock gate
+``scan_en``        in   1      north, above strip    scan shift enable, test enable of every clock gate
+``test_mode``      in   1      north, above strip    test mode, drives no logic
 ``scan_in``        in   8      north, above strip    scan chain inputs
 ``scan_out``       out  8      north, above strip    scan chain outputs
 =================  ===  =====  ====================  ==========================================
@@ -97,8 +97,8 @@ Port           Dir  Width  Edge    Function
 =============  ===  =====  ======  ========================================================
 ``clk``        in   1      south   clock, at the centre of the edge
 ``rst_n``      in   1      south   registered synchronous reset from the top, active low
-``scan_en``    in   1      south   scan shift enable
-``test_mode``  in   1      south   test mode
+``scan_en``    in   1      south   scan shift enable, test enable of every clock gate
+``test_mode``  in   1      south   test mode, drives no logic
 ``fwd_in``     in   112    west    forward bus from the previous tile or the dispatcher
 ``fwd_out``    out  112    east    forward bus to the next tile
 ``ret_in``     in   56     west    return bus from the previous tile
@@ -548,9 +548,10 @@ rising edge n and first sampled high again at edge p.
 ==============================================  =============================
 Event                                           Edge
 ==============================================  =============================
+``s_axis_tready`` and ``m_axis_tvalid`` low     just after n + 3
+last transfer can complete                      n + 3
 ``reset`` high                                  just after n + 3
-control registers, ``s_axis_tready`` and        cleared at n + 4
-``m_axis_tvalid`` cleared
+control registers cleared                       at n + 4
 ``reset`` low                                   just after p + 3
 ``s_axis_tready`` may be high                   just after p + 4
 first transfer can complete                     p + 5
@@ -558,7 +559,10 @@ first transfer can complete                     p + 5
 
 ``rst_n`` must be low for at least 4 rising edges of ``clk``. Control state,
 valid bits, credits, pointers and the valid map of the reorder buffer are
-reset. SRAM contents and data registers are not. Every clock gate's enable
+reset. SRAM contents and data registers are not. ``s_axis_tready`` and
+``m_axis_tvalid`` also clear from the distribution stage, one edge ahead of
+the local ``reset``, so that neither port transfers at the edge at which the
+logic behind it is cleared. Every clock gate's enable
 includes ``reset``, so gated registers clear like the others. The SRAMs'
 own clock gates are the exception, because an SRAM holds no reset state. A transfer
 accepted before the reset takes effect is lost, and nothing from before a
@@ -583,7 +587,7 @@ factor store           1 x ``fakeram7_128x64``   16.72 x 21.6    current block, 
 Each macro has one port, so its controller arbitrates reads against writes.
 Each macro's clock passes its own clock gate, because the clock pin draws
 1.345 pJ at every edge whether the macro is enabled or not. The gate opens
-in every cycle that may access the macro and whenever ``test_mode`` is
+in every cycle that may access the macro and whenever ``scan_en`` is
 high. The vector buffer and the factor store open it with the chip enable.
 The reorder buffer opens it for every returned result and every possible
 read, which covers its chip enable without the output handshake, whose
@@ -744,11 +748,15 @@ Test
 ====
 
 Every partition has full scan and clock gating. Scan shift runs at 100 MHz
-(mode ``shift``) on ``clk``. Each tile has eight chains from its west scan
+(mode ``shift``) on ``clk`` with ``scan_en`` high, and a capture cycle is
+an edge with ``scan_en`` low. Mode ``shift`` leaves ``scan_en`` free, so its
+change between the last shift edge and the capture edge is timed for setup
+and hold at every scan flop and clock gate. ``test_mode`` drives no logic. Each tile has eight chains from its west scan
 pins to its east scan pins, each ending in a lockup latch, so the eight top
 chains pass the strip and then every tile in ring order. Clock gates are
 instantiated through ``sd_clock_gate`` over the ASAP7 integrated clock gate,
-with the test enable tied to ``test_mode`` or ``scan_en``. They gate the
+with ``scan_en`` as the test enable of every gate, so the gates are open
+during shift and follow their functional enables during capture. They gate the
 factor banks, the slot queue, the rotation unit, the search state, the
 set-up unit's operand and result registers, the QR working matrix and the
 four SRAM clocks. The level store has one gate for each group of fields
