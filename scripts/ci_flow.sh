@@ -29,7 +29,7 @@ mkdir -p "$work"
 if ! "${flow[@]}" tile-ci-checks CHECK_SOURCE=3_3_place_gp > "$work/ci_checks.log" 2>&1; then
   status=1
 fi
-grep -E '^(ok|MISS|note)  ' "$work/ci_checks.log" || true
+grep -E '^(ok|MISS)  |^      endpoint ' "$work/ci_checks.log" || true
 
 # Every name in the SDC must match an object, in every stage that read it.
 unmatched=$(sed -n '/== reading constraints/,/== constraints read/p' "$work/ci_checks.log" |

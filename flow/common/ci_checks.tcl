@@ -19,39 +19,25 @@ set misses 0
 # ----------------------------------------------------------------------
 # Unconstrained endpoints
 # ----------------------------------------------------------------------
-# In shift mode OpenSTA passes no edge through a clock gate held open by
-# test_mode, so gated registers read as unclocked there and only the
-# functional mode is judged.
+# Both modes are judged alike. Endpoints are resolved through the timer's
+# pins, because the database holds bracketed instance names escaped.
+source [file join [file dirname [info script]] unconstrained.tcl]
 set report_file $::env(REPORTS_DIR)/ci_unconstrained_$mode.rpt
-report_checks -unconstrained -path_delay max -format end -group_path_count 1000000 \
-  -path_group unconstrained > $report_file
-set report [open $report_file]
-set lines [split [read $report] "\n"]
-close $report
-
-# Clock pins and the inputs of gates whose output drives nothing appear in
-# that group too, so only data and enable pins of sequential cells and
-# ports are counted.
-set unconstrained 0
-foreach line $lines {
-  if {![regexp {^(\S+) .*\sINF\s+\S+\s+INF } $line -> endpoint]} continue
-  if {![string match "*/*" $endpoint]} {
-    incr unconstrained
-    continue
-  }
-  if {![regexp {^(.*)/(D|SI|SE|ENA)$} $endpoint -> instance]} continue
-  set inst [$block findInst $instance]
-  if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
-    incr unconstrained
-  }
-}
-if {$unconstrained == 0} {
-  puts "ok    $mode: no unconstrained endpoint"
-} elseif {$mode eq "func"} {
-  puts "MISS  $mode: $unconstrained unconstrained endpoints, see $report_file"
+if {[catch {unconstrained_endpoints $report_file} endpoints]} {
+  puts "MISS  $mode: unconstrained endpoints not resolved: $endpoints"
   incr misses
+} elseif {[llength $endpoints] == 0} {
+  puts "ok    $mode: no unconstrained endpoint"
 } else {
-  puts "note  $mode: $unconstrained endpoints behind open clock gates not judged"
+  set report [open $report_file a]
+  puts $report "\nCounted endpoints ([llength $endpoints])"
+  puts $report [join $endpoints "\n"]
+  close $report
+  puts "MISS  $mode: [llength $endpoints] unconstrained endpoints, see $report_file"
+  foreach endpoint [lrange $endpoints 0 19] {
+    puts "      endpoint $endpoint"
+  }
+  incr misses
 }
 
 # ----------------------------------------------------------------------
