@@ -12,12 +12,12 @@ export TMPDIR := /tmp
 .PHONY: ci model-test cases cases-check unit bench-tile bench-top ci-flow ci-views early-tile early-top \
         signoff flat-timing clock-skew gate-scan gate-reset gate-self-test pictures power-sources \
         own-checks own-checks-selftest dead-cells handoff handoff-selftest scan-in-proof scan-in-selftest \
-        flat-selftest readback clean
+        flat-selftest endpoints-selftest readback clean
 
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
-ci: model-test cases-check unit bench-tile bench-top ci-flow own-checks-selftest early-tile ci-views early-top
+ci: model-test cases-check unit bench-tile bench-top endpoints-selftest ci-flow own-checks-selftest early-tile ci-views early-top
 
 # ----------------------------------------------------------------------
 # Model and generated cases
@@ -66,6 +66,11 @@ bench-top:
 # only the constraint checks below.
 ci-flow:
 	bash scripts/ci_flow.sh
+
+# Endpoint count of the flow check
+endpoints-selftest:
+	FLOW_HOME=$(FLOW_HOME) ENDPOINTS_OUT=$(BUILD)/ci/endpoints \
+	  openroad -no_init -no_splash -exit -threads 1 tests/ci/unconstrained_selftest.tcl
 
 early-tile:
 	$(SIGNOFF) run signoff/sd_tile.toml --early $(TILE_CI_ODB) --out $(BUILD)/ci/early_tile

@@ -399,9 +399,10 @@ which `.ci/run` calls. It runs the model's self-test, checks that the committed
 cases equal the generator's output, runs the unit benches of the search, tile
 and QR units, runs `signoff run --only lock,design,bench,coverage` on both
 levels with mutants at the top (the tile's own draw runs with the full
-sign-off), takes
-the tile through global placement with the floorplan and
-scan check, checks its synthesized netlist for cells that drive nothing
+sign-off), runs the flow check's count of unconstrained endpoints on two
+flops (`tests/ci/`), which must find 3 while they are unclocked and none once
+they are constrained, takes the tile through global placement with the
+floorplan and scan check, checks its synthesized netlist for cells that drive nothing
 (`scripts/dead_cells.tcl`), breaks that placement in each way that the own
 layout checks look for and expects each check to fail, and runs `signoff run --early` on
 the placed tile and on the top's synthesized netlist. The tile's design
