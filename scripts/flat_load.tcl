@@ -195,8 +195,8 @@ if {!$top_parasitics} {
 # ----------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------
-# Scan controls must be held by case analysis in each mode, so the flow
-# settings that free them and add hold margins are dropped.
+# The SDC is read as sign-off reads it, so the flow settings that free the
+# scan controls in func mode and add hold margins are dropped.
 unset -nocomplain ::env(SCAN_CONTROLS_FREE) ::env(SRAM_HOLD_MARGIN)
 set ::SIGNOFF_MODE     $mode
 set ::clock_tree_built 1

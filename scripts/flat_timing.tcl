@@ -73,6 +73,9 @@ foreach check {setup hold} {
     lappend groups "reset strip>[string range $tile 2 end]"
   }
   lappend groups "worst all" "worst tile" "stream inputs"
+  if {$mode eq "shift"} {
+    lappend groups "scan_en port>all"
+  }
   if {$check eq "hold"} {
     lappend groups "sram inputs"
   }
@@ -144,6 +147,24 @@ foreach check {setup hold} {
   set delay [dict get {setup max hold min} $check]
   foreach end [find_timing_paths -path_delay $delay -from $stream_ports -group_path_count 1] {
     keep $check "stream inputs" $end
+  }
+}
+
+# ----------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------
+# Shift mode leaves scan_en free, so its change between the last shift edge
+# and the capture edge is timed to every scan flop and clock gate, in the
+# tiles too.
+if {$mode eq "shift"} {
+  foreach check {setup hold} {
+    set delay [dict get {setup max hold min} $check]
+    set ends [find_timing_paths -path_delay $delay -from [get_ports scan_en] \
+                -group_path_count 1000000 -endpoint_path_count 1]
+    foreach end $ends {
+      keep $check "scan_en port>all" $end
+    }
+    puts [format "scan_en %s %s %s: %d endpoints timed" $corner $mode $check [llength $ends]]
   }
 }
 

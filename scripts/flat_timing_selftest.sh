@@ -84,12 +84,14 @@ cat "$out/slow.log"
 # ----------------------------------------------------------------------
 # Early stream inputs
 # ----------------------------------------------------------------------
-# A copy of the SDC lets the stream inputs change 400 ps before the
-# reference register's clock, against about 90 ps of hold slack at SS.
+# A copy of the SDC lets the stream inputs and the test inputs change
+# 400 ps before the reference register's clock, against about 90 ps of
+# hold slack at SS.
 early=$out/sd_top_early.sdc
-sed 's/^\(set_input_delay  {\*}\$outside -min\) 0 \( *\$stream_inputs\)$/\1 -400\2/' \
+sed 's/^\(set_input_delay  {\*}\$outside -min\) 0 \( *\$\(stream\|test\)_inputs\)$/\1 -400\2/' \
   "$repository/constraints/sd_top.sdc" > "$early"
 [ "$(grep -c -- '-min -400 *\$stream_inputs$' "$early")" -eq 1 ] || fail "the stream inputs' hold budget was not found in the SDC"
+[ "$(grep -c -- '-min -400 *\$test_inputs$' "$early")" -eq 1 ] || fail "the test inputs' hold budget was not found in the SDC"
 
 # ----------------------------------------------------------------------
 # Flat timing on the broken copies
@@ -107,16 +109,20 @@ rm -f "$slowed"
 # Verdict
 # ----------------------------------------------------------------------
 # The run must end in timing misses, not in an input error. Every setup
-# miss must end in u_tile2 through the slowed net, in func mode alone, and
-# the stream inputs must miss hold in both modes. They reach the reorder
-# SRAM's write enable through logic alone, so the SRAM group may miss too.
+# miss must end in u_tile2 through the slowed net, in func mode alone, the
+# stream inputs must miss hold in both modes, and scan_en in shift mode.
+# The stream inputs reach the reorder SRAM's write enable through logic
+# alone, so the SRAM group may miss too, and in shift mode the worst hold
+# may end at any scan flop that scan_en or scan_in reaches.
 grep -E '^(MISS|NONE|ODD|PART|ERROR|FAIL) ' "$out/flat.log"
 ring='^MISS +slow +func +setup +fwd +tile1>tile2 +-[0-9.]+ +u_tile2/'
 stream='^MISS +slow +(func|shift) +hold +stream +inputs +-[0-9.]+ +u_(stream_in|collector)/'
-allowed='^MISS +slow +(func +setup +(fwd +tile1>tile2|worst +all) +-[0-9.]+ +u_tile2/|(func|shift) +hold +((stream +inputs|worst +all) +-[0-9.]+ +u_(stream_in|collector)/|sram +inputs +-[0-9.]+ +u_collector/u_reorder/u_macro/))'
+enable='^MISS +slow +shift +hold +scan_en +port>all +-[0-9.]+ '
+allowed='^MISS +slow +(func +setup +(fwd +tile1>tile2|worst +all) +-[0-9.]+ +u_tile2/|(func|shift) +hold +((stream +inputs|worst +all) +-[0-9.]+ +u_(stream_in|collector)/|sram +inputs +-[0-9.]+ +u_collector/u_reorder/u_macro/)|shift +hold +(scan_en +port>all|worst +all) +-[0-9.]+ )'
 [ $status -eq 1 ] || fail "flat timing ended with status $status, expected 1, see $out/flat.log"
 grep -qE "$ring" "$out/flat.log" || fail "no setup miss from tile1 to tile2, see $out/flat.log"
 [ "$(grep -cE "$stream" "$out/flat.log")" -eq 2 ] || fail "no hold miss at the stream inputs in each mode, see $out/flat.log"
+grep -qE "$enable" "$out/flat.log" || fail "no hold miss from scan_en in shift mode, see $out/flat.log"
 others=$(grep -E '^(MISS|NONE|ODD|PART|ERROR|FAIL) ' "$out/flat.log" | grep -vE "$allowed" | grep -vE '^FAIL +flat_timing_slow_(func|shift) ')
 [ -z "$others" ] || fail "other groups failed as well, see $out/flat.log"
-echo "PASS  flat timing self-test: the slowed net fails setup from tile1 to tile2, the early stream inputs fail hold, in $((SECONDS - began)) s"
+echo "PASS  flat timing self-test: the slowed net fails setup from tile1 to tile2, the early stream inputs fail hold, early scan_en fails hold in shift, in $((SECONDS - began)) s"
