@@ -223,8 +223,8 @@ cap field 1 to 19                                      cap 20
 block length field 0 or above 256                      block length 256
 radius 0                                               only the first leaf is reached, and its path
                                                        is the decision
-matrix with a zero column k                            R(k, k) = 0, inv(k) = 4095, Q column k and
-                                                       R(k, j) for j > k are zero
+matrix with a zero column k                            R(k, k) = 0, inv(k) = 4095, e(k) = 7, Q column
+                                                       k and R(k, j) for j > k are zero
 =====================================================  ===============================================
 
 Number Formats
@@ -263,7 +263,8 @@ steps are as follows.
 4. The reciprocal square root y1 of m / 2^14, in units of 2^-15, is found by
    the table and Newton step of section 7.2.
 5. R(k, k) = sat(rnd(m y1, 28 - sh/2), 0, 2047).
-6. inv(k) = sat(rnd(y1, sh/2 - 2), 0, 4095).
+6. The inverse shift is e(k) = sat(5 - sh/2, 0, 7), and the inverse is
+   inv(k) = sat(rnd(y1, sh/2 - 2 + e(k)), 0, 4095).
 7. Each part of Q(r, k) is sat(rnd(part(A(r, k)) y1, 11 + sh/2), -2048, 2047).
    Q is in Q1.11.
 8. For each j = k + 1 to 3 the projection P = sum over r of conj(Q(r, k))
@@ -286,6 +287,13 @@ and T(63) = 16448. The Newton step from y0 = T(i) is the following sequence.
 
 The error of y1 is below 2^-10 of its value over the whole range of m.
 
+The scaled inverse g(k) = inv(k) 2^e(k) is 2^24 / sqrt(x), which is
+2^18 / R(k, k) before R is rounded. For sh/2 up to 5 it keeps 12 significant
+bits, and its error is below 2^-11 of its value. A column with R(k, k) >= 1
+has x >= 1024, so sh/2 >= -2 and e(k) <= 7. Whenever e(k) > 0, inv(k) lies in
+2048 to 4095. Columns with sh/2 <= -3 have R(k, k) = 0, inv(k) = 4095 and
+e(k) = 7, like a zero column.
+
 Factor Image
 ============
 
@@ -303,7 +311,8 @@ Bits               Content
 [576+12k +: 12]    inv(k), unsigned
 [624 +: 24]        initial radius
 [648 +: 7]         effective cap, 20 to 64
-[655 +: 17]        zero
+[655+3k +: 3]      e(k), unsigned
+[667 +: 5]         zero
 =================  ======================================================================
 
 Rotation
@@ -330,9 +339,9 @@ term, and new cancellation is needed only at even levels.
   over j > k of R(k, j) s(j), with s(j) = s_re + i s_im of the symbols
   already chosen. It fits 22 bits a part.
 * The target t of a level is Re(b(k)) at the real level and Im(b(k)) at the
-  imaginary level, with r = R(k, k) and g = inv(k).
-* The centre is c_fx = rnd(t g, 16), the real centre c in units of 1/4 of a
-  symbol step.
+  imaginary level, with r = R(k, k) and g = inv(k) 2^e(k).
+* The centre is c_fx = rnd(t g, 16) = rnd(t inv(k), 16 - e(k)), the real
+  centre c in units of 1/4 of a symbol step.
 * The first symbol s0 = sat(2 ceil(c_fx / 8) - 1, -31, 31) is the odd
   integer nearest to c, and a tie goes to the lower symbol.
 * The term of a candidate s is e^2 with e = sat(rnd(t - r s, 2), -2048,
@@ -914,7 +923,7 @@ provides the functions below.
 =============================================  ========================================================
 Function                                       Result
 =============================================  ========================================================
-``qr(H)``                                      Q, R diagonal, R off-diagonal and inv of section 7
+``qr(H)``                                      Q, R diagonal, R off-diagonal, inv and e of section 7
 ``factor_image(fac, radius, cap)``             672-bit image of section 8
 ``rotate(q, y)``                               z of section 9
 ``search(z, fac, radius, cap, children)``      decisions, cap-hit flag, cycles and every leaf with

@@ -112,18 +112,21 @@ def qr(H):
     q = [[(0, 0)] * 4 for _ in range(4)]
     rdiag = [0] * 4
     inv = [0] * 4
+    shift = [0] * 4
     roff = {pair: (0, 0) for pair in ROFF_ORDER}
 
     for k in range(4):
         x = sum(a[r][k][0] ** 2 + a[r][k][1] ** 2 for r in range(4))
         if x == 0:
             inv[k] = 4095
+            shift[k] = 7
             continue
 
         m, sh, y1 = rsqrt(x)
         half = sh // 2
         rdiag[k] = sat(rnd(m * y1, 28 - half), 0, 2047)
-        inv[k] = sat(rnd(y1, half - 2), 0, 4095)
+        shift[k] = sat(5 - half, 0, 7)
+        inv[k] = sat(rnd(y1, half - 2 + shift[k]), 0, 4095)
         for r in range(4):
             q[r][k] = (sat(rnd(a[r][k][0] * y1, 11 + half), -2048, 2047),
                        sat(rnd(a[r][k][1] * y1, 11 + half), -2048, 2047))
@@ -147,7 +150,7 @@ def qr(H):
                 a[r][j][0] = sat(a[r][j][0] - rnd(t_re, 11), A_LO, A_HI)
                 a[r][j][1] = sat(a[r][j][1] - rnd(t_im, 11), A_LO, A_HI)
 
-    return dict(q=q, rdiag=rdiag, roff=[roff[pair] for pair in ROFF_ORDER], inv=inv)
+    return dict(q=q, rdiag=rdiag, roff=[roff[pair] for pair in ROFF_ORDER], inv=inv, shift=shift)
 
 
 # ----------------------------------------------------------------------
@@ -161,6 +164,7 @@ def factor_image(fac, radius, cap):
     for k in range(4):
         image |= (fac["rdiag"][k] & 0xFFF) << (384 + 12 * k)
         image |= (fac["inv"][k] & 0xFFF) << (576 + 12 * k)
+        image |= (fac["shift"][k] & 0x7) << (655 + 3 * k)
     for i in range(6):
         image |= pack_complex(fac["roff"][i]) << (432 + 24 * i)
     image |= (radius & PD_MAX) << 624
@@ -172,10 +176,11 @@ def unpack_image(image):
     q = [[unpack_complex(image >> (24 * (4 * r + c))) for c in range(4)] for r in range(4)]
     rdiag = [(image >> (384 + 12 * k)) & 0xFFF for k in range(4)]
     inv = [(image >> (576 + 12 * k)) & 0xFFF for k in range(4)]
+    shift = [(image >> (655 + 3 * k)) & 0x7 for k in range(4)]
     roff = [unpack_complex(image >> (432 + 24 * i)) for i in range(6)]
     radius = (image >> 624) & PD_MAX
     cap = (image >> 648) & 0x7F
-    return dict(q=q, rdiag=rdiag, roff=roff, inv=inv), radius, cap
+    return dict(q=q, rdiag=rdiag, roff=roff, inv=inv, shift=shift), radius, cap
 
 
 def pack_z(z):
@@ -255,22 +260,22 @@ class Enumerator:
         return None
 
 
-def centre(t, g):
-    return rnd(t * g, 16)
+def centre(t, inv, shift):
+    return rnd(t * inv, 16 - shift)
 
 
 def first_symbol(c_fx):
     return sat(2 * ceil_div(c_fx, 8) - 1, -31, 31)
 
 
-def start_enumerator(t, g):
-    c_fx = centre(t, g)
+def start_enumerator(t, inv, shift):
+    c_fx = centre(t, inv, shift)
     s0 = first_symbol(c_fx)
     return s0, Enumerator(s0, c_fx > 4 * s0)
 
 
-def zigzag(t, g):
-    s0, enumerator = start_enumerator(t, g)
+def zigzag(t, inv, shift):
+    s0, enumerator = start_enumerator(t, inv, shift)
     order = [s0]
     while enumerator.remaining():
         order.append(enumerator.next())
@@ -329,7 +334,7 @@ def search(z, fac, radius, cap, children=CHILDREN_PER_CYCLE):
             level = levels[index]
             level.target = t
             level.r = fac["rdiag"][k]
-            s0, level.enumerator = start_enumerator(t, fac["inv"][k])
+            s0, level.enumerator = start_enumerator(t, fac["inv"][k], fac["shift"][k])
             level.window = [(s0, term(t, level.r, s0))]
             level.fill(children)
 

@@ -121,8 +121,10 @@ def check_factors(H):
             assert abs(product - complex(*H[r][c])) < 0.01 * scale + 4, (r, c, product, H[r][c])
 
     for k in range(4):
-        ideal = 2 ** 18 / (fac["rdiag"][k] or 1)
-        assert fac["inv"][k] == 4095 or abs(fac["inv"][k] - ideal) < 0.01 * ideal + 1
+        r = fac["rdiag"][k]
+        g = fac["inv"][k] << fac["shift"][k]
+        assert fac["shift"][k] == 0 or fac["inv"][k] >= 2048
+        assert r == 0 or abs(g * r - 2 ** 18) < 2 ** 18 * (0.01 + 0.5 / r), (k, r, g)
 
 
 def test_qr_reconstructs():
@@ -140,6 +142,7 @@ def test_qr_zero_column():
     fac = m.qr(H)
     assert fac["rdiag"][2] == 0
     assert fac["inv"][2] == 4095
+    assert fac["shift"][2] == 7
     assert all(fac["q"][r][2] == (0, 0) for r in range(4))
     assert fac["roff"][m.ROFF_ORDER.index((2, 3))] == (0, 0)
 
@@ -153,7 +156,8 @@ def test_factor_image():
     assert cap == 20
     assert (image >> 384) & 0xFFF == fac["rdiag"][0]
     assert (image >> 576) & 0xFFF == fac["inv"][0]
-    assert image >> 655 == 0
+    assert (image >> 664) & 0x7 == fac["shift"][3]
+    assert image >> 667 == 0
     assert len(m.image_beats(image)) == 7
     z = [(-(1 << 19), (1 << 19) - 1), (1, -1), (0, 5), (-7, 0)]
     assert m.unpack_z(m.pack_z(z)) == z
@@ -176,7 +180,7 @@ def test_rotation_scale():
 # ----------------------------------------------------------------------
 def test_zigzag_order():
     for c_fx in range(-140, 141):
-        order = m.zigzag(c_fx, 1 << 16)
+        order = m.zigzag(c_fx, 1 << 16, 0)
         assert sorted(order) == SYMBOLS, c_fx
         distances = [abs(4 * s - c_fx) for s in order]
         assert distances == sorted(distances), c_fx
@@ -184,12 +188,12 @@ def test_zigzag_order():
             if distances[i] == distances[i - 1]:
                 assert order[i - 1] < order[i], (c_fx, order)
 
-    assert m.zigzag(0, 1 << 16)[:4] == [-1, 1, -3, 3]
-    assert m.zigzag(4, 1 << 16)[:4] == [1, -1, 3, -3]
-    assert m.zigzag(8, 1 << 16)[:4] == [1, 3, -1, 5]
-    assert m.zigzag(9, 1 << 16)[:4] == [3, 1, 5, -1]
-    assert m.zigzag(1000, 1 << 16)[:3] == [31, 29, 27]
-    assert m.zigzag(-1000, 1 << 16)[:3] == [-31, -29, -27]
+    assert m.zigzag(0, 1 << 16, 0)[:4] == [-1, 1, -3, 3]
+    assert m.zigzag(4, 1 << 16, 0)[:4] == [1, -1, 3, -3]
+    assert m.zigzag(8, 1 << 16, 0)[:4] == [1, 3, -1, 5]
+    assert m.zigzag(9, 1 << 16, 0)[:4] == [3, 1, 5, -1]
+    assert m.zigzag(1000, 1 << 16, 0)[:3] == [31, 29, 27]
+    assert m.zigzag(-1000, 1 << 16, 0)[:3] == [-31, -29, -27]
 
 
 def test_noiseless_decode():
@@ -202,6 +206,32 @@ def test_noiseless_decode():
         for children in (1, 2, 3):
             result = m.search(z, fac, m.RADIUS_DEFAULT, 64, children)
             assert m.unpack_decisions(result["decisions"]) == symbols
+
+
+def test_small_diagonal_decode():
+    # R(3, 3) = 50, below the range of a 12-bit inverse without its shift
+    H = [[(800 if c == r else 0, 0) if r < 3 else (200 if c == 3 else 0, 0) for c in range(4)]
+         for r in range(4)]
+    symbols = [(1, 1), (-1, 1), (3, -3), (25, -25)]
+    y = m.channel(H, symbols)
+    assert y == [(6, 6), (-6, 6), (19, -19), (39, -39)]
+    for children in (1, 2, 3):
+        detector = m.Detector(children)
+        feed_matrix(detector, H)
+        detector.feed(m.KIND_VECTOR, m.pack_row(y))
+        beat = detector.outputs()[0]
+        assert m.unpack_decisions(beat & ((1 << 40) - 1)) == symbols, (children, hex(beat))
+
+    rng = random.Random(29)
+    for diagonal in (150, 180, 200, 230, 255):
+        H = [[(800 if c == r else 0, 0) if r < 3 else (diagonal if c == 3 else 0, 0) for c in range(4)]
+             for r in range(4)]
+        fac = m.qr(H)
+        for s_re in SYMBOLS:
+            symbols = random_symbols(rng)[:3] + [(s_re, rng.choice(SYMBOLS))]
+            z = m.rotate(fac["q"], m.channel(H, symbols))
+            result = m.search(z, fac, m.RADIUS_DEFAULT, 64, 1)
+            assert m.unpack_decisions(result["decisions"]) == symbols, (diagonal, symbols)
 
 
 def test_first_leaf_cycle():
