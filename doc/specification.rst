@@ -287,9 +287,9 @@ and T(63) = 16448. The Newton step from y0 = T(i) is the following sequence.
 
 The error of y1 is below 2^-10 of its value over the whole range of m.
 
-The scaled inverse g(k) = inv(k) 2^e(k) is 2^24 / sqrt(x), which is
-2^18 / R(k, k) before R is rounded. For sh/2 up to 5 it keeps 12 significant
-bits, and its error is below 2^-11 of its value. A column with R(k, k) >= 1
+The scaled inverse g(k) = inv(k) 2^e(k) approximates 2^24 / sqrt(x), which
+is 2^18 / R(k, k) before R is rounded. For sh/2 up to 5 it keeps 12
+significant bits, with an error below 2^-11 of its value. A column with R(k, k) >= 1
 has x >= 1024, so sh/2 >= -2 and e(k) <= 7. Whenever e(k) > 0, inv(k) lies in
 2048 to 4095. Columns with sh/2 <= -3 have R(k, k) = 0, inv(k) = 4095 and
 e(k) = 7, like a zero column.

@@ -23,6 +23,7 @@ module sd_factor_store import sd_pkg::*; (
   input  logic                    qr_busy,
   input  logic                    qr_done,
   input  logic [FACTOR_WIDTH-1:0] qr_factors,
+  input  logic [11:0]             qr_shifts,
 
   input  logic                    broadcast_allowed,
   input  logic                    broadcast_bank,
@@ -202,7 +203,7 @@ module sd_factor_store import sd_pkg::*; (
     job_cap    <= matrix_cap;
   end
 
-  assign image = {17'd0, job_cap, job_radius, qr_factors};
+  assign image = {5'd0, qr_shifts, job_cap, job_radius, qr_factors};
 
   always_comb begin
     image_beat = image[BEAT_WIDTH-1:0];

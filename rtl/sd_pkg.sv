@@ -61,9 +61,10 @@ package sd_pkg;
   localparam int IMAGE_INV     = 576;
   localparam int IMAGE_RADIUS  = 624;
   localparam int IMAGE_CAP     = 648;
+  localparam int IMAGE_SHIFT   = 655;
 
   // Bits from IMAGE_STORED up are zero in every image and are not kept
-  localparam int IMAGE_STORED  = IMAGE_CAP + 7;
+  localparam int IMAGE_STORED  = IMAGE_SHIFT + 12;
 
   // ---------------------------------------------------------------------
   // Arithmetic widths

@@ -12,7 +12,8 @@ module sd_qr import sd_pkg::*; (
   input  logic         start,
   output logic         busy,
   output logic         done,
-  output logic [623:0] factors
+  output logic [623:0] factors,
+  output logic [11:0]  shifts
 );
 
   // ---------------------------------------------------------------------
@@ -360,22 +361,24 @@ module sd_qr import sd_pkg::*; (
   logic [16:0]        correction;
   logic [14:0]        root;
   logic [11:0]        inverse;
+  logic [2:0]         inverse_shift;
 
   sd_rsqrt u_rsqrt (
-    .clk         (clk),
-    .norm_load   (tag_sum.write == WRITE_NORM),
-    .norm        (sum_re[37:0]),
-    .square_load (tag_sum.write == WRITE_SQUARE),
-    .scale_load  (tag_sum.write == WRITE_SCALE),
-    .newton_load (tag_sum.write == WRITE_NEWTON),
-    .product     (sum_re[30:0]),
-    .mantissa    (mantissa),
-    .half_shift  (half_shift),
-    .seed        (seed),
-    .square      (square),
-    .correction  (correction),
-    .root        (root),
-    .inverse     (inverse)
+    .clk           (clk),
+    .norm_load     (tag_sum.write == WRITE_NORM),
+    .norm          (sum_re[37:0]),
+    .square_load   (tag_sum.write == WRITE_SQUARE),
+    .scale_load    (tag_sum.write == WRITE_SCALE),
+    .newton_load   (tag_sum.write == WRITE_NEWTON),
+    .product       (sum_re[30:0]),
+    .mantissa      (mantissa),
+    .half_shift    (half_shift),
+    .seed          (seed),
+    .square        (square),
+    .correction    (correction),
+    .root          (root),
+    .inverse       (inverse),
+    .inverse_shift (inverse_shift)
   );
 
   // ---------------------------------------------------------------------
@@ -554,6 +557,7 @@ module sd_qr import sd_pkg::*; (
     logic        inverse_write;
     logic [11:0] rdiag_entry;
     logic [11:0] inverse_entry;
+    logic [2:0]  shift_entry;
 
     assign rdiag_write   = (tag_sum.write == WRITE_RDIAG) && (tag_sum.column == 2'(k));
     assign inverse_write = inverse_load && (issue_column == 2'(k));
@@ -578,10 +582,12 @@ module sd_qr import sd_pkg::*; (
 
     always_ff @(posedge inverse_clock) begin
       inverse_entry <= inverse;
+      shift_entry   <= inverse_shift;
     end
 
     assign factors[IMAGE_RDIAG + 12*k +: 12] = rdiag_entry;
     assign factors[IMAGE_INV + 12*k +: 12]   = inverse_entry;
+    assign shifts[3*k +: 3]                  = shift_entry;
   end
 
   // Off-diagonal order (0,1) (0,2) (0,3) (1,2) (1,3) (2,3)

@@ -16,7 +16,8 @@ module sd_rsqrt (
   output logic [14:0]        square,
   output logic [16:0]        correction,
   output logic [14:0]        root,
-  output logic [11:0]        inverse
+  output logic [11:0]        inverse,
+  output logic [2:0]         inverse_shift
 );
 
   // ---------------------------------------------------------------------
@@ -129,15 +130,27 @@ module sd_rsqrt (
   // ---------------------------------------------------------------------
   // Reciprocal diagonal
   // ---------------------------------------------------------------------
-  // The root lies in 16384 .. 32756, so every half shift up to 4
-  // saturates and every larger one stays below 4096 without a compare.
+  // The root lies in 16384 .. 32756. From half shift 5 down the inverse is
+  // rnd(root, 3), which lies in 2048 .. 4095 without a compare, and the
+  // shift 5 - half_shift (at most 7) carries the rest of the scale. Half
+  // shifts up to -3 give a zero diagonal and a saturated inverse.
   logic [14:0] inverse_shifted;
   logic [11:0] inverse_rounded;
   logic [3:0]  inverse_amount;
 
-  assign inverse_amount  = 4'(half_shift - 5'sd3);
+  assign inverse_amount  = (half_shift >= 5'sd5) ? 4'(half_shift - 5'sd3) : 4'd2;
   assign inverse_shifted = root >> inverse_amount;
   assign inverse_rounded = 12'((inverse_shifted + 15'd1) >> 1);
-  assign inverse         = (half_shift <= 5'sd4) ? 12'd4095 : inverse_rounded;
+  assign inverse         = (half_shift <= -5'sd3) ? 12'd4095 : inverse_rounded;
+
+  always_comb begin
+    if (half_shift >= 5'sd5) begin
+      inverse_shift = 3'd0;
+    end else if (half_shift <= -5'sd2) begin
+      inverse_shift = 3'd7;
+    end else begin
+      inverse_shift = 3'(5'sd5 - half_shift);
+    end
+  end
 
 endmodule

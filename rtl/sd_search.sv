@@ -51,10 +51,12 @@ module sd_search import sd_pkg::*; #(
   logic [47:0]  diagonal;
   logic [143:0] off_diagonal;
   logic [47:0]  inverse;
+  logic [11:0]  inverse_shift;
 
-  assign diagonal     = vector_bank ? bank1_image[IMAGE_RDIAG +: 48] : bank0_image[IMAGE_RDIAG +: 48];
-  assign off_diagonal = vector_bank ? bank1_image[IMAGE_ROFF +: 144] : bank0_image[IMAGE_ROFF +: 144];
-  assign inverse      = vector_bank ? bank1_image[IMAGE_INV +: 48]   : bank0_image[IMAGE_INV +: 48];
+  assign diagonal      = vector_bank ? bank1_image[IMAGE_RDIAG +: 48]  : bank0_image[IMAGE_RDIAG +: 48];
+  assign off_diagonal  = vector_bank ? bank1_image[IMAGE_ROFF +: 144]  : bank0_image[IMAGE_ROFF +: 144];
+  assign inverse       = vector_bank ? bank1_image[IMAGE_INV +: 48]    : bank0_image[IMAGE_INV +: 48];
+  assign inverse_shift = vector_bank ? bank1_image[IMAGE_SHIFT +: 12]  : bank0_image[IMAGE_SHIFT +: 12];
 
   // ---------------------------------------------------------------------
   // Root set-up results
@@ -66,6 +68,7 @@ module sd_search import sd_pkg::*; #(
   logic [TARGET_WIDTH-1:0]             root_imag_target;
   logic [11:0]                         vec_diagonal;
   logic [11:0]                         vec_inverse;
+  logic [2:0]                          vec_inverse_shift;
   logic [PD_WIDTH-1:0]                 root_radius;
   logic [6:0]                          root_cap;
   logic [CHILDREN-1:0]                 root_real_valid;
@@ -82,10 +85,11 @@ module sd_search import sd_pkg::*; #(
   logic                                root_imag_prefer;
   logic                                start;
 
-  assign vec_diagonal = vec_bank ? bank1_image[IMAGE_RDIAG + 36 +: 12] : bank0_image[IMAGE_RDIAG + 36 +: 12];
-  assign vec_inverse  = vec_bank ? bank1_image[IMAGE_INV + 36 +: 12]   : bank0_image[IMAGE_INV + 36 +: 12];
-  assign root_radius  = root_bank ? bank1_image[IMAGE_RADIUS +: 24]    : bank0_image[IMAGE_RADIUS +: 24];
-  assign root_cap     = root_bank ? bank1_image[IMAGE_CAP +: 7]        : bank0_image[IMAGE_CAP +: 7];
+  assign vec_diagonal      = vec_bank ? bank1_image[IMAGE_RDIAG + 36 +: 12] : bank0_image[IMAGE_RDIAG + 36 +: 12];
+  assign vec_inverse       = vec_bank ? bank1_image[IMAGE_INV + 36 +: 12]   : bank0_image[IMAGE_INV + 36 +: 12];
+  assign vec_inverse_shift = vec_bank ? bank1_image[IMAGE_SHIFT + 9 +: 3]   : bank0_image[IMAGE_SHIFT + 9 +: 3];
+  assign root_radius       = root_bank ? bank1_image[IMAGE_RADIUS +: 24]    : bank0_image[IMAGE_RADIUS +: 24];
+  assign root_cap          = root_bank ? bank1_image[IMAGE_CAP +: 7]        : bank0_image[IMAGE_CAP +: 7];
 
   // ---------------------------------------------------------------------
   // Decision step
@@ -516,6 +520,7 @@ module sd_search import sd_pkg::*; #(
     .vec_seq             (vec_seq),
     .vec_diagonal        (vec_diagonal),
     .vec_inverse         (vec_inverse),
+    .vec_inverse_shift   (vec_inverse_shift),
     .root_ready          (root_ready),
     .root_bank           (root_bank),
     .root_seq            (root_seq),
@@ -548,6 +553,7 @@ module sd_search import sd_pkg::*; #(
     .diagonal            (diagonal),
     .off_diagonal        (off_diagonal),
     .inverse             (inverse),
+    .inverse_shift       (inverse_shift),
     .refill_base         (refill_base),
     .refill_diagonal     (refill_diagonal),
     .refill_valid        (refill_valid),

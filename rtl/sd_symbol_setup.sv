@@ -16,6 +16,7 @@ module sd_symbol_setup import sd_pkg::*; #(
   input  logic [7:0]                          vec_seq,
   input  logic [11:0]                         vec_diagonal,
   input  logic [11:0]                         vec_inverse,
+  input  logic [2:0]                          vec_inverse_shift,
 
   output logic                                root_ready,
   output logic                                root_bank,
@@ -52,6 +53,7 @@ module sd_symbol_setup import sd_pkg::*; #(
   input  logic [47:0]                         diagonal,
   input  logic [143:0]                        off_diagonal,
   input  logic [47:0]                         inverse,
+  input  logic [11:0]                         inverse_shift,
 
   input  logic [23:1]                         refill_base,
   input  logic [11:0]                         refill_diagonal,
@@ -130,6 +132,7 @@ module sd_symbol_setup import sd_pkg::*; #(
   logic [119:0] root_z;
   logic [11:0]  root_diagonal;
   logic [11:0]  root_inverse;
+  logic [2:0]   root_inverse_shift;
 
   sd_clock_gate u_capture_gate (
     .clk         (clk),
@@ -141,11 +144,12 @@ module sd_symbol_setup import sd_pkg::*; #(
   // The root factors are taken with the vector, so that no bank
   // multiplexer stands in front of the root arithmetic.
   always_ff @(posedge capture_clk) begin
-    captured_z    <= vec_z;
-    root_bank     <= vec_bank;
-    root_seq      <= vec_seq;
-    root_diagonal <= vec_diagonal;
-    root_inverse  <= vec_inverse;
+    captured_z         <= vec_z;
+    root_bank          <= vec_bank;
+    root_seq           <= vec_seq;
+    root_diagonal      <= vec_diagonal;
+    root_inverse       <= vec_inverse;
+    root_inverse_shift <= vec_inverse_shift;
   end
 
   // Symbol 3 sees no interference
@@ -379,8 +383,13 @@ module sd_symbol_setup import sd_pkg::*; #(
   logic                    centre_operand_clk;
   logic [TARGET_WIDTH-1:0] centre_real_target;
   logic [TARGET_WIDTH-1:0] centre_imag_target;
+  logic [TARGET_WIDTH-1:0] centre_real_scaled;
+  logic [TARGET_WIDTH-1:0] centre_imag_scaled;
   logic [11:0]             centre_inverse;
   logic [11:0]             centre_diagonal;
+  logic [TARGET_WIDTH-1:0] operand_real_target;
+  logic [TARGET_WIDTH-1:0] operand_imag_target;
+  logic [2:0]              operand_shift;
   logic [4:0]              real_centre;
   logic [4:0]              imag_centre;
   logic                    real_prefer;
@@ -406,34 +415,66 @@ module sd_symbol_setup import sd_pkg::*; #(
     .gated_clk   (centre_operand_clk)
   );
 
-  always_ff @(posedge centre_operand_clk) begin
+  always_comb begin
     if (centre_next) begin
-      centre_real_target <= cancelled_real;
-      centre_imag_target <= cancelled_imag;
-      centre_inverse     <= inverse[symbol*12 +: 12];
-      centre_diagonal    <= diagonal[symbol*12 +: 12];
+      operand_real_target = cancelled_real;
+      operand_imag_target = cancelled_imag;
+      operand_shift       = inverse_shift[symbol*3 +: 3];
     end else if (accept) begin
-      centre_real_target <= {{(TARGET_WIDTH-Z_WIDTH){vec_z[139]}}, vec_z[139:120]};
-      centre_imag_target <= {{(TARGET_WIDTH-Z_WIDTH){vec_z[159]}}, vec_z[159:140]};
-      centre_inverse     <= vec_inverse;
-      centre_diagonal    <= vec_diagonal;
+      operand_real_target = {{(TARGET_WIDTH-Z_WIDTH){vec_z[139]}}, vec_z[139:120]};
+      operand_imag_target = {{(TARGET_WIDTH-Z_WIDTH){vec_z[159]}}, vec_z[159:140]};
+      operand_shift       = vec_inverse_shift;
     end else begin
-      centre_real_target <= root_real_target;
-      centre_imag_target <= root_imag_target;
-      centre_inverse     <= root_inverse;
-      centre_diagonal    <= root_diagonal;
+      operand_real_target = root_real_target;
+      operand_imag_target = root_imag_target;
+      operand_shift       = root_inverse_shift;
+    end
+  end
+
+  // The centre units take t 2^e, saturated to the target width, and the
+  // residual bases take t itself. A shift above 0 comes with an inverse of
+  // 2048 or more, so a saturated operand clamps the centre to the same end
+  // symbol as the exact one. The scaling sits in front of the register,
+  // where the cancellation leaves more of the cycle than the centre does.
+  function automatic logic [TARGET_WIDTH-1:0] scaled(input logic [TARGET_WIDTH-1:0] target, input logic [2:0] shift);
+    logic [TARGET_WIDTH-1:0] shifted;
+    logic [6:0]              differs;
+    shifted = target << shift;
+    for (int i = 0; i < 7; i++) begin
+      differs[i] = target[TARGET_WIDTH-2-i] ^ target[TARGET_WIDTH-1];
+    end
+    if (|(differs & ~(7'h7F << shift))) begin
+      return {target[TARGET_WIDTH-1], {(TARGET_WIDTH-1){~target[TARGET_WIDTH-1]}}};
+    end
+    return shifted;
+  endfunction
+
+  always_ff @(posedge centre_operand_clk) begin
+    centre_real_target <= operand_real_target;
+    centre_imag_target <= operand_imag_target;
+    centre_real_scaled <= scaled(operand_real_target, operand_shift);
+    centre_imag_scaled <= scaled(operand_imag_target, operand_shift);
+    if (centre_next) begin
+      centre_inverse  <= inverse[symbol*12 +: 12];
+      centre_diagonal <= diagonal[symbol*12 +: 12];
+    end else if (accept) begin
+      centre_inverse  <= vec_inverse;
+      centre_diagonal <= vec_diagonal;
+    end else begin
+      centre_inverse  <= root_inverse;
+      centre_diagonal <= root_diagonal;
     end
   end
 
   sd_search_centre u_real_centre (
-    .target    (centre_real_target),
+    .target    (centre_real_scaled),
     .inverse   (centre_inverse),
     .centre    (real_centre),
     .prefer_up (real_prefer)
   );
 
   sd_search_centre u_imag_centre (
-    .target    (centre_imag_target),
+    .target    (centre_imag_scaled),
     .inverse   (centre_inverse),
     .centre    (imag_centre),
     .prefer_up (imag_prefer)

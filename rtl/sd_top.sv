@@ -52,6 +52,7 @@ module sd_top import sd_pkg::*; (
   logic                    qr_busy;
   logic                    qr_done;
   logic [FACTOR_WIDTH-1:0] qr_factors;
+  logic [11:0]             qr_shifts;
 
   logic                    broadcast_allowed;
   logic                    broadcast_bank;
@@ -163,6 +164,7 @@ module sd_top import sd_pkg::*; (
     .qr_busy           (qr_busy),
     .qr_done           (qr_done),
     .qr_factors        (qr_factors),
+    .qr_shifts         (qr_shifts),
     .broadcast_allowed (broadcast_allowed),
     .broadcast_bank    (broadcast_bank),
     .beat_valid        (beat_valid),
@@ -182,7 +184,8 @@ module sd_top import sd_pkg::*; (
     .start      (qr_start),
     .busy       (qr_busy),
     .done       (qr_done),
-    .factors    (qr_factors)
+    .factors    (qr_factors),
+    .shifts     (qr_shifts)
   );
 
   // ---------------------------------------------------------------------

@@ -55,8 +55,7 @@ def range_errors(seeds):
             ("correction", 0 <= correction < (1 << 17)),
             ("correction times seed", seed * correction + (1 << 15) < (1 << 31)),
             ("root", (1 << 14) <= root < (1 << 15)),
-            ("inverse at half shift 4", (root + 2) >> 2 > 4095),
-            ("inverse at half shift 5", (root + 4) >> 3 <= 4095),
+            ("inverse with its shift", 2048 <= (root + 4) >> 3 <= 4095),
         )
         for name, holds in checks:
             if not holds:

@@ -3,10 +3,11 @@
 # gen_qr_cases.py    Case files for the QR unit testbench
 # ----------------------------------------------------------------------
 #
-# Each file is read by $readmemh into 624-bit words. Word 0 holds the
+# Each file is read by $readmemh into 636-bit words. Word 0 holds the
 # number of cases. Every case then takes five words: the four matrix
 # rows in the load_data layout (rows 0 to 3), and the expected factor
-# image bits [623:0] from model/sd_model.py.
+# image bits [623:0] with the inverse shifts, image bits [655 +: 12],
+# above them, from model/sd_model.py.
 
 import argparse
 import math
@@ -194,7 +195,8 @@ def row_word(matrix, row):
 
 
 def factor_word(matrix):
-    return sd_model.factor_image(sd_model.qr(matrix), 0, 0) & FACTOR_MASK
+    image = sd_model.factor_image(sd_model.qr(matrix), 0, 0)
+    return (image & FACTOR_MASK) | (((image >> 655) & 0xFFF) << 624)
 
 
 def write_cases(path, name, matrices):
@@ -202,7 +204,7 @@ def write_cases(path, name, matrices):
     for matrix in matrices:
         for row in range(4):
             lines.append(f"{row_word(matrix, row):024x}")
-        lines.append(f"{factor_word(matrix):0156x}")
+        lines.append(f"{factor_word(matrix):0159x}")
     path.write_text("\n".join(lines) + "\n")
 
 

@@ -59,12 +59,16 @@ def channel_block(rng, noise):
 
 def random_block(rng):
     # Factors outside what QR produces still have a defined search, and they
-    # reach the saturation limits of the centre and the residual.
+    # reach the saturation limits of the centre and the residual. The inverse
+    # keeps the QR range of its shift, 2048 to 4095 for every shift above 0,
+    # which the centre's target saturation relies on.
+    shift = [rng.choice([0, 0, rng.randint(1, 7)]) for _ in range(4)]
     fac = dict(
         q=[[(0, 0)] * 4 for _ in range(4)],
         rdiag=[rng.randint(0, 2047) for _ in range(4)],
         roff=[(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(6)],
-        inv=[rng.randint(0, 4095) for _ in range(4)],
+        inv=[rng.randint(2048 if e else 0, 4095) for e in shift],
+        shift=shift,
     )
     low = -(1 << 19)
     high = (1 << 19) - 1

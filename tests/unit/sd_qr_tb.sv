@@ -23,6 +23,10 @@ module sd_qr_tb;
   logic         busy;
   logic         done;
   logic [623:0] factors;
+  logic [11:0]  shifts;
+  logic [635:0] result;
+
+  assign result = {shifts, factors};
 
   always #5 clk = ~clk;
 
@@ -36,13 +40,14 @@ module sd_qr_tb;
     .start      (start),
     .busy       (busy),
     .done       (done),
-    .factors    (factors)
+    .factors    (factors),
+    .shifts     (shifts)
   );
 
   // ---------------------------------------------------------------------
   // Cases
   // ---------------------------------------------------------------------
-  logic [623:0] words [5*MAX_CASES + 1];
+  logic [635:0] words [5*MAX_CASES + 1];
   int           cases;
   int           errors;
   int           checked;
@@ -64,7 +69,7 @@ module sd_qr_tb;
     return words[1 + 5*index + row][95:0];
   endfunction
 
-  function automatic logic [623:0] expected_of(int index);
+  function automatic logic [635:0] expected_of(int index);
     return words[1 + 5*index + 4];
   endfunction
 
@@ -121,10 +126,10 @@ module sd_qr_tb;
   endtask
 
   task automatic check_case(int index);
-    logic [623:0] expected;
+    logic [635:0] expected;
     expected = expected_of(index);
     checked++;
-    if (factors !== expected) begin
+    if (result !== expected) begin
       errors++;
       $display("BENCH FAIL case %0d: factors differ", index);
       for (int field = 0; field < 16; field++) begin
@@ -138,6 +143,9 @@ module sd_qr_tb;
         end
         if (factors[576 + 12*k +: 12] !== expected[576 + 12*k +: 12]) begin
           $display("  inv[%0d] got %h expected %h", k, factors[576 + 12*k +: 12], expected[576 + 12*k +: 12]);
+        end
+        if (shifts[3*k +: 3] !== expected[624 + 3*k +: 3]) begin
+          $display("  shift[%0d] got %h expected %h", k, shifts[3*k +: 3], expected[624 + 3*k +: 3]);
         end
       end
       for (int i = 0; i < 6; i++) begin
@@ -154,15 +162,15 @@ module sd_qr_tb;
   // From done until the next start the factors must not move, even while
   // the next matrix is loaded.
   logic         holding;
-  logic [623:0] held;
+  logic [635:0] held;
 
   always @(posedge clk) begin
     if (reset || start) begin
       holding <= 1'b0;
     end else if (done) begin
       holding <= 1'b1;
-      held    <= factors;
-    end else if (holding && factors !== held) begin
+      held    <= result;
+    end else if (holding && result !== held) begin
       $display("BENCH FAIL factors changed before the next start at cycle %0d", cycle);
       errors++;
       holding <= 1'b0;
