@@ -25,6 +25,7 @@ module sd_top_tb;
   localparam logic [3:0] OP_READY   = 4'h7;
   localparam logic [3:0] OP_MEASURE = 4'h8;
   localparam logic [3:0] OP_LATENCY = 4'h9;
+  localparam logic [3:0] OP_TEST    = 4'hA;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_LOW    = 1;
@@ -33,6 +34,9 @@ module sd_top_tb;
   // ---------------------------------------------------------------------
   // Limits
   // ---------------------------------------------------------------------
+  // With rst_n first sampled low at edge n and high again at edge p, both
+  // stream ports must be idle from edge n + RESET_TO_EFFECT up to edge
+  // p + RELEASE_TO_BEAT - 1.
   localparam int RESET_TO_EFFECT  = 4;
   localparam int RELEASE_TO_BEAT  = 5;
   localparam int STALL_LIMIT      = 3000;
@@ -54,6 +58,7 @@ module sd_top_tb;
   logic        m_axis_tvalid;
   logic        m_axis_tready = 1'b0;
   logic        scan_en       = 1'b0;
+  logic        test_mode     = 1'b0;
   logic [7:0]  scan_in       = '0;
   logic [7:0]  scan_out;
 
@@ -68,7 +73,7 @@ module sd_top_tb;
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tready (m_axis_tready),
     .scan_en       (scan_en),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
@@ -122,6 +127,8 @@ module sd_top_tb;
   int           measure_last   [MEASURE_DEPTH];
   bit           measure_figure [MEASURE_DEPTH];
 
+  logic [127:0] file_words     [PROGRAM_DEPTH];
+
   string case_file      = "";
   int    segment_total  = 0;
   int    expected_total = 0;
@@ -156,6 +163,7 @@ module sd_top_tb;
   logic        s_axis_timed    = 1'b0;
 
   int          ready_mode      = READY_ALWAYS;
+  bit          ready_driven    = 1'b0;
   int          ready_hold      = 0;
   int          ready_threshold = 0;
   logic [31:0] ready_state     = 32'h1;
@@ -176,6 +184,12 @@ module sd_top_tb;
     errors++;
     if (errors <= REPORT_LIMIT)
       $display("error at cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic string reset_edge_name();
+    if (released)
+      return $sformatf("n + %0d (p + %0d) of a reset", cycle - low_edge, cycle - high_edge);
+    return $sformatf("n + %0d of a reset", cycle - low_edge);
   endfunction
 
   function automatic string describe(logic [47:0] beat);
@@ -200,24 +214,92 @@ module sd_top_tb;
   // ---------------------------------------------------------------------
   // Case loading
   // ---------------------------------------------------------------------
+  // +test takes one case name or several joined by commas, because the
+  // design check allows twelve runs of the bench. The files run one after
+  // another, each from its own first reset, and the last segment of each
+  // is drained and watched for TAIL_CYCLES before the next begins.
+  task automatic read_case(string name, string case_dir, int seed, inout int length, inout int expect_base,
+                           inout int segment_expects);
+    string        file;
+    int           expect_first;
+    logic [127:0] word;
+
+    if (name == "random")
+      file = $sformatf("%s/tb_random_%0d.hex", case_dir, seed);
+    else
+      file = $sformatf("%s/tb_%s.hex", case_dir, name);
+    case_file = case_file == "" ? file : {case_file, " ", file};
+
+    for (int i = 0; i < PROGRAM_DEPTH; i++)
+      file_words[i] = '0;
+    $readmemh(file, file_words);
+    if (file_words[0][127:124] != OP_HEADER) begin
+      $display("error: %s is missing or has no header", file);
+      errors++;
+      return;
+    end
+
+    // Header of the first file, watchdogs of all
+    if (length == 0) begin
+      program_words[0] = file_words[0];
+      length = 1;
+    end else begin
+      program_words[0][31:0] = program_words[0][31:0] + file_words[0][31:0] + 32'(TAIL_CYCLES);
+      if (file_words[0][98])
+        report_error($sformatf("%s sets the cap flag check and is not the first case of the run", file));
+      if (length > PROGRAM_DEPTH - 4) begin
+        $display("error: %s does not fit the testbench tables", file);
+        errors++;
+        return;
+      end
+      program_words[length]     = {OP_READY, 124'(0)};
+      program_words[length + 1] = {OP_DRAIN, 16'(segment_expects), 108'(0)};
+      program_words[length + 2] = {OP_IDLE, 16'(TAIL_CYCLES), 108'(0)};
+      length += 3;
+    end
+
+    expect_first = expect_base;
+    for (int i = 1; i < PROGRAM_DEPTH; i++) begin
+      word = file_words[i];
+      if (word[127:124] == OP_END)
+        return;
+      if (length == PROGRAM_DEPTH - 1)
+        break;
+      if (word[127:124] == OP_RESET)
+        segment_expects = 0;
+      if (word[127:124] == OP_EXPECT) begin
+        expect_base++;
+        segment_expects++;
+      end
+      if (word[127:124] == OP_MEASURE) begin
+        word[15:0]  = word[15:0] + 16'(expect_first);
+        word[31:16] = word[31:16] + 16'(expect_first);
+      end
+      program_words[length] = word;
+      length++;
+    end
+    $display("error: %s does not fit the testbench tables", file);
+    errors++;
+  endtask
+
   task automatic load_case();
-    string        test_name;
+    string        test_list;
     string        case_dir;
+    string        name;
     int           seed;
+    int           length;
+    int           expect_base;
+    int           segment_expects;
     int           file_segment;
     bit           ended;
     logic [127:0] word;
 
-    test_name = "workload";
+    test_list = "workload";
     case_dir  = "tests/cases";
     seed      = 1;
-    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_dir));
-    if (test_name == "random")
-      case_file = $sformatf("%s/tb_random_%0d.hex", case_dir, seed);
-    else
-      case_file = $sformatf("%s/tb_%s.hex", case_dir, test_name);
 
     for (int i = 0; i < PROGRAM_DEPTH; i++)
       program_words[i] = '0;
@@ -226,13 +308,25 @@ module sd_top_tb;
       segment_count[i]   = 0;
       segment_partial[i] = 1'b0;
     end
-    $readmemh(case_file, program_words);
-    if (program_words[0][127:124] != OP_HEADER) begin
-      $display("error: %s is missing or has no header", case_file);
-      errors++;
-      finish_run();
-      return;
+
+    // Case files in order
+    length          = 0;
+    expect_base     = 0;
+    segment_expects = 0;
+    name            = "";
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i < test_list.len() && test_list[i] != ",") begin
+        name = {name, test_list.substr(i, i)};
+        continue;
+      end
+      read_case(name, case_dir, seed, length, expect_base, segment_expects);
+      name = "";
+      if (errors > 0) begin
+        finish_run();
+        return;
+      end
     end
+    program_words[length] = '0;
     $display("case %s", case_file);
 
     file_segment = 0;
@@ -345,15 +439,27 @@ module sd_top_tb;
       released  = 1'b1;
     end
     rst_previous = rst_n;
-    in_reset = low_edge > 0 && cycle > low_edge + RESET_TO_EFFECT &&
+    in_reset = low_edge > 0 && cycle >= low_edge + RESET_TO_EFFECT &&
                (!released || cycle < high_edge + RELEASE_TO_BEAT);
+
+    // Reset in effect
+    if (low_edge > 0 && cycle == low_edge + RESET_TO_EFFECT) begin
+      if (checking)
+        close_segment();
+      segment++;
+      received       = 0;
+      checking       = 1'b1;
+      output_stalled = 1'b0;
+      last_progress  = cycle;
+      accept_cycles.delete();
+    end
 
     // Outputs in reset
     if (checking && in_reset) begin
       if (seen_tready !== 1'b0)
-        report_error("s_axis_tready is not low in reset");
+        report_error($sformatf("s_axis_tready is %b at edge %s", seen_tready, reset_edge_name()));
       if (seen_tvalid !== 1'b0)
-        report_error("m_axis_tvalid is not low in reset");
+        report_error($sformatf("m_axis_tvalid is %b at edge %s", seen_tvalid, reset_edge_name()));
       output_stalled = 1'b0;
     end
     if (checking && !in_reset) begin
@@ -365,11 +471,10 @@ module sd_top_tb;
         report_error("m_axis_tdata is unknown while valid");
     end
 
-    // Beat held through a reset
+    // Beat offered over a reset
     if (checking && held_check && released && cycle == high_edge + RELEASE_TO_BEAT) begin
       if (!(s_axis_tvalid && seen_tready === 1'b1))
-        report_error($sformatf("beat held through the reset was not taken at edge %0d after release",
-                               RELEASE_TO_BEAT));
+        report_error($sformatf("beat offered over the reset was not taken at edge p + %0d", RELEASE_TO_BEAT));
     end
 
     // Output stability
@@ -391,18 +496,6 @@ module sd_top_tb;
     if (checking && !in_reset && seen_tvalid === 1'b1 && m_axis_tready) begin
       last_progress = cycle;
       check_decision();
-    end
-
-    // Reset in effect
-    if (low_edge > 0 && cycle == low_edge + RESET_TO_EFFECT) begin
-      if (checking)
-        close_segment();
-      segment++;
-      received       = 0;
-      checking       = 1'b1;
-      output_stalled = 1'b0;
-      last_progress  = cycle;
-      accept_cycles.delete();
     end
 
     // Watchdogs
@@ -435,11 +528,14 @@ module sd_top_tb;
     ready_state = ready_state ^ (ready_state >> 17);
     ready_state = ready_state ^ (ready_state << 5);
 
-    case (ready_mode)
-      READY_LOW:    m_axis_tready = 1'b0;
-      READY_RANDOM: m_axis_tready = int'(ready_state[15:8]) >= ready_threshold;
-      default:      m_axis_tready = 1'b1;
-    endcase
+    // The reset driver sets m_axis_tready itself while ready_driven is set
+    if (!ready_driven) begin
+      case (ready_mode)
+        READY_LOW:    m_axis_tready = 1'b0;
+        READY_RANDOM: m_axis_tready = int'(ready_state[15:8]) >= ready_threshold;
+        default:      m_axis_tready = 1'b1;
+      endcase
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -488,21 +584,32 @@ module sd_top_tb;
     release_input();
   endtask
 
-  task automatic apply_reset(logic [127:0] word);
-    int           length;
-    bit           held;
+  function automatic logic [127:0] next_beat();
     logic [127:0] next_word;
+
+    next_word = program_words[program_counter];
+    program_counter++;
+    if (next_word[127:124] != OP_BEAT)
+      report_error($sformatf("record %0d: a held or late reset must be followed by a beat", program_counter));
+    return next_word;
+  endfunction
+
+  task automatic apply_reset(logic [127:0] word);
+    int length;
+    bit held;
+    bit late;
 
     length = int'(word[123:108]);
     held   = word[99];
+    late   = word[100];
 
     rst_n = 1'b0;
+    if (late) begin
+      ready_driven  = 1'b1;
+      m_axis_tready = 1'b0;
+    end
     if (held) begin
-      next_word = program_words[program_counter];
-      program_counter++;
-      if (next_word[127:124] != OP_BEAT)
-        report_error($sformatf("record %0d: a held reset must be followed by a beat", program_counter));
-      present(next_word);
+      present(next_beat());
       held_check = 1'b1;
     end else begin
       release_input();
@@ -512,9 +619,22 @@ module sd_top_tb;
     repeat (length) @(negedge clk);
     rst_n = 1'b1;
 
-    // A beat counts only when taken after the reset has ended. One taken
-    // before the reset acts at edge n + 4 is lost.
-    if (held) begin
+    // A held beat must be taken at edge p + 5, and one taken up to edge
+    // n + 3 is lost. A late beat is offered from edge p on, with
+    // m_axis_tready high from the same edge, and is released at its first
+    // transfer as any source would release it.
+    if (late) begin
+      present(next_beat());
+      m_axis_tready = 1'b1;
+      wait_taken(0);
+      release_input();
+      if (cycle != high_edge + RELEASE_TO_BEAT)
+        report_error($sformatf("beat offered from edge p was taken at edge p + %0d, not p + %0d",
+                               cycle - high_edge, RELEASE_TO_BEAT));
+      ready_mode   = READY_ALWAYS;
+      ready_hold   = 0;
+      ready_driven = 1'b0;
+    end else if (held) begin
       wait_taken(RELEASE_TO_BEAT);
       release_input();
       held_check = 1'b0;
@@ -557,6 +677,7 @@ module sd_top_tb;
         end
         OP_DRAIN:  drain(int'(word[123:108]));
         OP_READY:  set_ready(word);
+        OP_TEST:   test_mode = word[98];
         OP_HEADER, OP_EXPECT, OP_MEASURE, OP_LATENCY: ;
         default: begin
           report_error($sformatf("record %0d has unknown code %h", program_counter - 1, word[127:124]));
