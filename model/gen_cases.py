@@ -26,7 +26,11 @@
 #   4     reset    rst_n low for count rising edges; flags[0] lets the
 #                  segment end before all its decisions are out, flags[1]
 #                  holds the next beat through the reset, and it must be
-#                  taken at the first edge that the reset timing allows
+#                  taken at the first edge that the reset timing allows;
+#                  flags[2] holds m_axis_tready low through the reset and
+#                  offers the next beat with m_axis_tready high from the
+#                  first edge with rst_n high, and the beat must again be
+#                  taken at the first edge that the timing allows
 #   5     idle     count cycles with s_axis_tvalid low
 #   6     drain    wait for the first count decisions of the segment
 #   7     ready    m_axis_tready mode in flags[1:0] (0 high, 1 low,
@@ -37,9 +41,11 @@
 #                  cycles; flags[0] prints it as FIGURE vector_interval_cycles
 #   9     latency  print FIGURE latency_cycles, the largest number of
 #                  cycles from a vector's beat to its decision (at most 150)
+#   10    test     test_mode from flags[0], scan_en stays low
 #
 # A reset record starts a segment. Expect records belong to the segment
-# in which they stand and are compared in order.
+# in which they stand and are compared in order. A bench run can take
+# several files in turn (+test=reset,reset_edge).
 
 import argparse
 import random
@@ -65,6 +71,7 @@ OP_DRAIN   = 6
 OP_READY   = 7
 OP_MEASURE = 8
 OP_LATENCY = 9
+OP_TEST    = 10
 
 READY_ALWAYS = 0
 READY_LOW    = 1
@@ -183,24 +190,33 @@ class Case:
         self.expected = 0
         self.segment_base = 0
         self.hold_next = False
+        self.transmitted = None
         self.cycles = 1000
 
     def close_segment(self):
         if self.detector is None:
             return
         beats = self.detector.outputs()
+        if self.transmitted is not None:
+            assert len(beats) == len(self.transmitted)
+            differ = sum(model != sent for model, sent in zip(beats, self.transmitted))
+            if differ:
+                print(f"{self.name}: the model differs from the transmitted symbols in {differ} of {len(beats)} "
+                      "decisions")
+            beats = self.transmitted
+            self.transmitted = None
         for beat in beats:
             self.records.append(record(OP_EXPECT, data=beat))
         self.expected += len(beats)
         self.cycles += 10 * len(beats)
 
-    def reset(self, cycles=RESET_CYCLES, partial=False, hold=False):
-        assert not self.hold_next
+    def reset(self, cycles=RESET_CYCLES, partial=False, hold=False, late=False):
+        assert not self.hold_next and not (hold and late)
         self.close_segment()
-        self.records.append(record(OP_RESET, cycles, int(partial) | int(hold) << 1))
+        self.records.append(record(OP_RESET, cycles, int(partial) | int(hold) << 1 | int(late) << 2))
         self.detector = sd_model.Detector(self.children)
         self.segment_base = self.expected
-        self.hold_next = hold
+        self.hold_next = hold or late
         self.cycles += cycles + 10
 
     def beat(self, kind, data, gap=0):
@@ -226,6 +242,23 @@ class Case:
 
     def vector(self, y, gap=0):
         return self.beat(sd_model.KIND_VECTOR, sd_model.pack_row(y), gap)
+
+    # The decision expected is the transmitted s, not the model's.
+    def transmit(self, h, symbols, cap_hit):
+        for row in range(4):
+            kind = sd_model.KIND_ROW_FIRST if row == 0 else sd_model.KIND_ROW_NEXT
+            self.beat(kind, sd_model.pack_row(h[row]))
+        self.cycles += 250
+        assert self.vector(sd_model.channel(h, symbols)) == 1
+        decisions = sum(((re + 31) // 2) << (10 * k) | ((im + 31) // 2) << (10 * k + 5)
+                        for k, (re, im) in enumerate(symbols))
+        if self.transmitted is None:
+            self.transmitted = []
+        self.transmitted.append(sd_model.output_beat(decisions, self.detector.tag, cap_hit))
+
+    def test_mode(self, value):
+        assert not self.hold_next
+        self.records.append(record(OP_TEST, flags=int(value)))
 
     def idle(self, cycles):
         assert not self.hold_next
@@ -628,6 +661,117 @@ def case_reset_matrix():
     return case
 
 
+def case_reset_edge():
+    rng = random.Random(1011)
+    case = Case("reset_edge")
+    case.reset()
+    case.config(RADIUS_MAX, 64, 256)
+    channel = Channel(rng)
+    case.rows(channel)
+
+    # Decisions wait at the output and the input is idle when the reset
+    # begins. At edge n + 4 a configuration is offered and the output taken.
+    case.ready(READY_LOW)
+    for _ in range(8):
+        case.vector(channel.vector(rng, 10))
+    case.idle(400)
+    case.reset(partial=True, late=True)
+    case.config(0, 20, 1)
+    channel = Channel(rng)
+    case.rows(channel)
+    for _ in range(3):
+        case.vector(channel.vector(rng, 10))
+    case.drain()
+    case.idle(300)
+
+    # Same with the tiles busy and a first row offered at edge n + 4
+    case.ready(READY_LOW)
+    case.config(RADIUS_MAX, 64, 256)
+    channel = Channel(rng)
+    case.rows(channel)
+    for _ in range(24):
+        case.vector(channel.capped_vector(rng, RADIUS_MAX, 64, case.children))
+    case.idle(60)
+    case.reset(partial=True, late=True)
+    channel = Channel(rng)
+    case.rows(channel)
+    for _ in range(6):
+        case.vector(channel.vector(rng, 10))
+    return case
+
+
+# Diagonal channels on which some R(k, k) is below 64, so 2^18 / R(k, k)
+# exceeds 4095, each with symbols that put the centre of its weak column
+# far from 0
+INVERSE_DIAGONALS = [
+    ((800, 800, 800, 200), ((1, 1), (-1, 1), (3, -3), (25, -25))),
+    ((200, 800, 800, 800), ((27, -29), (5, 3), (-7, 1), (1, -1))),
+    ((800, 240, 800, 180), ((-3, 5), (29, 23), (1, 1), (-27, 31))),
+    ((800, 800, 120, 800), ((1, -3), (-5, 7), (21, -19), (3, 3))),
+    ((160, 700, 900, 600), ((31, -25), (1, 3), (-1, -1), (9, 7))),
+    ((900, 150, 600, 800), ((3, 3), (-31, -31), (5, -5), (7, 1))),
+    ((800, 800, 800, 100), ((1, 1), (-1, 1), (3, -3), (17, -23))),
+    ((800, 800, 800, 140), ((1, 1), (-1, 1), (3, -3), (23, -13))),
+]
+
+
+def case_inverse():
+    # Noiseless vectors y = rnd(H s, 7) at the reset configuration. The
+    # first descent reaches s, every later decision fails against its small
+    # distance, and the search ends at level 0 in cycle 41, so the cap-hit
+    # flag is 0.
+    rng = random.Random(1014)
+    case = Case("inverse")
+    case.reset()
+    for diagonal, symbols in INVERSE_DIAGONALS:
+        h = [[(diagonal[row], 0) if row == column else (0, 0) for column in range(4)] for row in range(4)]
+        case.transmit(h, symbols, cap_hit=0)
+
+    # Random channels with diagonals of 150 to 900 and other parts up to
+    # 250, kept where some R(k, k) is below 64
+    kept = 0
+    while kept < 6:
+        h = [[(rng.randint(150, 900), 0) if row == column else (rng.randint(-250, 250), rng.randint(-250, 250))
+              for column in range(4)] for row in range(4)]
+        symbols = [(rng.choice(ODD_SYMBOLS), rng.choice(ODD_SYMBOLS)) for _ in range(4)]
+        if min(sd_model.qr(h)["rdiag"]) >= 64:
+            continue
+        case.transmit(h, symbols, cap_hit=0)
+        kept += 1
+    return case
+
+
+def case_test_mode():
+    rng = random.Random(1015)
+    case = Case("test_mode")
+    case.reset()
+    case.config(RADIUS_MAX, 64, 256)
+    channel = Channel(rng)
+    case.rows(channel)
+
+    # Capture setting with a decision held at the output
+    case.ready(READY_LOW)
+    for _ in range(12):
+        case.vector(channel.vector(rng, 10))
+    case.idle(400)
+    case.test_mode(True)
+    case.idle(40)
+    case.ready(READY_ALWAYS)
+    case.drain()
+
+    # Traffic in the capture setting
+    case.ready(READY_RANDOM, low_share=100, seed=4241)
+    for radius, cap in ((RADIUS_MAX, 64), (60000, 30)):
+        case.config(radius, cap, 256, rng)
+        channel = Channel(rng, scales=rng.choice(((1, 1, 1, 1), (0.2, 0.2, 1, 1))))
+        case.rows(channel)
+        for _ in range(16):
+            case.vector(channel.vector(rng, rng.choice((0, 6, 14))), rng.choice((0, 0, 3)))
+    case.drain()
+    case.test_mode(False)
+    return case
+
+
 def case_random(seed):
     rng = random.Random(2000 + seed)
     case = Case(f"random_{seed}")
@@ -675,7 +819,8 @@ def main():
     folder = parser.parse_args().out.resolve()
     folder.mkdir(parents=True, exist_ok=True)
     builders = [case_workload, case_latency, case_hold, case_caps, case_blocks, case_early, case_malformed,
-                case_reset, case_reset_traffic, case_reset_matrix, lambda: case_random(1), lambda: case_random(2)]
+                case_reset, case_reset_traffic, case_reset_matrix, lambda: case_random(1), lambda: case_random(2),
+                case_reset_edge, case_inverse, case_test_mode]
     for builder in builders:
         path, decisions = builder().write(folder)
         print(f"{path}  {decisions} decisions")
