@@ -57,12 +57,12 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=hold",
+      "+test=hold,test_mode",
       "+test=caps",
       "+test=blocks",
       "+test=early",
-      "+test=malformed",
-      "+test=reset",
+      "+test=malformed,inverse",
+      "+test=reset,reset_edge",
       "+test=reset_traffic",
       "+test=reset_matrix",
       "+test=random +seed=1",
