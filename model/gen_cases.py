@@ -759,11 +759,14 @@ def case_test_mode():
     case.ready(READY_ALWAYS)
     case.drain()
 
-    # Traffic in the capture setting
+    # Traffic in the capture setting, on channels whose centre inverses do
+    # not saturate
     case.ready(READY_RANDOM, low_share=100, seed=4241)
     for radius, cap in ((RADIUS_MAX, 64), (60000, 30)):
         case.config(radius, cap, 256, rng)
-        channel = Channel(rng, scales=rng.choice(((1, 1, 1, 1), (0.2, 0.2, 1, 1))))
+        channel = Channel(rng)
+        while min(channel.factors["rdiag"]) < 64:
+            channel = Channel(rng)
         case.rows(channel)
         for _ in range(16):
             case.vector(channel.vector(rng, rng.choice((0, 6, 14))), rng.choice((0, 0, 3)))
