@@ -96,3 +96,9 @@ set_input_delay {*}$outside -max [expr {$input_share * $period}] [get_ports rst_
 set_input_delay {*}$outside -min -30                            [get_ports rst_n]
 set_input_delay {*}$outside -max [expr {0.4 * $period}]         [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min -60                            [get_ports {scan_en test_mode}]
+
+# The flow repairs scan_en with 20 ps of hold beyond this budget, because
+# its tree loses about 10 ps of hold from global to detailed routing.
+if {[info exists ::env(SCAN_CONTROLS_FREE)] && $::env(SCAN_CONTROLS_FREE)} {
+  set_input_delay {*}$outside -min -80 [get_ports scan_en]
+}
