@@ -23,7 +23,8 @@ ports of release 1.1 (run eco_01), rows 29 and 30 in the ECO of release
 1.2 (run eco_02), and rows 31 and 32 in the flat timing of release 1.2.1
 (run top_hold_02). Rows 33 to 41 were found in the review of the power
 recovery plan of release 1.3 and its trials (run power_01), and row 42 in
-the first build of that base (run signoff_09). Rows 8, 9 and 13 were found from delay and drop estimates and
+the first build of that base (run signoff_09). Rows 43 to 47 were found
+in the ports, numerics, test controls and CI check of release 1.3. Rows 8, 9 and 13 were found from delay and drop estimates and
 have since been shown at layout.
 
 2. Findings
@@ -393,10 +394,11 @@ specification and the test or run that must show it.
    * - 38
      - The level store's write-select logic was observed through the data
        pins of scan flops. Its replacement drives clock gate enables only,
-       which ``test_mode`` holds open, so no scan pattern sees it.
+       which ``test_mode`` held open, so no scan pattern saw it.
      - low
-     - Not fixed. No project check measures stuck-at coverage.
-     - None; listed as open in the README.
+     - Fixed by row 45: the gates follow their enables in capture. No
+       project check measures stuck-at coverage.
+     - Bench run ``test_mode``.
    * - 39
      - Holding the set-up unit's operands with the decision outcome would
        put that one-cycle step in series with the fold sums, on the tile's
@@ -432,3 +434,54 @@ specification and the test or run that must show it.
        chain output drives exactly one AND2 gate.
      - Sign-off's ``equiv`` and ``rtl``, flat timing's held group and the
        gate-level self-test's ``scan_out`` cases (run signoff_10).
+   * - 43
+     - A decision waits and a reset starts. ``s_axis_tready`` and
+       ``m_axis_tvalid`` cleared only under the local ``reset``, so both
+       were still high when sampled at edge n + 4, and a configuration
+       beat and an old decision transferred at the edge at which the logic
+       behind them was cleared.
+     - medium
+     - Both registers also clear from the distribution stage, so both are
+       low at n + 4. Release timing is unchanged (first transfer at p + 5).
+     - Bench run ``reset_edge``, and the port check in every reset of the
+       top testbench.
+   * - 44
+     - A column whose norm after projection is below 256 LSB has
+       R(k, k) < 64, where the 12-bit inverse saturated at 4095. The
+       zig-zag centre was scaled by R(k, k) / 64, and noiseless vectors
+       were decided wrongly (symbol 3 of diag(800, 800, 800, 200) as
+       19-21i instead of 25-25i).
+     - high
+     - Each column carries a 3-bit shift e(k) beside its inverse, and
+       g = inv(k) 2^e(k) equals 2^18 / R(k, k) for every R(k, k) from 1 to
+       2047 (section 7).
+     - Bench run ``inverse``, against the transmitted symbols, and the
+       model self-test.
+   * - 45
+     - Every clock gate's test enable was ``test_mode``, so in a capture
+       cycle with ``test_mode`` high every gated clock ran whatever its
+       enable, and a held decision changed at the next two edges.
+     - medium
+     - Every gate's test enable is ``scan_en``: open in shift, under its
+       functional enable in capture. ``test_mode`` drives no logic.
+     - Bench run ``test_mode``.
+   * - 46
+     - ``scan_en`` was held by case analysis in both sign-off modes, so its
+       change between the last shift edge and the capture edge was timed
+       in no mode, at no corner.
+     - medium
+     - Mode ``shift`` leaves ``scan_en`` free. The tile's flow repairs its
+       hold 20 ps beyond the budget, and flat timing has a ``scan_en``
+       group in shift mode.
+     - Sign-off's ``slack`` in mode ``shift`` at both levels, and flat
+       timing's ``scan_en`` group with its self-test case.
+   * - 47
+     - The CI check for unconstrained endpoints looked up each printed
+       endpoint with ``findInst``, which finds no name with a bracket, so
+       most of the tile's registers were never counted.
+     - medium
+     - The check resolves each endpoint through the timer's own pin and
+       its Liberty checks, and fails on a line it cannot resolve. Shift
+       mode is judged too.
+     - Its self-test in ``make ci`` on a two-flop netlist with a bracketed
+       name (3 unconstrained endpoints, 2 by the old check).
