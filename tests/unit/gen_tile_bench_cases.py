@@ -303,6 +303,30 @@ def hold_case():
         case.own(0, 200, 1)
         case.own(0, rng.choice((0, 200)))
         case.drain()
+
+    # Exhausted searches held
+    # The second search of each pair fails at level 0 while the first result
+    # waits behind a marked window, so the result register takes its cap-hit
+    # flag of 0 from HOLD. The first vector stops at a cap of 20 in the other
+    # bank, which keeps the pair within a window of 100 cycles, and the window
+    # ends ten cycles after the second search. The last block's cap of 41
+    # meets the failing decision in the cycle of the cap.
+    case.broadcast(make_block(rng, FULL_RADIUS, 20), 0)
+    for radius, cap in ((3000, 64), (60000, 64), (2000, 41)):
+        case.broadcast(make_block(rng, radius, cap), 1)
+        for _ in range(4):
+            case.drain()
+            start = len(case.records)
+            first = case.own(0, rng.choice((0, 8, 30)))
+            second = case.own(1, rng.choice((0, 2, 8, 14)), 0, select=lambda result: result["cycles"] <= 47)
+            if second["cap_hit"] or second["cycles"] > 47:
+                raise RuntimeError("no vector of the held block ends its search by cycle 47")
+            length = first["cycles"] + second["cycles"] + 33
+            vectors = case.records[start:]
+            del case.records[start:]
+            case.window(length, marked=True)
+            case.records.extend(vectors)
+            case.wait(length + 10)
     case.idle(8)
     case.write()
 
