@@ -50,6 +50,9 @@ tile power       tile   1      routed      +23.8     0          +7.1       0    
 ring gates       tile   1      clock tree  -20.3     .          .          .         .    32,787   ring_gate_01
 tile 1.3         tile   1      routed      +16.4     0          +7.6       0         0    30,005   signoff_10
 top 1.3          top    1      routed      +29.9     0          +4.3       0         0    26,793   signoff_10
+tile mend 1      tile   1      routed      +16.3     .          +0.3       .         .    30,005   mend_01
+top mend 1       top    1      routed      +29.9     .          +3.5       .         .    26,736   mend_01
+tile mend 2      tile   1      routed      +13.3     .          +6.1       .         .    30,357   mend_01
 ===============  =====  =====  ==========  ========  =========  =========  ========  ===  =======  ==============
 
 Cell counts are at synthesis for the tile and placed for top 4. Tile D is
@@ -117,3 +120,7 @@ Cell counts of the 1.3 rows are at synthesis. Runs power_01 (power
 breakdown, recovery plan and its review), readback_01 (the router's
 read-back of both levels of release 1.3) and handoff_06 (views and
 stand-alone SDC of release 1.3) have records but no row above.
+
+Runs tile mend 1, top mend 1 and tile mend 2 are the trial layouts of the
+release 1.4 mends, judged by sign-off's timing group and flat timing; their
+hold is the worst of both modes at FF.
