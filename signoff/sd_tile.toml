@@ -137,6 +137,11 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "each scan chain ends in a lockup latch that holds its last bit for the next partition"
 
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "every clock gate takes scan_en as its test enable, so test_mode drives no logic; the pin stays in the tile's interface"
+
 # ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------

@@ -33,7 +33,7 @@ module sd_qr_tb;
   sd_qr dut (
     .clk        (clk),
     .reset      (reset),
-    .test_mode  (1'b0),
+    .scan_en    (1'b0),
     .load_valid (load_valid),
     .load_row   (load_row),
     .load_data  (load_data),

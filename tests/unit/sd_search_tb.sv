@@ -41,7 +41,7 @@ module sd_search_tb;
   sd_search #(.CHILDREN(CHILDREN)) dut (
     .clk           (clk),
     .reset         (reset),
-    .test_mode     (1'b0),
+    .scan_en       (1'b0),
     .bank0_image   (bank_image[0][IMAGE_STORED-1:0]),
     .bank1_image   (bank_image[1][IMAGE_STORED-1:0]),
     .vec_valid     (vec_valid),
