@@ -260,8 +260,12 @@ ordinary setup check, that arc is pessimistic by the internal clock latency.
 Test
 ====
 
-Scan shift runs at up to 100 MHz on ``clk`` with ``scan_en`` and
-``test_mode`` high. In functional operation both must be held low. The eight
+Scan shift runs at up to 100 MHz on ``clk`` with ``scan_en`` high, and a
+capture cycle is an edge of ``clk`` with ``scan_en`` low. ``scan_en`` is the
+test enable of every clock gate, so the gates are open in shift and follow
+their functional enables in capture, and the enable logic is observed like
+any other logic. ``test_mode`` drives no logic and should be tied low. In
+functional operation ``scan_en`` must be held low. The eight
 chains run from ``scan_in`` through the strip, ``u_tile0`` to ``u_tile3``,
 the turn column and ``u_tile4`` to ``u_tile7`` to ``scan_out``. Within the
 strip each chain runs the flops of one clock gate together. The chains are
@@ -349,7 +353,7 @@ their cells stay empty in the hand-off GDS. The production memories must
 take their place at the positions below (run signoff_10, the same as in
 releases 1.0 to 1.2.1). Each macro's clock passes its own clock gate
 (``u_clock_gate`` in its wrapper, an ICGx4), which opens only in cycles that
-may access the macro and whenever ``test_mode`` is high, so a production
+may access the macro and whenever ``scan_en`` is high, so a production
 memory must accept a clock that stops between accesses.
 
 ==================================  ===================  ================  ======

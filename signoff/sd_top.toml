@@ -57,8 +57,8 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis; th
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_reset.sync_first"]
-modes  = ["func"]
-reason = "the asynchronous reset pin feeds only the two-flop synchronizer, and every partition takes the synchronized reset"
+modes  = ["func", "shift"]
+reason = "the asynchronous reset pin feeds only the two-flop synchronizer, and every partition takes the synchronized reset; shift mode leaves scan_en free, so the crossing is there too"
 
 # ----------------------------------------------------------------------
 # Netlist structure
