@@ -53,6 +53,8 @@ top 1.3          top    1      routed      +29.9     0          +4.3       0    
 tile mend 1      tile   1      routed      +16.3     .          +0.3       .         .    30,005   mend_01
 top mend 1       top    1      routed      +29.9     .          +3.5       .         .    26,736   mend_01
 tile mend 2      tile   1      routed      +13.3     .          +6.1       .         .    30,357   mend_01
+tile 1.4a        tile   1      routed      +12.9     0          +4.8       0         0    30,357   signoff_11
+top 1.4a         top    1      routed      +29.0     0          +5.7       0         0    26,724   signoff_11
 ===============  =====  =====  ==========  ========  =========  =========  ========  ===  =======  ==============
 
 Cell counts are at synthesis for the tile and placed for top 4. Tile D is
