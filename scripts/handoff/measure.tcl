@@ -141,7 +141,19 @@ if {$::env(MEASURE_SOURCE) eq "routed"} {
 # and hold time at an input (required time at the pin against the capture
 # edge) and the clock-to-output delay at an output (arrival at the pin).
 # They hold the clock uncertainty but neither the port delays nor the
-# budgets' reference.
+# budgets' reference. A path from an input port to an output port (in
+# shift mode, scan_en through the scan_out gates) holds both port delays,
+# so it gives no figure against the clock and is left to sign-off, which
+# times it in shift mode. The worst path to or from a register stands in.
+proc port_to_port {end direction} {
+  if {$direction eq "input"} {
+    set pin [$end pin]
+  } else {
+    set pin [[[$end path] start_path] pin]
+  }
+  return [$pin is_top_level_port]
+}
+
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {[sta::is_clock_src [sta::get_port_pin $port]]} {
@@ -152,16 +164,22 @@ foreach port [get_ports *] {
     foreach transition {rise fall} {
       if {$direction eq "input"} {
         set ends [sta::find_timing_paths -${transition}_from $port -path_delay $side \
-                    -group_path_count 1 -endpoint_path_count 1]
+                    -group_path_count 1000000 -endpoint_path_count 1]
       } else {
         set ends [sta::find_timing_paths -${transition}_to $port -path_delay $side \
-                    -group_path_count 1 -endpoint_path_count 1]
+                    -group_path_count 1000 -endpoint_path_count 1000 -unique_paths_to_endpoint]
       }
-      if {![llength $ends]} {
+      set end {}
+      foreach candidate $ends {
+        if {[port_to_port $candidate $direction]} continue
+        if {$end eq {} || [$candidate slack] < [$end slack]} {
+          set end $candidate
+        }
+      }
+      if {$end eq {}} {
         row port $name $direction $side $transition none none none
         continue
       }
-      set end [lindex $ends 0]
       set slack [$end slack]
       if {[$end is_path_delay]} {
         row port $name $direction $side $transition [ps $slack] [ps $slack] max_delay
