@@ -55,6 +55,8 @@ top mend 1       top    1      routed      +29.9     .          +3.5       .    
 tile mend 2      tile   1      routed      +13.3     .          +6.1       .         .    30,357   mend_01
 tile 1.4a        tile   1      routed      +12.9     0          +4.8       0         0    30,357   signoff_11
 top 1.4a         top    1      routed      +29.0     0          +5.7       0         0    26,724   signoff_11
+tile 1.4         tile   1      routed      +11.7     0          +7.9       0         0    30,357   signoff_12
+top 1.4          top    1      routed      +35.2     0          +0.03      0         0    26,724   signoff_12
 ===============  =====  =====  ==========  ========  =========  =========  ========  ===  =======  ==============
 
 Cell counts are at synthesis for the tile and placed for top 4. Tile D is
