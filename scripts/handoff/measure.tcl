@@ -167,7 +167,7 @@ foreach port [get_ports *] {
                     -group_path_count 1000000 -endpoint_path_count 1]
       } else {
         set ends [sta::find_timing_paths -${transition}_to $port -path_delay $side \
-                    -group_path_count 1000 -endpoint_path_count 1000 -unique_paths_to_endpoint]
+                    -group_path_count 1000 -endpoint_path_count 1000]
       }
       set end {}
       foreach candidate $ends {
