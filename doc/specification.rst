@@ -2,14 +2,17 @@
 Jackstay-SD Sphere Detector Specification
 ==========================================
 
-Revision 1.3. It describes release 1.3, commit ``a10086c``: the RTL with
-the ``scan_out`` gate and the power recovery of run power_01 (SRAM clock
-gates, the level store's field gates, the set-up unit's operand holds),
-and both levels built and signed off from it (run signoff_10). Revision
-1.2.1 described release 1.2.1 (commit ``12a487c``), whose top carried the
-gate as an ECO on the routed top of release 1.1, revision 1.2 release 1.2
-(commit ``f4da4ef``), revision 1.1 release 1.1 (commit ``d24c177``) and
-revision 1.0 release 1.0 (commit ``af7e5a0``).
+Revision 1.4. It describes release 1.4, commit ``f681a20``: the RTL in
+which the stream ports clear one edge earlier at reset, each centre
+inverse carries a 3-bit shift and ``scan_en`` is the test enable of every
+clock gate, and both levels built and signed off from it (run
+signoff_12). The layout inputs are those of commit ``9cd2e78``, which
+``f681a20`` follows with a sign-off configuration change only. Revision
+1.3 described release 1.3 (commit ``a10086c``), revision 1.2.1 release
+1.2.1 (commit ``12a487c``), whose top carried the ``scan_out`` gate as an
+ECO on the routed top of release 1.1, revision 1.2 release 1.2 (commit
+``f4da4ef``), revision 1.1 release 1.1 (commit ``d24c177``) and revision
+1.0 release 1.0 (commit ``af7e5a0``).
 
 .. sectnum::
 
@@ -34,16 +37,19 @@ returns the best leaf.
 The block runs on one clock (``clk``) at 850 MHz (1.176 ns) on ASAP7. The
 plan sized it at about 240,000 placed cells, 28,000 in each tile and 16,000
 in the top, and those figures were estimates made before any synthesis. The
-measured sizes below replace them. They come from run signoff_10, and run
+measured sizes below replace them. They come from run signoff_12, and run
 size_02 accounts the groups of an earlier RTL.
 
 =========  ====================  ==============  ==========================
 Level      Cells at synthesis    Cells placed    Largest part, synthesis
 =========  ====================  ==============  ==========================
-tile       30,005                32,066          search engine
-top        26,793                29,602          QR unit
-all        .                     251,754         eight tiles and the top
+tile       30,357                32,458          search engine
+top        26,724                29,408          QR unit
+all        269,580               289,072         eight tiles and the top
 =========  ====================  ==============  ==========================
+
+The row for all levels adds eight tiles to the top. Sign-off's own count
+over all levels, which leaves out buffers and ties, is 254,232.
 
 The main size parameter is ``CHILDREN_PER_CYCLE`` (C) in package ``sd_pkg``,
 the number of zig-zag candidates evaluated in one cycle. 1 to 3 are accepted,
@@ -52,10 +58,10 @@ first synthesis the tile had 33,418 cells at C = 1 and 40,422 at C = 2.
 Every result of the design is bit-exact against the reference model
 (``model/sd_model.py``) for the C in use.
 
-The RTL is frozen at commit ``a10086c``, the source of both routed levels.
-It differs from release 1.2.1's (``834efac`` with the ECO's patch) in the
-power recovery of run power_01 and in the sums and factor banks, which no
-longer pass bits that nobody reads. A later change to ``rtl/``
+The RTL is frozen at commit ``f681a20``, the source of both routed levels.
+It differs from release 1.3's (``a10086c``) in the reset of the two stream
+port registers, the centre inverse's shift and the test enable of the
+clock gates. A later change to ``rtl/``
 must give its reason from a report, a review or a failing test, and it
 reopens every layout check of the levels that it touches.
 
@@ -732,19 +738,19 @@ is taken at 2 mW on top of its own Liberty power.
 
 Power is sign-off's, at TT, from each level's own workload run at the cap.
 The top counts each tile at the tile's figure. The table below gives it by
-level and class (run signoff_10). Leakage is within the classes.
+level and class (run signoff_12). Leakage is within the classes.
 
 =====================  =========  =========
 Class (mW)             Tile       Top
 =====================  =========  =========
-clock network          0.854      1.641
-sequential             0.951      1.119
-combinational          1.776      0.585
-eight tiles            .          28.644
-SRAMs, Liberty         .          1.625
+clock network          0.867      1.632
+sequential             0.958      1.121
+combinational          1.788      0.590
+eight tiles            .          28.895
+SRAMs, Liberty         .          1.624
 SRAMs, 2 mW each       .          8.000
-total                  3.581      41.613
-  of which leakage     0.092      0.598
+total                  3.612      41.862
+  of which leakage     0.090      0.597
 =====================  =========  =========
 
 The project's goals are at most 3.82 mW for the tile and 49.8 mW for the
@@ -852,9 +858,8 @@ The workload run times its 48 results. It prints
 It also prints ``FIGURE latency_cycles``, counted from the cycle in which a vector
 that finds the tile empty is at ``fwd_in`` to the cycle in which its result
 is at ``ret_out``. The first vector of the run gives 89 cycles at the cap.
-On the routed tile, which release 1.1 keeps from release 1.0, the run's
-activity gives 4.248 mW. The figures are from the tile's ``signoff run
---release`` of run release_1_1.
+The figures are from the tile's ``signoff run --release`` on the build of
+run signoff_12.
 
 The tile testbench can also hold up to four vectors in a tile (``+depth=4``),
 more than the dispatcher's two credits ever send. Such a vector waits in the
@@ -892,12 +897,13 @@ Mutant Survivors
 ----------------
 
 By the tile testbench alone, which a release judges, the tile's mutants
-stand at 29 of 30 and 18 of 20 in control logic, against bars of 26 and 14
-(run signoff_10). With the four-vector run the control draw catches all 20,
-and four more control mutants are proved equivalent. The survivor of the
-whole draw, and the two control mutants that the tile testbench alone
-misses, are listed below with the reason that no input within the ring
-protocol exposes them.
+stand at 29 of 30 and 17 of 20 in control logic, against bars of 26 and 14
+(run signoff_12). With the four-vector run the control draw catches 19 of
+20, and three more control mutants are proved equivalent. The survivor of
+the whole draw, and two of the three control mutants that the tile
+testbench alone misses, are listed below with the reason that no input
+within the ring protocol exposes them. The third, mutant 103, is described
+after the table.
 
 ==========  ===============================================  =================================================
 Mutant      Change                                           Why no input within the protocol exposes it
@@ -911,13 +917,13 @@ Mutant      Change                                           Why no input within
 ==========  ===============================================  =================================================
 
 Mutant 103 (bit 1 of ``step + 1`` stuck at 0 in the branch where a search
-ends or holds) is proved equivalent by the sign-off's spread proof, an ABC
-``pdr`` run that the tool limits to 11 s of processor time. The ``patience``
-key scales wall-clock time-outs only and leaves this limit. The proof has
-taken 7 to 10.5 s in the runs of this release and the last, and a run in
-which it needs more than 11 s keeps the mutant as a survivor. With 18 of 20
-caught, such a run still meets the control bar. The tile's draw runs only
-with the full sign-off.
+ends or holds) is judged by the sign-off's spread proof, an ABC ``pdr``
+run that the tool limits to 11 s of processor time, which proved it
+equivalent in release 1.3. The ``patience`` key scales wall-clock time-outs
+only and leaves this limit. In run signoff_12 the proof reached the limit
+without a result, so the mutant is a survivor of that draw, which meets the
+control bar with 17 of 20 caught. The tile's draw runs only with the full
+sign-off.
 
 Reference Model
 ===============
