@@ -4,13 +4,17 @@ Jackstay-SD Detector Integration Notes
 
 .. sectnum::
 
-These notes describe release 1.3 of the detector as it is handed to chip
-integration. Release 1.3 is a new base built from the sources of commit
-``a10086c``, in which the ``scan_out`` gate of release 1.2.1 is part of the
-RTL, and which brings the power at the capped workload down by 16% in the
-tile and 25% at the top. The figures come from run signoff_10, which ran
-``make signoff`` from an empty build folder in a fresh clone of that commit,
-and from run handoff_06, which ran ``make handoff`` on that build.
+These notes describe release 1.4 of the detector as it is handed to chip
+integration. Release 1.4 is commit ``f681a20``. Its layout inputs are those
+of commit ``9cd2e78``, which ``f681a20`` follows with a sign-off
+configuration change only. Against release 1.3 the stream ports clear one
+edge earlier at reset, each centre inverse carries a 3-bit shift,
+``scan_en`` is the test enable of every clock gate and is timed in scan
+shift, and ``test_mode`` drives no logic. The figures come from run
+signoff_12, which ran ``make signoff`` from an empty build folder in a
+fresh clone, and from run handoff_07, which ran ``make handoff`` on that
+build with the hand-off scripts of commit ``80a9001`` (section Shift-mode
+port figures).
 
 The hand-off netlist of the top (``sd_top.v``) equals in functional mode the
 RTL of ``rtl/`` at that commit, in which each ``scan_out`` bit is gated with
@@ -37,8 +41,8 @@ Inside the block the strip (SRAM column, QR unit, dispatcher and collector)
 fills the west end, ``u_tile0`` to ``u_tile3`` stand in the north row, and
 ``u_tile4`` to ``u_tile7`` in the south row, turned by 180 degrees. The tiles
 are hardened ``sd_tile`` blocks of 86.832 x 92.880 um. Their origins in the
-top's final DEF are below (run signoff_10, the same as in releases 1.0 to
-1.2.1).
+top's final DEF are below (run signoff_12, the same as in releases 1.0 to
+1.3).
 
 ===========  ==================  ======
 Instance     Origin (um)         Orient
@@ -56,7 +60,7 @@ Instance     Origin (um)         Orient
 Pin Map
 =======
 
-The signal pins are placed as below (run handoff_06, ``reports/pin_map.rpt``
+The signal pins are placed as below (run handoff_07, ``reports/pin_map.rpt``
 from the top's final DEF, the same as in release 1.0). Positions are pin
 centres along the edge, x on the north and south edges and y on the west
 edge, measured from the lower left corner of the block. The east edge has no
@@ -97,31 +101,31 @@ turn column and west along the channel between the rows, and the strip's
 gated branches are balanced by added buffer stages. Its latency from the
 ``clk`` pin is given below, in func mode with the 5% derates of sign-off.
 The mean arrival at the top's registers is that of sign-off's clock check in
-run signoff_10. The earliest and latest register are those of the views of
-run handoff_06, whose latest register counts the tiles' registers as the
+run signoff_12. The earliest and latest register are those of the views of
+run handoff_07, whose latest register counts the tiles' registers as the
 arrival at the tile's ``clk`` pin plus the tile's own insertion in its
 routed session. The flat rows come from the flat clock check of run
-signoff_10 (late arrivals).
+signoff_12 (late arrivals).
 
 ==========================================  ========  ========
 Latency from the ``clk`` pin (ps)           SS        FF
 ==========================================  ========  ========
-mean arrival at the top's registers         443.8     287.9
-earliest register, rise                     381.2     243.4
-latest register, rise, tiles counted        517.4     326.5
-latest register, flat                       501.1     326.5
-skew over the nine partitions, flat         63.4      52.5
+mean arrival at the top's registers         434.9     281.7
+earliest register, rise                     379.5     245.2
+latest register, rise, tiles counted        517.6     321.4
+latest register, flat                       501.0     320.3
+skew over the nine partitions, flat         58.2      43.4
 ==========================================  ========  ========
 
 The mean arrival at the top's registers takes each register midway between
 its early and late arrival and leaves out the SRAMs and the tiles; it is the
 point that the port budgets count from (``/opt/signoff/sdc.tcl``). The
 sign-off session of each corner chose its own reference register
-(``u_qr/u_rsqrt/seed[3]`` at SS, ``u_qr/g_right[1].entry_re[5]`` at FF, run
-handoff_06). At TT the mean arrival at the top's registers is 344.3 ps
-(run signoff_10). The earliest registers are those of the input stream,
+(``u_collector/skid_data[4]`` at SS, ``u_qr/u_mac/part_ii_high[5]`` at FF,
+run handoff_07). At TT the mean arrival at the top's registers is 337.2 ps
+(run signoff_12). The earliest registers are those of the input stream,
 whose clock gate hangs on the strip root 25 ps below the other branches by
-design. The latest register in the views is 16.3 ps later than flat
+design. The latest register in the views is 16.6 ps later than flat
 timing's at SS. The tile's insertion in the views comes from the tile's own
 session, where its ``clk`` port has the SDC's driving cell and not the
 top's tree, and the difference was not traced further. The views carry the
@@ -145,8 +149,8 @@ no single register gives its budgets at both corners, and OpenSTA keeps one
 reference pin for both the ``-max`` and the ``-min`` delay of a port. The
 hand-off SDC of each mode names the register nearest to both picks and moves
 each port delay by the largest difference on its optimistic side (section
-Hand-off Views). In run handoff_06 this made every port's slack at most
-1.65 ps smaller than with the project SDC (1.87 ps in release 1.2.1), and
+Hand-off Views). In run handoff_07 this made every port's slack at most
+1.66 ps smaller than with the project SDC (1.65 ps in release 1.3), and
 none larger.
 
 The budgets take the modem's launching registers to change their outputs at
@@ -155,7 +159,7 @@ own clock-to-output delay has that much more hold margin. The flow repairs
 hold at the stream inputs (``s_axis_tdata``, ``s_axis_tuser``,
 ``s_axis_tvalid`` and ``m_axis_tready``) to the port budgets alone, and flat
 timing refers them to sign-off's register (run top_hold_02). The input
-stream carries 396 hold buffers (613 in release 1.2.1, which repaired them
+stream carries 400 hold buffers (613 in release 1.2.1, which repaired them
 20 ps before the mean arrival).
 
 Port figures
@@ -163,7 +167,7 @@ Port figures
 
 The port figures below are those of the routed top at each corner as
 sign-off times it, in func mode, against the edge at the ``clk`` pin (run
-handoff_06, the column "signed off" of ``reports/readback.rpt``). Each
+handoff_07, the column "signed off" of ``reports/readback.rpt``). Each
 is the worst over the port group. Setup and hold include the clock
 uncertainty of the SDC, and a negative setup time means that data may arrive
 after the edge at the pin.
@@ -171,22 +175,22 @@ after the edge at the pin.
 =====================  =============================  ========  ========
 Port group             Figure (ps)                    SS        FF
 =====================  =============================  ========  ========
-``s_axis_tdata``       setup                          -180.2    -124.5
-``s_axis_tdata``       hold                           356.7     248.8
-``s_axis_tuser``       setup                          -44.9     -62.0
-``s_axis_tuser``       hold                           348.3     241.8
-``s_axis_tvalid``      setup                          -42.5     -60.0
-``s_axis_tvalid``      hold                           333.0     243.5
-``m_axis_tready``      setup                          198.7     107.0
-``m_axis_tready``      hold                           353.9     252.4
-``scan_in``            setup                          -87.8     -72.0
-``scan_in``            hold                           289.9     211.2
-``s_axis_tready``      clock to output, longest       655.3     403.0
-``s_axis_tready``      clock to output, shortest      554.9     345.9
-``m_axis_tdata``       clock to output, longest       579.9     358.5
-``m_axis_tdata``       clock to output, shortest      484.8     305.4
-``m_axis_tvalid``      clock to output, longest       643.4     397.2
-``m_axis_tvalid``      clock to output, shortest      546.1     342.5
+``s_axis_tdata``       setup                          -174.8    -121.2
+``s_axis_tdata``       hold                           353.8     245.5
+``s_axis_tuser``       setup                          -78.2     -74.9
+``s_axis_tuser``       hold                           352.0     243.3
+``s_axis_tvalid``      setup                          -68.3     -68.8
+``s_axis_tvalid``      hold                           331.3     239.9
+``m_axis_tready``      setup                          200.9     90.5
+``m_axis_tready``      hold                           336.4     242.0
+``scan_in``            setup                          -81.7     -72.8
+``scan_in``            hold                           280.0     205.1
+``s_axis_tready``      clock to output, longest       636.2     394.5
+``s_axis_tready``      clock to output, shortest      537.7     339.4
+``m_axis_tdata``       clock to output, longest       593.7     364.2
+``m_axis_tdata``       clock to output, shortest      487.4     305.9
+``m_axis_tvalid``      clock to output, longest       621.3     386.4
+``m_axis_tvalid``      clock to output, shortest      526.6     331.9
 =====================  =============================  ========  ========
 
 The stream inputs now need more hold time and less setup time than in
@@ -198,42 +202,53 @@ case analysis, and the RTL's gate then holds every ``scan_out`` port at a
 constant 0, so no path reaches it and the top's func-mode views carry no
 arc on it. The top SDC sets no timing exception on ``scan_out`` in either
 mode. ``scan_en`` and ``test_mode`` are held low in func mode and have no
-figure there. ``rst_n`` is asynchronous (section Reset).
+figure there. ``scan_en`` is timed in shift mode (section Shift-mode port
+figures), and ``test_mode``, which drives no logic, has no figure in either
+mode. ``rst_n`` is asynchronous (section Reset).
 
 The early and late views give these figures and the latencies of section
 Clock. Read back in a wrapper with the hand-off SDC, every figure of both
 levels at SS and FF is between 0.002 and 0.013 ps more pessimistic than the
-signed-off one (run handoff_06), so a modem can time the detector from its
+signed-off one (run handoff_07), so a modem can time the detector from its
 views without added margin.
 
 Shift-mode port figures
 -----------------------
 
-In scan shift (100 MHz, ``scan_en`` and ``test_mode`` high) the routed top
-gives the figures below as sign-off times it, against the rising edge at the
-``clk`` pin (run handoff_06, shift-mode sessions with the project SDC).
+In scan shift (100 MHz, ``scan_en`` free and ``test_mode`` held at 1) the
+routed top gives the figures below as sign-off times it, against the rising
+edge at the ``clk`` pin (run handoff_07, shift-mode sessions with the
+project SDC). ``scan_en`` is timed to every scan flop and clock gate.
 ``scan_out`` changes after the falling edge, which is 5,000 ps after the
 rising one, and passes the RTL's ``scan_en`` gate.
 
 =================  =============================  ========  ========
 Port group         Figure (ps)                    SS        FF
 =================  =============================  ========  ========
-``scan_in``        setup                          -87.8     -72.0
-``scan_in``        hold                           289.9     211.2
-``scan_out``       clock to output, longest       5747.9    5459.2
-``scan_out``       clock to output, shortest      5586.9    5355.7
+``scan_in``        setup                          -81.7     -72.8
+``scan_in``        hold                           280.0     205.1
+``scan_en``        setup                          646.9     417.8
+``scan_en``        hold                           345.6     232.6
+``scan_out``       clock to output, longest       5736.2    5445.2
+``scan_out``       clock to output, shortest      5584.7    5355.0
 =================  =============================  ========  ========
+
+A path from an input port to an output port (``scan_en`` through the
+``scan_out`` gates) holds both port delays, so the sessions take no figure
+from it and leave it to sign-off. In sign-off's shift-mode timing the worst
+hold path to every ``scan_out`` port starts at ``scan_en``, with at least
+415.0 ps of slack at SS and 249.2 ps at FF (run signoff_12).
 
 The session results in ``work/readback`` of the hand-off
 folder hold the figure and slack of every port in both modes, for the tile
 as well.
 
 These sessions read sign-off's own copies of the ASAP7 sequential
-libraries, in which the clock gates' clock arc has no condition. With the
-platform's libraries the gates stop the clock while ``test_mode`` is held at
-1. On the release 1.0 build six of the top's eight ``scan_in`` ports and
-seven of the tile's lost their paths in shift that way. The count was not
-taken again on later builds.
+libraries, in which the clock gates' clock arc has no condition. Mode
+``shift`` leaves ``scan_en`` free, so the gates pass the clock with the
+platform's libraries too. The CI's endpoint check, which reads the
+platform's libraries, found no unconstrained endpoint in shift mode on the
+tile's placement of commit ``9cd2e78``.
 
 Reset
 =====
@@ -246,7 +261,7 @@ edge after ``rst_n`` is first sampled high. Nothing accepted before a reset
 leaves after it. The equalizer must resend a configuration and a channel
 matrix after every reset, because vectors are dropped until the first
 complete matrix. The four-state reset simulation of the synthesized
-netlists (run signoff_10) passed at both levels with ``rst_n`` held low for 4 and for
+netlists (run signoff_12) passed at both levels with ``rst_n`` held low for 4 and for
 16 cycles. ``s_axis_tready`` first rises 4 edges after the release, and
 ``m_axis_tdata`` stays unknown until the first decision, because it is a
 data register without reset.
@@ -254,7 +269,7 @@ data register without reset.
 The signed-off SDC bounds the path from the pin to the first synchronizer
 stage to one period and gives it no hold check. The views carry this path
 as a setup arc, moved so that the bound's slack equals the routed top's
-(1122.0 ps at SS and 1147.1 ps at FF, run handoff_06). Read as an
+(1130.9 ps at SS and 1151.3 ps at FF, run handoff_07). Read as an
 ordinary setup check, that arc is pessimistic by the internal clock latency.
 
 Test
@@ -269,23 +284,22 @@ functional operation ``scan_en`` must be held low. The eight
 chains run from ``scan_in`` through the strip, ``u_tile0`` to ``u_tile3``,
 the turn column and ``u_tile4`` to ``u_tile7`` to ``scan_out``. Within the
 strip each chain runs the flops of one clock gate together. The chains are
-given below (run signoff_10, gate-level shift simulation of the routed
-netlists, 64 bits through each chain). Their lengths and polarities are
-those of releases 1.0 to 1.2.1.
+given below (run signoff_12, gate-level shift simulation of the routed
+netlists, 64 bits through each chain). Their lengths and polarities differ
+from those of release 1.3.
 
-========================  ==========================================================
-Item                      Value
-========================  ==========================================================
-chains                    8
-flops in chains 0 to 2    4,785 each
-flops in chain 3          4,793
-flops in chains 4 to 6    4,785 each
-flops in chain 7          4,794
-flops in each tile        543 on chains 0 to 2 and 4 to 6, 544 on chains 3 and 7
-lockup latches a chain    10 (one at the end of each tile and two in the top)
-polarity at ``scan_out``  inverted on chains 0 to 6, true on chain 7
-shift clock               ``clk`` at 100 MHz, timed in shift mode
-========================  ==========================================================
+==================================  ==========================================================
+Item                                Value
+==================================  ==========================================================
+chains                              8
+flops in chain 0                    4,850
+flops in chains 2 and 5             4,858 each
+flops in chains 1, 3, 4, 6 and 7    4,859 each
+flops in each tile                  551 on chain 0, 552 on chains 1 to 7
+lockup latches a chain              10 (one at the end of each tile and two in the top)
+polarity at ``scan_out``            true on chains 0, 2 and 5, inverted on the others
+shift clock                         ``clk`` at 100 MHz, timed in shift mode
+==================================  ==========================================================
 
 Each ``scan_out`` port is driven through an AND gate whose other input is
 ``scan_en``, so ``scan_out`` is low whenever ``scan_en`` is low and may be
@@ -311,7 +325,7 @@ Each 16 um pad feeds its M9 strap at three points (108 points for VDD and 90
 for VSS), as listed in ``signoff/sd_top.power.toml``.
 
 The static drop limit of 3% is shared between the levels, because their
-drops add. The shares and the measured drops of run signoff_10 are given
+drops add. The shares and the measured drops of run signoff_12 are given
 below. The tile's comes from the tile's sign-off report, which takes the
 tile at the power of its own workload run.
 
@@ -319,22 +333,22 @@ tile at the power of its own workload run.
 Level          Share  Measured
 =============  =====  ===================
 top            2.2%   1.21% (8.5 mV)
-tile           0.8%   0.14% (1.0 mV)
-sum            3.0%   1.35%
+tile           0.8%   0.13% (0.9 mV)
+sum            3.0%   1.34%
 =============  =====  ===================
 
 At TT the capped workload (one vector every 8 cycles with every search at
-the cap) draws 41.6 mW in the whole block (run signoff_10), against 55.3 mW
-in release 1.2.1. The table below gives it by part.
+the cap) draws 41.9 mW in the whole block (run signoff_12), against 41.6 mW
+in release 1.3. The table below gives it by part.
 
 ==========================================  =========  =========
-Part (mW)                                   1.2.1      1.3
+Part (mW)                                   1.3        1.4
 ==========================================  =========  =========
-eight tiles, each at its own workload run   33.98      28.64
-SRAMs, fakeram Liberty                      9.67       1.62
+eight tiles, each at its own workload run   28.64      28.90
+SRAMs, fakeram Liberty                      1.62       1.62
 SRAMs, 2 mW a macro added by the limits     8.00       8.00
-top's own cells                             3.67       3.34
-whole block                                 55.32      41.61
+top's own cells                             3.34       3.34
+whole block                                 41.61      41.86
 ==========================================  =========  =========
 
 Each SRAM's clock now passes a clock gate that opens only in cycles that may
@@ -350,8 +364,8 @@ not characterized silicon and their Liberty has a typical corner only, so
 every SRAM timing, power and drop figure is an estimate, and their timing
 carries twice the derate of the standard cells. They have no layout, and
 their cells stay empty in the hand-off GDS. The production memories must
-take their place at the positions below (run signoff_10, the same as in
-releases 1.0 to 1.2.1). Each macro's clock passes its own clock gate
+take their place at the positions below (run signoff_12, the same as in
+releases 1.0 to 1.3). Each macro's clock passes its own clock gate
 (``u_clock_gate`` in its wrapper, an ICGx4), which opens only in cycles that
 may access the macro and whenever ``scan_en`` is high, so a production
 memory must accept a clock that stops between accesses.
@@ -369,19 +383,19 @@ Because the SRAM views are typical only, the top's flow repairs hold at
 every SRAM input 20 ps beyond the clock's 10 ps hold uncertainty. The margin
 is the flow setting ``SRAM_HOLD_MARGIN`` in ``flow/sd_top/config.mk``, read in
 ``constraints/sd_top.sdc``, and sign-off and the hand-off leave it unset. In
-the flat timing of run signoff_10 every one of the 253 SRAM inputs holds at
-least 15 ps at FF in both modes. The worst is 26.0 ps, on a data input of
-the reorder SRAM (``u_collector/u_reorder/u_macro/wd_in[15]``). A production
+the flat timing of run signoff_12 every one of the 253 SRAM inputs holds at
+least 15 ps at FF in both modes. The worst is 26.3 ps, on a data input of
+the reorder SRAM (``u_collector/u_reorder/u_macro/wd_in[2]``). A production
 memory whose hold time exceeds the fakeram's 50 ps by more than about 25 ps
-needs more delay on its inputs. The repair placed 1,136 hold buffers at SRAM
-inputs (run signoff_10, hold buffer table).
+needs more delay on its inputs. The repair placed 1,028 hold buffers at SRAM
+inputs (run signoff_12, hold buffer table).
 
 Hand-off Views
 ==============
 
 The views are built from a routed build with the command below, with at
-most two one-thread sessions at a time. It took 8 minutes with its
-self-tests in run handoff_06, beside the top's release run.
+most two one-thread sessions at a time. It took 10 minutes with its
+self-tests in run handoff_07.
 
 ::
 
@@ -440,14 +454,14 @@ The views are then read back once more and compared with the signed-off
 figures (section Port figures). The read-back fails where a figure is
 optimistic, or more pessimistic than 25 ps without a cause listed in
 ``scripts/handoff/readback_causes.txt`` (one line for each port group,
-``LEVEL CORNER GROUP: reason``). The views of release 1.3 need no cause, so
+``LEVEL CORNER GROUP: reason``). The views of release 1.4 need no cause, so
 the file is absent. Its self-test breaks two copies of the tile's SS views
 (a setup arc 5 ps too small and a clock-to-output 40 ps too large), cuts a
 session result in half, gives one port of a hand-off SDC session 1 ps more
 slack than the project SDC gives it and takes another's path away, and feeds
 the SDC resolver an unknown command and a sourced file. Each must fail, and
 the over-pessimistic copy must pass once its cause is listed
-(``reports/views_selftest.log``). In run handoff_06 all 8 cases gave the
+(``reports/views_selftest.log``). In run handoff_07 all 8 cases gave the
 wanted result. The ``rst_n`` arc of the top is moved by the slack of its ``set_max_delay``
 bound instead (section Reset).
 
@@ -479,7 +493,7 @@ inner pins and library cells.
 The project SDC counts the port budgets from a reference register that the
 budget helper picks near the mean clock arrival at each corner. The hand-off
 SDC names the register below instead and moves each delay by the margin
-given, in ps (run handoff_06). The read-back times each routed level
+given, in ps (run handoff_07). The read-back times each routed level
 with both SDCs at SS and FF in both modes, and fails if either SDC times a
 port that the other does not, if a figure moves, or if the hand-off SDC
 gives any port more slack. The last column is the largest slack change over
@@ -489,35 +503,36 @@ both corners.
 Level     Mode   Reference register (clock pin)                                      In      In      Out     Out     Slack
                                                                                      -max    -min    -max    -min
 ========  =====  ==================================================================  ======  ======  ======  ======  ======
-sd_tile   func   ``u_search/remain_term[12]$_DFFE_PP_``                              +0.01   -0.01   +0.66   -0.50   -0.67
-sd_tile   shift  ``u_search/remain_term[12]$_DFFE_PP_``                              +0.01   -0.01   +0.66   -0.50   -0.67
-sd_top    func   ``u_collector/read_pointer[6]$_SDFFE_PP0P_``                        +0.96   -1.16   +0.01   -0.49   -1.65
-sd_top    shift  ``u_collector/read_pointer[6]$_SDFFE_PP0P_``                        +0.96   -1.16   +0.01   -0.49   -1.65
+sd_tile   func   ``u_search/u_setup/setup_imag_base[4]$_DFF_P_``                     +0.17   -0.24   +0.22   -0.01   -0.39
+sd_tile   shift  ``u_search/u_setup/setup_imag_base[4]$_DFF_P_``                     +0.17   -0.24   +0.22   -0.01   -0.39
+sd_top    func   ``u_config/radius[13]$_SDFF_PP1_``                                  +0.90   -0.74   +0.76   -0.27   -1.66
+sd_top    shift  ``u_config/radius[13]$_SDFF_PP1_``                                  +0.90   -0.74   +0.76   -0.27   -1.66
 ========  =====  ==================================================================  ======  ======  ======  ======  ======
 
-In run handoff_06 the report found 1,056 facing ring pin pairs, 176 on each
+In run handoff_07 the report found 1,056 facing ring pin pairs, 176 on each
 of the six links between neighbouring tiles, all at an offset of 0.000 um
 and each on M4.
 
 Open Items
 ==========
 
-The items below are known to be open at release 1.3 (runs signoff_10 and
-handoff_06).
+The items below are known to be open at release 1.4 (runs signoff_12 and
+handoff_07).
 
-* The tile has 32,066 cells placed (30,005 at synthesis) and the top 29,602
-  (26,793 at synthesis), 251,754 over all levels. The plan estimated about
-  28,000 and 16,000. The specification states the measured sizes.
-* The worst hold of the block is +4.3 ps at FF, on a scan hop of the QR
-  unit (``u_qr/g_q_row[3].g_q_column[3].entry[10]``, pin SI), in sign-off
-  and in flat timing (+5.7 ps in release 1.2.1). The flow's last hold
-  repair, on global-route parasitics, left that hop above its 10 ps margin
-  (run signoff_10).
-  The tile's worst setup is +16.4 ps, on a ring output register against its
-  80% output budget (+27.1 ps in release 1.2.1).
+* The tile has 32,458 cells placed (30,357 at synthesis) and the top 29,408
+  (26,724 at synthesis), 289,072 placed over all levels. The plan estimated
+  about 28,000 and 16,000. The specification states the measured sizes.
+* The worst hold of the block is +0.03 ps at FF in sign-off and +0.0 ps in
+  flat timing, on a scan hop of the QR unit
+  (``u_qr/g_q_row[2].g_q_column[3].entry[6]``, pin SI, from
+  ``u_qr/issue_tag[4]``), against +4.3 ps in release 1.3. The flow's last
+  hold repair runs on global-route parasitics with a 10 ps margin.
+  The tile's worst setup is +11.7 ps, on a ring output register
+  (``u_ret/ret_out[33]``) against its 80% output budget (+16.4 ps in
+  release 1.3).
 * The top's mutant 104 survives without a proof of equivalence (see
   ``signoff/pending``).
-* The hand-off SDC of the top gives each port up to 1.65 ps less slack than
+* The hand-off SDC of the top gives each port up to 1.66 ps less slack than
   the project SDC, because no single reference register matches the
   sign-off picks at both corners (section Port budgets).
 * The views hold the signed-off figures at the operating point of the
@@ -525,10 +540,9 @@ handoff_06).
   by the same amount, so at another slew or load they follow the raw view's
   slope, which was not checked against the routed levels.
 * The top's latest clock latency in the views adds the tile's insertion
-  from the tile's own session, 16.3 ps later at SS than the flat clock
+  from the tile's own session, 16.6 ps later at SS than the flat clock
   check. The cause was not traced.
 * The SRAM views are estimates and the GDS holds no SRAM layout.
 * Views are written in func mode only, at SS and FF. Scan timing at the
-  modem must use the netlists with the SDC of mode shift, and read the
-  ASAP7 clock gates without the condition on their clock arc (section
+  modem must use the netlists with the SDC of mode shift (section
   Shift-mode port figures).
