@@ -3,7 +3,7 @@ Run handoff_07: hand-off views of release 1.4
 ==========================================
 
 ``make handoff`` ran on the build of run signoff_12 (clean clone, moved
-forward to commit ``262a8cc``) from 15:30 to 15:40 UTC, beside the top's
+forward to commit ``80a9001``) from 15:47 to 15:57 UTC, beside the top's
 ``--release`` run. It wrote early and late views of both levels at SS and
 FF, the stand-alone SDC of each mode, the manifest and the ring pin report,
 read the views and SDC back against the routed levels, and ran its
@@ -23,10 +23,13 @@ With ``scan_en`` free in shift mode, its worst paths ran through the
 path holds both port delays, which the hand-off SDC moves by its margins,
 so it is no property of the block against the clock. The port figures now
 come from the worst path to or from a register, and sign-off times the
-port-to-port path in shift mode. The top's ``scan_out`` ports then have no
-shortest clock-to-output figure in shift mode, because no path from the
-lockup latches was found among the 1,000 paths taken to each port (the
-tile's ``scan_out`` keeps its figure). That was not traced further.
+port-to-port path in shift mode (commit ``262a8cc``). A second run at that
+commit passed, but gave the top's ``scan_out`` ports no shortest
+clock-to-output figure in shift mode: with ``-unique_paths_to_endpoint``,
+``find_timing_paths`` returned only the path from ``scan_en`` for min, and
+without it also the paths from ``u_tile7``'s ``scan_out`` pins (5,382.6 ps
+at FF on chain 0). The output figures are now searched without it (commit
+``80a9001``), and this third run gives them.
 
 The manifest names the commit as dirty with one tracked file changed,
 ``runs/signoff.csv``, which sign-off's ``--record`` runs rewrite. Both
@@ -57,6 +60,10 @@ Level       SS setup  SS hold   FF setup  FF hold
 top         646.9     345.6     417.8     232.6
 tile        427.5     28.4      289.5     20.3
 ==========  ========  ========  ========  ========
+
+The top's ``scan_out`` ports change at 5,584.7 to 5,736.2 ps after the
+rising edge at SS and 5,355.0 to 5,445.2 ps at FF in shift mode (shortest
+and longest over the eight ports).
 
 Not checked
 ===========
