@@ -5,9 +5,9 @@ Jackstay-SD Detector Integration Notes
 .. sectnum::
 
 These notes describe release 1.4 of the detector as it is handed to chip
-integration. Release 1.4 is commit ``f681a20``. Its layout inputs are those
-of commit ``9cd2e78``, which ``f681a20`` follows with a sign-off
-configuration change only. Against release 1.3 the stream ports clear one
+integration. Release 1.4 is commit ``80a9001``. Its layout inputs are those
+of commit ``9cd2e78``, which ``80a9001`` follows with changes to a sign-off
+configuration, the hand-off scripts and documents only. Against release 1.3 the stream ports clear one
 edge earlier at reset, each centre inverse carries a 3-bit shift,
 ``scan_en`` is the test enable of every clock gate and is timed in scan
 shift, and ``test_mode`` drives no logic. The figures come from run

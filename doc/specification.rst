@@ -2,12 +2,13 @@
 Jackstay-SD Sphere Detector Specification
 ==========================================
 
-Revision 1.4. It describes release 1.4, commit ``f681a20``: the RTL in
+Revision 1.4. It describes release 1.4, commit ``80a9001``: the RTL in
 which the stream ports clear one edge earlier at reset, each centre
 inverse carries a 3-bit shift and ``scan_en`` is the test enable of every
 clock gate, and both levels built and signed off from it (run
 signoff_12). The layout inputs are those of commit ``9cd2e78``, which
-``f681a20`` follows with a sign-off configuration change only. Revision
+``80a9001`` follows with changes to a sign-off configuration, the hand-off
+scripts and documents only. Revision
 1.3 described release 1.3 (commit ``a10086c``), revision 1.2.1 release
 1.2.1 (commit ``12a487c``), whose top carried the ``scan_out`` gate as an
 ECO on the routed top of release 1.1, revision 1.2 release 1.2 (commit
@@ -58,7 +59,7 @@ first synthesis the tile had 33,418 cells at C = 1 and 40,422 at C = 2.
 Every result of the design is bit-exact against the reference model
 (``model/sd_model.py``) for the C in use.
 
-The RTL is frozen at commit ``f681a20``, the source of both routed levels.
+The RTL is frozen at commit ``9cd2e78``, the source of both routed levels.
 It differs from release 1.3's (``a10086c``) in the reset of the two stream
 port registers, the centre inverse's shift and the test enable of the
 clock gates. A later change to ``rtl/``
@@ -720,8 +721,9 @@ but not their setup and hold checks, so every SRAM input must hold at least
 15 ps at FF, and flat timing fails where one does not. The top's flow
 repairs hold at the SRAM clock pins 20 ps beyond the clock's uncertainty,
 a margin that is set in the flow alone. Flat timing refers the port budgets
-to the same register as the top's sign-off, one of the top's own registers,
-so both read the same slack at the ports.
+to the mean clock arrival at the top's own registers, as the top's sign-off
+does. Each picks the register nearest that mean, and in run signoff_12 the
+two registers at SS differ but arrive at the same 434.9 ps.
 
 Power
 =====
