@@ -1,6 +1,6 @@
-==========================================
+=============================================
 Run handoff_07: hand-off views of release 1.4
-==========================================
+=============================================
 
 ``make handoff`` ran on the build of run signoff_12 (clean clone, moved
 forward to commit ``80a9001``) from 15:47 to 15:57 UTC, beside the top's

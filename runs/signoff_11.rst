@@ -1,6 +1,6 @@
-===================================================
+====================================================
 Run signoff_11: first build of release 1.4's sources
-===================================================
+====================================================
 
 ``make signoff`` ran in a fresh clone of commit ``ce3a605`` with an empty
 build folder and an empty HOME, on 8 flow threads, from 13:08 to 14:50 UTC

@@ -1,6 +1,6 @@
-==========================================
+============================================
 Run signoff_12: release build of release 1.4
-==========================================
+============================================
 
 ``make signoff`` ran in a fresh clone of commit ``9cd2e78`` with an empty
 build folder and an empty HOME, on 8 flow threads, from 13:52 to 15:40 UTC
