@@ -46,30 +46,30 @@ The tile's post-tree step moved one register off an inner tree net:
 The table below compares this build with release 1.3 (run signoff_10).
 Slack is sign-off's, setup at SS and hold at FF, worst of both modes.
 
-=========================================  =============  =============
-Figure                                     Release 1.3    This run
-=========================================  =============  =============
-tile setup (ps)                            +16.4          +11.7
-tile hold (ps)                             +7.6           +7.9
-tile cells, synthesis and placed           30,005, 32,066 30,357, 32,458
-tile power, TT (mW)                        3.581          3.612
-tile clock network power (mW)              0.854          0.867
-top setup (ps)                             +29.9          +35.2
-top hold (ps)                              +4.3           +0.03
-top cells, synthesis and placed            26,793, 29,602 26,724, 29,408
-top power, TT (mW)                         41.61          41.86
-cells over all levels                      251,754        254,232
-flat worst setup, SS (ps)                  +29.9          +34.1
-flat worst hold, FF (ps)                   +4.3           +0.0
-flat SRAM input hold, FF (ps)              26.0           26.3
-flat ``scan_en`` hold, FF and SS (ps)      .              +27.0, +53.2
-flat ``scan_en`` setup, SS (ps)            .              +795.2
-flat insertion, SS and FF (ps)             501.1, 326.5   501.0, 320.3
-flat skew, SS and FF (ps)                  63.4, 52.5     58.2, 43.4
-SLVT share, tile and top                   16.2%, 10.7%   14.9%, 10.6%
-static IR drop, tile and top               0.14%, 1.21%   0.13%, 1.21%
-top hold and delay buffers                 2,292          2,295
-=========================================  =============  =============
+=========================================  ================  ================
+Figure                                     Release 1.3       This run
+=========================================  ================  ================
+tile setup (ps)                            +16.4             +11.7
+tile hold (ps)                             +7.6              +7.9
+tile cells, synthesis and placed           30,005, 32,066    30,357, 32,458
+tile power, TT (mW)                        3.581             3.612
+tile clock network power (mW)              0.854             0.867
+top setup (ps)                             +29.9             +35.2
+top hold (ps)                              +4.3              +0.03
+top cells, synthesis and placed            26,793, 29,602    26,724, 29,408
+top power, TT (mW)                         41.61             41.86
+cells over all levels                      251,754           254,232
+flat worst setup, SS (ps)                  +29.9             +34.1
+flat worst hold, FF (ps)                   +4.3              +0.0
+flat SRAM input hold, FF (ps)              26.0              26.3
+flat ``scan_en`` hold, FF and SS (ps)      .                 +27.0, +53.2
+flat ``scan_en`` setup, SS (ps)            .                 +795.2
+flat insertion, SS and FF (ps)             501.1, 326.5      501.0, 320.3
+flat skew, SS and FF (ps)                  63.4, 52.5        58.2, 43.4
+SLVT share, tile and top                   16.2%, 10.7%      14.9%, 10.6%
+static IR drop, tile and top               0.14%, 1.21%      0.13%, 1.21%
+top hold and delay buffers                 2,292             2,295
+=========================================  ================  ================
 
 The top's hold and delay buffers by endpoint class are input stream 400
 (396 before), SRAM inputs 1,028 (1,136), ring ports 51 (50), scan hops 398
