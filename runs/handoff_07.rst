@@ -10,7 +10,10 @@ read the views and SDC back against the routed levels, and ran its
 self-tests. All 59 steps ended ``ok``.
 
 A first run on the same build, at commit ``f681a20``, failed its read-back
-with 36 misses, every one in the top's shift-mode sessions:
+with 36 misses, all in the top's shift-mode sessions, and its view
+self-test then failed too (7 of 8), because one of its cases reads that
+read-back. Lines of the read-back report, since replaced by the later
+runs:
 
 .. code-block:: text
 
@@ -48,7 +51,7 @@ of the top (0.388 ps in the tile) and never more:
 .. code-block:: text
 
    sd_top   func   fast    634     -1.658                m_axis_tdata[0] max fall
-   sd_top   shift  fast    654     -1.658                m_axis_tdata[13] max fall
+   sd_top   shift  fast    670     -1.658                m_axis_tdata[13] max fall
    read-back: PASS, 0 misses
 
 ``scan_en`` in shift mode, against the rising edge at the ``clk`` pin, in

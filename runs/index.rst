@@ -50,7 +50,7 @@ tile power       tile   1      routed      +23.8     0          +7.1       0    
 ring gates       tile   1      clock tree  -20.3     .          .          .         .    32,787   ring_gate_01
 tile 1.3         tile   1      routed      +16.4     0          +7.6       0         0    30,005   signoff_10
 top 1.3          top    1      routed      +29.9     0          +4.3       0         0    26,793   signoff_10
-tile mend 1      tile   1      routed      +16.3     .          +0.3       .         .    30,005   mend_01
+tile mend 1      tile   1      routed      +16.2     .          +0.3       .         .    30,005   mend_01
 top mend 1       top    1      routed      +29.9     .          +3.5       .         .    26,736   mend_01
 tile mend 2      tile   1      routed      +13.3     .          +6.1       .         .    30,357   mend_01
 tile 1.4a        tile   1      routed      +12.9     0          +4.8       0         0    30,357   signoff_11
@@ -126,5 +126,9 @@ read-back of both levels of release 1.3) and handoff_06 (views and
 stand-alone SDC of release 1.3) have records but no row above.
 
 Runs tile mend 1, top mend 1 and tile mend 2 are the trial layouts of the
-release 1.4 mends, judged by sign-off's timing group and flat timing; their
-hold is the worst of both modes at FF.
+release 1.4 mends, judged by sign-off's timing group (tile mend 2 failed
+its clock check on one pin), and top mend 1 with tile mend 1 by flat
+timing; their hold is the worst of both modes at FF. Runs readback_02 (the router's
+read-back of both levels of release 1.4) and handoff_07 (views and
+stand-alone SDC of release 1.4) have records but no row above, and run
+release_1_4 holds the release runs.

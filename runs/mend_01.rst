@@ -19,15 +19,23 @@ flat timing.
 1. Results
 ==========
 
-Sign-off's timing group passed on all three. The table below gives the
-worst slack of each mode at SS (setup) and FF (hold), in ps.
+The table below gives sign-off's worst slack of each mode at SS (setup)
+and FF (hold), in ps, from each run's report. The timing group passed on
+tile 1 and top 1. On tile 2 it failed the clock check on one pin:
+
+.. code-block:: text
+
+   fail slew/func/TT: 66.594 ps (at most 60), u_rotation/busy$_SDFF_PP0_/CLK; 1 of 4423 pins over
+
+That register is the one that run signoff_11 showed at 69.1 ps, and the
+tile's post-tree step now moves it.
 
 =========  ======  ============  ============  ============  ============  ==========
 Level      Cells   func setup    func hold     shift setup   shift hold    Worst hold
 =========  ======  ============  ============  ============  ============  ==========
-tile 1     30,005  +16.3         +7.6          +1,781.1      +0.3          scan_en
-tile 2     30,357  +13.3         +6.1          +1,778.1      +6.1          level store
-top 1      26,736  +29.9         +3.5          +1,125.2      +3.5          QR scan hop
+tile 1     30,005  +16.2         +7.6          +1,781.0      +0.3          scan_en
+tile 2     30,357  +13.3         +6.1          +1,778.1      +6.1          slot queue
+top 1      26,736  +29.9         +3.5          +224.8        +3.5          QR scan hop
 =========  ======  ============  ============  ============  ============  ==========
 
 Cells are at synthesis. The tile's worst setup path in both trials is a
@@ -35,7 +43,7 @@ ring output register against its 80% budget, as in release 1.3, and the
 new operand scaling of the set-up unit is not among the worst paths.
 
 Shift mode now times ``scan_en``. In tile 1 its worst hold was +0.3 ps at
-FF, from the port through four buffers to the scan enable of a level-store
+FF, from the port through five buffers to the scan enable of a level-store
 flop:
 
 .. code-block:: text
@@ -72,6 +80,6 @@ modes. Its new ``scan_en`` group timed 38,895 endpoints in shift mode:
 On the placement of tile 1 the mended check counted no unconstrained
 endpoint in either mode. On a placement of release 1.3's sources it counts
 0 in func and 2,804 in shift (2,796 D pins of scan flops, whose setup
-checks hold only while SE is low, and 8 SI pins fed by ``scan_in``), where
-the old check counted 15 in shift, because release 1.3 held ``scan_en`` at
-1 there. With ``scan_en`` free in shift mode every one of them is timed.
+checks hold only while SE is low, and 8 SI pins fed by ``scan_in``),
+because release 1.3 held ``scan_en`` at 1 there. With ``scan_en`` free in
+shift mode every one of them is timed.

@@ -34,12 +34,13 @@ Every clock gate now takes ``scan_en`` as its test enable, so the tile's
 
 ``u_rotation/busy`` was the only register that the tree builder hung on an
 inner net of the tree, ``clknet_2_1_0_clk_regs``, where a BUFx6f drives 13
-leaf buffers and a dummy load across a third of the tile. Trial tile 2 of
+leaf buffers and a dummy load (a query of the tree database). Trial tile 2 of
 run mend_01 had shown the same pin at 66.6 ps, and tile 1, without the new
 inverse, had not. The tile's post-tree step now moves every register on a
 net that also feeds live tree buffers to the output of the nearest of them
-(here ``clknet_leaf_18_clk_regs``, 1.6 um away), before timing repair. On
-this run's tree database it moved exactly that flop.
+(here ``clknet_leaf_18_clk_regs``, about 1.6 um away), before timing
+repair. A trial of the step on this run's tree database moved exactly that
+flop, and so did the step in run signoff_12.
 
 2. Top: the reset crossing in shift mode
 ========================================
@@ -48,7 +49,8 @@ this run's tree database it moved exactly that flop.
 
    FAIL  crossings    4 of 5 items passed, 140 s
            fail unlisted/shift: 1 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_reset.sync_first (clk).
-   FAIL  levels       (the tile's report failed)
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail sd_tile: build/signoff/sd_tile/report.json says FAIL
 
 Shift mode held ``scan_en`` at 1 before, which deselected the
 synchronizer's D input. With ``scan_en`` free the crossing exists in shift
@@ -77,6 +79,7 @@ flat ``scan_en`` hold, FF (ps)           .              +22.4
 flat ``scan_en`` endpoints               .              39,447
 =======================================  =============  =============
 
-The CI rehearsal on the same commit failed in ``make unit``: the QR and
+A CI rehearsal on commit ``915faf0``, which adds only the record of run
+mend_01 to these sources, failed in ``make unit``: the QR and
 search unit benches still connected ``test_mode`` on sub-modules whose port
 is now ``scan_en``. They were mended with the tile's flow step.

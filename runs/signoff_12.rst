@@ -7,8 +7,9 @@ build folder and an empty HOME, on 8 flow threads, from 13:52 to 15:40 UTC
 (107 minutes, beside run signoff_11's top and CI). While the top was being
 built, the clone was moved forward to commit ``f681a20``, which changes
 only ``signoff/sd_top.toml`` (the reset crossing in shift mode) and
-documents, so the top's sign-off read that file. No input of either
-layout differs between the two commits. The run ended with both levels at
+documents, so the top's sign-off read that file, and during the last own
+checks to ``262a8cc``, which changes the hand-off scripts. No input of
+either layout differs between these commits. The run ended with both levels at
 SIGNOFF PASS and every own check passed:
 
 .. code-block:: text
@@ -78,8 +79,8 @@ The top's hold and delay buffers by endpoint class are input stream 400
 The worst hold at the top, +0.03 ps at FF in sign-off and +0.0 ps in flat
 timing, is a QR scan hop (``u_qr/g_q_row[2].g_q_column[3].entry[6]``, SI),
 the class of release 1.3's worst hold. The flow's last hold repair runs on
-global-route parasitics with a 10 ps margin, and this hop lost it in
-detailed routing. The tile's worst setup path is again a ring output
+global-route parasitics with a 10 ps margin, and the hop's slack before
+detailed routing was not read. The tile's worst setup path is again a ring output
 register against its 80% budget.
 
 Flat timing's ``scan_en`` group timed 39,447 endpoints in shift mode. Its

@@ -12,12 +12,131 @@ in `doc/interface.rst` and the review of its plan in `doc/design_review.rst`.
 
 ![Routed top level](doc/images/sd_top_routed.png)
 
-The top level of release 1.3 routed (run signoff_10 in `runs/index.rst`):
+The top level of release 1.4 routed (run signoff_12 in `runs/index.rst`):
 the SRAM column and the strip at the west end, u_tile0 to u_tile3 in the
 north row (R0), u_tile4 to u_tile7 in the south row (R180) and the turn
-column at the east end. The clock trunk runs from the northeast pin down the turn column and
-west along the channel between the rows (`doc/images/sd_top_clock.png`). The
-routed tile alone is shown in `doc/images/sd_tile_routed.png`.
+column at the east end. The clock trunk runs from the northeast pin down the
+turn column and west along the channel between the rows
+(`doc/images/sd_top_clock.png`). The routed tile alone is shown in
+`doc/images/sd_tile_routed.png`.
+
+## Release 1.4
+
+Release 1.4 is commit `80a9001`. It mends five faults of release 1.3
+(design review rows 43 to 47) and is laid out anew from the repaired
+sources, with the function, outline, port budgets, clock targets,
+throughput (8.00 cycles a vector at the cap), latency (111 cycles) and the
+one-cycle decision step unchanged. Run signoff_12 (`runs/signoff_12.rst`)
+ran `make signoff` in a clean clone of commit `9cd2e78`, with an empty
+build folder and an empty HOME, on 8 flow threads, in 107 minutes, and
+ended with both levels at **SIGNOFF PASS** (27 and 29 checks) with every
+own check of the script passed. While the top was being built the clone
+moved forward to `f681a20`, whose only change to a sign-off input is the
+reset crossing of `signoff/sd_top.toml`, so the top's sign-off read that
+entry, and during its last own checks to `262a8cc`. The commits from `9cd2e78` to `80a9001` change no input of either
+layout: they add that entry, two fixes of the hand-off's port figures,
+documents and records. The commits after `80a9001` add records, documents,
+pictures and the header of `signoff/pending`.
+
+`signoff run --release` on that build (`runs/release_1_4.rst`):
+
+- tile: **SIGNOFF PASS**, 28 checks passed, with its report in
+  `build/signoff/sd_tile`, where the top's `levels` check reads it. Its
+  draw caught 29 of 30 and 17 of 20 in control logic by its own testbench.
+- top (`signoff/sd_top.toml`): **SIGNOFF PASS**, 30 checks passed,
+  among them `equiv` and `rtl` with `scan_out` compared, `crossings` in
+  both modes and all four goals (41.862 mW against 49.8). Its draw caught
+  29 of 30 and 18 of 20 in control logic, and its `levels` check read the
+  tile's passing `--release` report.
+
+What changed (design review rows 43 to 47, runs mend_01, signoff_11,
+signoff_12 and handoff_07):
+
+- Reset edge of the stream ports. `s_axis_tready` and `m_axis_tvalid` also
+  clear from the reset's distribution stage, one edge ahead of the local
+  reset, so both are low when sampled at edge n + 4 and the last transfer
+  is at n + 3. Release is unchanged (first transfer at p + 5). The top
+  testbench now holds both ports low from n + 4 to p + 4 in every reset of
+  every run, and its run `reset_edge` offers a configuration beat and a
+  waiting decision at n + 4.
+- Centre inverse. Each column's inverse carries a 3-bit shift e(k) in the
+  factor image's spare bits, so that g = inv(k) 2^e(k) is 2^18 / R(k, k) for
+  every R(k, k) from 1 to 2047. Before, the inverse saturated at 4095 for
+  R(k, k) < 64, the zig-zag centre moved, and noiseless vectors were decided
+  wrongly. The set-up unit scales the centre operand by 2^e(k), saturated
+  to its width, ahead of its register. The top testbench's run `inverse`
+  checks 14 noiseless channels against the transmitted symbols. The tile
+  grew by 352 cells at synthesis.
+- Clock gate test enable. Every clock gate takes `scan_en` as its test
+  enable, so the gates are open in shift and follow their functional
+  enables in capture, where the enable logic is now observed. `test_mode`
+  drives no logic and stays in the interface (listed under `[[allow]]` in
+  the tile's sign-off). The top testbench's run `test_mode` holds a waiting
+  decision with `test_mode` high and `scan_en` low, and then decodes
+  traffic in that state.
+- `scan_en` timed in shift mode. Mode `shift` leaves `scan_en` free, with
+  `test_mode` still held at 1, so sign-off times its change between the
+  last shift edge and the capture edge at every scan flop and clock gate,
+  at SS and FF, at both levels, and flat timing does so across the
+  hierarchy in its new `scan_en` group (39,447 endpoints, hold +27.0 ps at
+  FF). The tile's flow repairs its hold 20 ps beyond the budget, and the
+  top's reset crossing is listed in shift mode too. The integration notes
+  give its port figures.
+- CI endpoint check. `flow/common/ci_checks.tcl` resolves each
+  unconstrained endpoint through the timer's own pin and its Liberty
+  checks, fails on a line that it cannot resolve, and judges shift mode
+  too. Its self-test (`make endpoints-selftest`, in `make ci`) must count
+  3 endpoints on two unclocked flops, one with a bracketed name, and none
+  once they are constrained. On a placement of release 1.3's sources the mended
+  check counts 2,804 unconstrained endpoints in shift mode, all of which the
+  free `scan_en` now times.
+- Also: the tile's post-tree step moves a register that the tree builder
+  hung on an inner tree net to the nearest leaf buffer (one flop, whose
+  clock pin saw 69.1 ps of slew at TT against 60 in run signoff_11), the
+  hand-off takes each port figure from a path to or from a register, not
+  from the port-to-port path through the `scan_out` gates, the tile's hold
+  run adds searches that end by exhaustion while a result waits (its
+  mutant 102 is now caught), and the documents state the input
+  acceptance, the 513 vectors taken with the output held, the
+  AXI4-Stream exception at reset and the model's default C of 1.
+
+Figures against release 1.3 (run signoff_10):
+
+| Figure | Release 1.3 | Release 1.4 |
+|---|---|---|
+| tile setup, SS / hold, FF (ps) | +16.4 / +7.6 | +11.7 / +7.9 |
+| top setup, SS / hold, FF (ps) | +29.9 / +4.3 | +35.2 / +0.03 |
+| flat worst setup, SS / hold, FF (ps) | +29.9 / +4.3 | +34.1 / +0.0 |
+| flat `scan_en` hold, FF / setup, SS (ps) | not timed | +27.0 / +795.2 |
+| tile power / top power, TT (mW) | 3.581 / 41.61 | 3.612 / 41.86 |
+| tile cells, synthesis / placed | 30,005 / 32,066 | 30,357 / 32,458 |
+| top cells, synthesis / placed | 26,793 / 29,602 | 26,724 / 29,408 |
+| clock skew over nine partitions, SS / FF (ps) | 63.4 / 52.5 | 58.2 / 43.4 |
+| top hold and delay buffers | 2,292 | 2,295 |
+
+What stays open:
+
+- The top's worst hold is +0.03 ps at FF in sign-off (+0.0 ps in flat
+  timing), on a QR scan hop (`u_qr/g_q_row[2].g_q_column[3].entry[6]`, SI),
+  the class of release 1.3's worst hold (+4.3 ps). The flow's last hold
+  repair runs on global-route parasitics with a 10 ps margin, and the
+  hop's slack before detailed routing was not read. It is met, with no
+  margin left.
+- Tile setup margin is +11.7 ps, on a ring output register against its
+  80% budget, as in release 1.3 (+16.4 ps).
+- The top's mutant 104 survives (an operand load that no set-up reads,
+  named in `signoff/pending`), and so do 5 and 106, as in release 1.3. The
+  tile's mutant 103 survived because its equivalence proof reached the
+  11 s processor limit; its draw still meets the control bar (17 of 20).
+- No project check measures stuck-at coverage. The clock gates' enables
+  are now observed in capture, which closes design review row 38's cause.
+- The top's own clock tree was not touched, gating the ring pin registers
+  on a changed value was not taken (run ring_gate_01), and the hand-off
+  views remain func-only at SS and FF.
+- `make tile-eco` and `make top-eco` (`flow/common/eco.tcl`) stay outside
+  the build and CI. This layout needs neither, and neither was run on its
+  databases. The scan output ECO of release 1.2.1 runs at its own commit,
+  `12a487c`.
 
 ## Release 1.3
 
@@ -335,59 +454,58 @@ states revision 1.0.
 
 ## Status
 
-Both levels of release 1.3 are signed off by run signoff_10 (above). Flat
+Both levels of release 1.4 are signed off by run signoff_12 (above). Flat
 timing across the hierarchy meets every path at SS and FF in both modes,
-and clock skew over the nine partitions is 63.4 ps at SS against 100. The
-RTL of release 1.3 is that of commit `a10086c`.
+`scan_en` included in shift mode, and clock skew over the nine partitions
+is 58.2 ps at SS against 100. The RTL of release 1.4 is that of commit
+`9cd2e78`, which `80a9001` carries unchanged.
 
 The table below gives each target against its measured figure. All figures
-come from run signoff_10 on the build of commit `a10086c`, unless the row
+come from run signoff_12 on the build of commit `9cd2e78`, unless the row
 names another run.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Clock, 5% OCV, 35 ps uncertainty | 1.176 ns | tile setup +16.4 ps (SS), hold +7.6 ps (FF); top setup +29.9 ps, hold +4.3 ps | met |
-| Flat timing, every path | 0 | worst setup +29.9 ps (SS), worst hold +4.3 ps (FF), both modes | met |
-| Hold at every SRAM input, FF | 15 ps | 26.0 ps in flat timing | met |
-| Clock insertion, flat | 600 ps | 501.1 ps SS, 326.5 ps FF | met |
-| Clock skew over nine partitions | 100 ps | 63.4 ps SS, 52.5 ps FF | met |
-| Power at TT, capped workload (project goals) | tile 3.82 mW, top 49.8 mW | tile 3.581 mW, top 41.61 mW (4.248 and 55.32 in release 1.2.1) | met |
+| Clock, 5% OCV, 35 ps uncertainty | 1.176 ns | tile setup +11.7 ps (SS), hold +7.9 ps (FF); top setup +35.2 ps, hold +0.03 ps | met |
+| Flat timing, every path | 0 | worst setup +34.1 ps (SS), worst hold +0.0 ps (FF), both modes | met, no hold margin |
+| `scan_en` in shift mode, flat | 0 | 39,447 endpoints, hold +27.0 ps (FF) and +53.2 ps (SS), setup +795.2 ps (SS) | met |
+| Hold at every SRAM input, FF | 15 ps | 26.3 ps in flat timing | met |
+| Clock insertion, flat | 600 ps | 501.0 ps SS, 320.3 ps FF | met |
+| Clock skew over nine partitions | 100 ps | 58.2 ps SS, 43.4 ps FF | met |
+| Power at TT, capped workload (project goals) | tile 3.82 mW, top 49.8 mW | tile 3.612 mW, top 41.86 mW | met |
 | `scan_out` with `scan_en` low | 0 | compared with the RTL by sign-off's `equiv` and `rtl`, constant in func flat timing, 0 after reset | met |
-| Router read-back of the routed levels | 0 | 0 on the tile and the top (run readback_01; 256 on release 1.1's top) | met |
-| Cells that drive nothing | none but the tree's dummy loads | none; dummy loads 337 in the tile and 217 at the top | met |
+| Router read-back of the routed levels | 0 | 0 on the tile and the top (run readback_02) | met |
+| Cells that drive nothing | none but the tree's dummy loads | none; dummy loads 342 in the tile and 212 at the top | met |
+| Unconstrained endpoints at placement (CI) | 0 | 0 in func and in shift mode on the tile (CI rehearsal on commit `7a5295c`) | met |
 | Timing exceptions | . | 5 over 68 endpoints | . |
 | Throughput at the cap | 8 cycles a vector | 8.00 at the top, 64.00 a tile (`FIGURE vector_interval_cycles`) | met |
 | Latency, uncontended | 150 cycles | 111 at the top (`FIGURE latency_cycles`), 89 across a tile | met |
 | Decisions against the model | bit-exact | every bench run at both levels, RTL and gate level | met |
-| Cells over all levels | about 240,000 (estimate) | 251,754 | over the estimate by 5% |
-| Tile size | about 28,000 cells (estimate) | 30,005 at synthesis, 32,066 placed, `CHILDREN_PER_CYCLE` = 1 | over the estimate by 7% |
-| Top size | about 16,000 cells (estimate) | 26,793 at synthesis, 29,602 placed (QR unit about 19,100 at synthesis) | over the estimate by 67%; the specification states the measured size |
-| Tile utilization | 58% | 57.9% routed, cell area over core area (sign-off's `utilisation_pct` 58.4%) | met within 54 to 62% |
-| Top utilization (strip) | 52% | 53.1% routed | met within 48 to 56% |
+| Noiseless vectors with R(k, k) < 64 | transmitted symbols | 14 channels of case `inverse`, each decided as transmitted (bench run `malformed,inverse`) | met |
+| Cells over all levels | about 240,000 (estimate) | 254,232 | over the estimate by 6% |
+| Tile size | about 28,000 cells (estimate) | 30,357 at synthesis, 32,458 placed, `CHILDREN_PER_CYCLE` = 1 | over the estimate by 8% |
+| Top size | about 16,000 cells (estimate) | 26,724 at synthesis, 29,408 placed | over the estimate by 67%; the specification states the measured size |
+| Tile utilization | 58% | 58.7% routed, cell area over core area (sign-off's `utilisation_pct` 59.1%) | met within 54 to 62% |
+| Top utilization (strip) | 52% | 53.0% routed | met within 48 to 56% |
 | Die | about 2.2:1, at most 85,968 um2 (top) and 8,065 um2 (tile) | 434.376 x 197.910 um (85,967 um2, 2.19:1); tile 86.832 x 92.880 um (8,065 um2) | met |
 | Channels between tiles | at most 10 um | 4.944 to 4.992 um, 9.960 um between rows | met |
-| Facing ring pin offsets | 0 | 0.000 um over 1,056 pairs | met |
-| SLVT share | at most 35% | tile 16.2%, top 10.7% | met |
-| Static IR drop | 3% (2.2% top, 0.8% tile) | top 1.21%, tile 0.14% | met |
+| Facing ring pin offsets | 0 | 0.000 um over 1,056 pairs (run handoff_07) | met |
+| SLVT share | at most 35% | tile 14.9%, top 10.6% | met |
+| Static IR drop | 3% (2.2% top, 0.8% tile) | top 1.21%, tile 0.13% | met |
 | DRC, LVS, routing | clean | both levels clean, no router violations | met |
 | Scan shift, every chain | pass | 8 chains of the tile and of the top, each top chain through one `scan_en` gate | met |
 | Four-state reset | no X on control outputs | tile and top, 4 and 16 cycles, `scan_out` at 0 | met |
-| Mutants | 85% and 70% | tile 29 of 30 and 18 of 20 by its own testbench; top 29 of 30 and 18 of 20 | met, also at a release |
+| Mutants | 85% and 70% | tile 29 of 30 and 17 of 20 by its own testbench; top 29 of 30 and 18 of 20 | met, also at a release |
 | Coverage | 90% lines and branches | tile 99.6% and 99.1% by its own testbench, top 99.8% and 99.2% | met |
-| Hand-off views against sign-off | not optimistic, at most 25 ps pessimistic | no figure optimistic, every one within +0.002 to +0.013 ps at SS and FF, both levels; the hand-off SDC gives at most 1.65 ps less slack than the project SDC and never more (run handoff_06) | met |
-| Top hold and delay buffers | . | 2,292: input stream 396, SRAM inputs 1,136, ring ports 50, scan hops 347, other 363 | . |
+| Hand-off views against sign-off | not optimistic, at most 25 ps pessimistic | no figure optimistic, every one within +0.002 to +0.013 ps at SS and FF, both levels; the hand-off SDC gives at most 1.658 ps less slack than the project SDC and never more (run handoff_07) | met |
+| Top hold and delay buffers | . | 2,295: input stream 400, SRAM inputs 1,028, ring ports 51, scan hops 398, other 418 | . |
 
 The top's power counts each tile at the power of the tile's own sign-off
 run and each SRAM with 2 mW added to its Liberty power.
 
-What stays open is listed under Release 1.3 above. The tile's mutant 103
-(bit 1 of `step + 1` in the branch where a search ends) is proved
-equivalent against an 11 s processor limit. Its proof took 8.2 s in run
-signoff_10 and up to 10.5 s in a trial draw of this release on a loaded
-machine; with 18 of 20 caught, a run that loses it still meets the
-control bar. The tile's own draw runs only with
-the full sign-off. The hand-off views carry no derates. The base holds no
-spare cells, so a later ECO places new cells in fill.
+What stays open is listed under Release 1.4 above. The tile's own draw
+runs only with the full sign-off. The hand-off views carry no derates. The
+base holds no spare cells, so a later ECO places new cells in fill.
 
 ## Using it
 
@@ -407,8 +525,9 @@ floorplan and scan check, checks its synthesized netlist for cells that drive no
 layout checks look for and expects each check to fail, and runs `signoff run --early` on
 the placed tile and on the top's synthesized netlist. The tile's design
 bench is its own testbench, and the top's is the top testbench. It took
-17 minutes in a clean clone of commit `3b80f53` with an empty HOME and 4
-mutant jobs (`MUTANT_CORES`, 12 by default), beside the top's release run.
+19 minutes in a clean clone of commit `7a5295c` with an empty HOME and 4
+mutant jobs (`MUTANT_CORES`, 12 by default), beside the top's release run
+and the router read-back.
 
 The full sign-off is
 
@@ -428,7 +547,7 @@ endpoint (`scripts/hold_buffers.py`), and fails where any of them fails. A
 level is rebuilt from an empty folder when the content of its inputs
 changed. The tile's sign-off runs beside the top's build, and the top's
 beside the flat timing and gate-level runs. From a clean clone with an
-empty build it took 96 minutes on 8 flow threads (run signoff_10).
+empty build it took 107 minutes on 8 flow threads (run signoff_12).
 
 The release bars are checked after `make signoff` on its build, the tile
 first, with
@@ -467,7 +586,7 @@ picture), and ImageMagick (`make pictures`).
 | `rtl/` | SystemVerilog, one module per file; `sd_pkg.sv` holds the sizes |
 | `tb/` | top and tile testbenches and the own SRAM macro models |
 | `model/` | bit-exact reference model, its self-test and the case generator |
-| `tests/` | generated cases, the unit benches and the gate-level scan and reset runs |
+| `tests/` | generated cases, the unit benches, the gate-level scan and reset runs and the self-test of the CI endpoint count |
 | `constraints/` | SDC of both levels, both modes |
 | `flow/` | ORFS configurations and Tcl hooks of both levels |
 | `scripts/` | sign-off script, layout checks and their self-test, check for cells that drive nothing, flat timing and clock check, bump points, CI flow script, router read-back of a routed database (`scripts/readback/`) |
