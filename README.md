@@ -33,10 +33,11 @@ ended with both levels at **SIGNOFF PASS** (27 and 29 checks) with every
 own check of the script passed. While the top was being built the clone
 moved forward to `f681a20`, whose only change to a sign-off input is the
 reset crossing of `signoff/sd_top.toml`, so the top's sign-off read that
-entry, and during its last own checks to `262a8cc`. The commits from `9cd2e78` to `80a9001` change no input of either
-layout: they add that entry, two fixes of the hand-off's port figures,
-documents and records. The commits after `80a9001` add records, documents,
-pictures and the header of `signoff/pending`.
+entry, and during its last own checks to `262a8cc`. The commits from
+`9cd2e78` to `80a9001` change no input of either layout: they add that
+entry, two fixes of the hand-off's port figures, documents and records.
+The commits after `80a9001` add records, documents, pictures, the header
+of `signoff/pending` and `runs/signoff.csv` as run signoff_12 recorded it.
 
 `signoff run --release` on that build (`runs/release_1_4.rst`):
 
